@@ -1,0 +1,109 @@
+========================
+Jerash-SPF Design Review
+========================
+
+The plan was reviewed before design work, against the requirements and the
+plan only, and then fixed. The review worked concrete cases through the plan
+in ordinary operation (O), at limits, errors and mode changes (E), and against
+its budgets (B), and reported only faults that a failing case could show. A
+second review of the fixed plan found the cases marked S. Every fix below is
+part of the Jerash-SPF Specification and the Jerash-SPF Interface. Testbench
+runs are named by their ``+test`` argument. Later changes to the architecture
+are reviewed the same way and added here.
+
+1 Plan review
+=============
+
+The findings of the first review are given below.
+
+====  ========  ==================================  ==================================  ==================
+ID    Severity  Failing case                        Fix or reason for none              Covered by
+====  ========  ==================================  ==================================  ==================
+O1    high      One beat in four raises 3           Only beats with candidates make     ``bursts`` (tready
+                candidates and the others none.     vectors, and the expander takes 2   never drops),
+                Empty vectors cost the expander a   candidates a cycle across vectors.  ``workload``
+                cycle each, giving 3.2 bytes a
+                cycle.
+O2    high      Lanes at one candidate per 2        Each candidate carries its 8        ``bursts`` (twice
+                cycles match the bound exactly, so  bytes, each lane takes one per      the bound for 40
+                40 beats at twice the bound slow    cycle, and history serves only the  beats)
+                ingress to 3.56 bytes a cycle.      DFA contexts.
+O3    high      A table write during traffic moves  Commits are refused with SLVERR     ``tables``
+                a DFA address mid-job and returns   unless the engine is disabled and
+                the written row to hash readers.    drained.
+O4    high      The kit's macro models OR a write   The project's own models replace    ``tables`` (reload),
+                into the old word, so a written 0   the word under the mask.            ``bist`` on RTL and
+                is never stored.                                                        routed netlist
+O5    medium    Lanes win the history ports, a DFA  Lanes no longer read history, and   ``workload``
+                job's first word waits 3 cycles     each context fetches its next       (longest job)
+                and a job takes 81 to 82 cycles.    job's first two words early.
+E1    high      Root enables ignore table loads,    Each root enable adds reset, table  Four-state reset
+                BIST, reset and held outputs, so    write, BIST, upstream valid_next    check, ``tables``,
+                loads are lost, flops stay X and a  and the unit's own busy state.      ``out_stall``
+                held record repeats.
+E2    high      The DFA state exists only on the    A state register copies the         ``out_stall``,
+                macro's read data and is lost when  address, and the address mux holds  ``random``
+                a context pauses.                   it.
+E3    high      A registered ready accepts a        Ready and valid outputs are gated   ``resets``
+                transfer at the first reset edge,   by their domain's synchronized
+                and the beat or the write response  reset, and the control domain
+                is lost.                            refuses commits and BIST in core
+                                                    reset.
+E4    high      A vector buffer as deep as the 5    Depth is the credit loop plus 8     ``workload`` (at
+                beats in flight gives 5/8 of a      vectors (Jerash-SPF                 least 4.0 bytes a
+                beat a cycle, 2.5 bytes a cycle.    Specification, section 2.3).        cycle)
+E5    medium    BIST started over live jobs         BIST starts only when drained, and  ``bist``
+                rewrites their history, and the     clears TABLES_VALID, which holds
+                zero masks it leaves make every     ingress until a reload.
+                position a candidate.
+B1    high      An enable register that samples     The enable register samples         ``idle`` on RTL and
+                valid opens its gate an edge late,  valid_next, readies are qualified   routed netlist
+                and a lane pops a candidate with    by the unit's own enable, and the
+                its clock stopped.                  skid is ungated.
+B2    high      The size check allows 1.5 times     No change. Synthesis settings       Cell count of every
+                the 96,000-cell setting, so a       alone move the count by half, so    synthesis and
+                144,000-cell netlist passes.        the setting is a ceiling. The       placement in the
+                                                    48,000-cell plan is held by the     run table
+                                                    project's own count and by
+                                                    DFA_CONTEXTS.
+B3    high      One feed point per bump at 1.7 to   Each bump feeds the M9 straps       Static IR on the
+                2.1 W/mm2 gives 2.9 to 3.5% drop    under its pad, the mesh is sized    placed database and
+                against 2.4%.                       to 16.8 mV, and each macro master   every routed one
+                                                    takes its higher duty.
+B4    medium    Five hold buffers on each of 1,424  Macro clocks are skewed early,      Hold buffers per
+                macro inputs plus scan shift hold   write buses get their hold delay    class in the run
+                take about 8,800 of the 9,000       before the replica fan-out, and     table
+                buffers planned.                    hold, tree and repair have their
+                                                    own budget lines.
+B5    medium    A 4,094-byte record at full rate    Workload records are multiples of   ``workload`` figure
+                gives 3.998 bytes a cycle.          4 bytes, and the figure counts the
+                                                    cycles inclusively.
+====  ========  ==================================  ==================================  ==================
+
+2 Second review
+===============
+
+The cases of the second review are given below. Each held for the fixed plan.
+
+====  ========  ==================================  ==================================  ==================
+ID    Severity  Failing case                        Fix or reason for none              Covered by
+====  ========  ==================================  ==================================  ==================
+S1    high      With the output stalled and four    Every unresolved beat and           ``history``
+                jobs queued with replay 0, a        candidate protects 71 bytes before
+                candidate in a lane needs 64 bytes  its end position (a beat from its
+                before its literal, but only jobs   first byte), and every job its
+                held back the write pointer.        replay start.
+S2    high      A core reset cleared the CLASS and  The map flops have no reset, and    ``resets`` (traffic
+                ACCEPT maps while the tables still  every table survives a core reset.  after a core reset
+                counted as valid.                                                       without reload)
+S3    high      Reset assertion reached running     Assertion and release both pass     ``resets``, reset
+                logic and port handshakes on        the two synchronizer flops, and     path timing in
+                untimed paths.                      the synchronized reset gates the    sign-off
+                                                    ports and feeds the status.
+S4    high      DRAINED was true while beats were   DRAINED needs every ingress credit  ``drain``
+                still in the skid or filter.        returned and the skid empty.
+S5    high      BIST could run inside an open       Clearing ENABLE stops ingress only  ``bist``
+                record and destroy history that     at a record end, and commits and
+                the record still needed.            BIST are refused while a record is
+                                                    open.
+====  ========  ==================================  ==================================  ==================

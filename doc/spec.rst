@@ -1,0 +1,584 @@
+========================
+Jerash-SPF Specification
+========================
+
+1 Design
+========
+
+Jerash-SPF is one of eight search engines in a computational-storage
+controller, each placed behind a decompressor. It takes the decompressed byte
+stream at 4 bytes per core_clk cycle, clears most byte positions with a hashed
+table lookup, confirms the remaining candidates against exact literals, and
+verifies each confirmed literal with a DFA replayed from a history ring. Every
+match leaves as one 64-bit record towards the result DMA. Tables are loaded,
+and status and counters read, over an AXI4-Lite port on ctl_clk.
+
+The block is built in ASAP7 for core_clk at 1.0 GHz, with about 48,000 placed
+cells and 12 SRAM macros at the planned two DFA contexts. It is flat, with one
+sign-off level and top module ``jerash_spf``. The ports, registers and search
+function are given in the Jerash-SPF Interface.
+
+The units are listed below in data-flow order, west to east. Ingress to
+confirm form the front group (jspf_front) and history to match output the
+back group (jspf_back).
+
+=================  ==========================================================
+Unit               Function
+=================  ==========================================================
+Ingress            Stream slave, ungated skid, credits and tready, record
+                   tracking, history write
+Filter             4 filter and confirm hashes, 4 HASH reads, shift-or,
+                   beat vectors
+Candidate queue    Beat-vector buffer, expander, 16-entry candidate queue
+Confirm            2 lanes, each with its LIT replica
+History            4 KB ring in four two-port banks
+Dispatch           4-entry DFA job queue, oldest replay start
+DFA                DFA_CONTEXTS contexts with their DFA replicas, CLASS and
+                   ACCEPT maps
+Match output       Match FIFO, m_axis output register
+Control            AXI4-Lite registers on ctl_clk, and on core_clk the table
+                   writer, BIST and counters
+=================  ==========================================================
+
+2 Units and pipeline
+====================
+
+2.1 Ingress
+-----------
+
+A beat is taken into an ungated two-entry skid register, so that a beat
+arriving while the filter's root gate is closed is held until the gate opens.
+s_axis_tready is registered and follows the acceptance rule of the
+Jerash-SPF Interface, section 2.2. The ingress keeps a 16-bit global byte
+position that advances by 4 on every accepted beat. B denotes the position of
+a beat's first byte. Each beat is written to the history ring as it leaves the
+skid, before any candidate it raises can become a job.
+
+2.2 Filter
+----------
+
+For each of the four byte positions of a beat the filter forms the filter
+hash and the confirm hash from the trailing four bytes, with bytes before the
+record start taken as 0. Each position reads its own HASH replica in the same
+cycle. The four 64-bit mask buses meet in the shift-or, which uses a running
+form of the candidate rule. For bucket b, with M_b(p) = M(p)[8b+7:8b]:
+
+::
+
+  D_b(p)  = (D_b(p-1) >> 1) | M_b(p)        D_b = 0 before the record start
+  candidate(e, b)  =  (D_b(e)[0] == 0)
+
+Expanding the recursion gives D_b(e)[0] = OR over k of M(e-k)[8b+k], which
+is the rule of the Jerash-SPF Interface, section 3.2. A beat that raises at
+least one candidate produces one beat vector of about 210 bits (32 candidate
+bits, 4 confirm hashes, the 11 bytes that end at the beat's last byte, B, the
+record offset, the tag and flags). A beat without candidates produces none.
+
+2.3 Beat-vector buffer and credit loop
+--------------------------------------
+
+Every accepted beat takes a credit for the vector it may produce. A beat
+without candidates returns its credit at the end of the filter, and a vector
+returns it when the expander takes the vector from the buffer. Let L be the
+number of edges from the edge that accepts a beat to the edge that writes its
+vector into the buffer. The expander takes the vector at the next edge,
+which returns the credit to the count, the registered tready rises at the
+edge after, and the beat that reuses the credit is accepted at the edge after
+that. The credit loop is therefore
+
+::
+
+  R = L + 3 edges,   and full rate needs at least R credits
+
+Beyond the loop the buffer holds the vectors that arrive while the expander
+is busy. The expander takes 2 candidates per cycle, so a beat with 16
+candidates holds it for 8 cycles, and a slack of S = 8 vectors lets every
+beat in that time raise a candidate of its own without a drop of tready. The
+depth is
+
+::
+
+  D = R + S = L + 11
+
+With L = 5 beats in flight, R = 8 and D = 16 vectors. This depth is to be
+confirmed once the filter's depth is fixed in the RTL. A depth equal to L
+would give only L / R of a beat per cycle, or 2.5 bytes per cycle at L = 5.
+
+2.4 Expander and candidate queue
+--------------------------------
+
+The expander moves up to 2 candidates per cycle from the head vectors into
+the 16-entry candidate queue, in order of offset and then bucket, across
+vector boundaries. Each entry holds the record offset e, the global end
+position, the bucket, the confirm hash, the 8 bytes that end at e and the
+tag, about 136 bits. When the queue is full the expander waits, the buffer
+fills, the credits run out and tready drops.
+
+2.5 Confirm lanes
+-----------------
+
+Each of the two lanes takes one candidate per cycle, the older one going to
+lane 0, reads its LIT replica at {bucket, confirm hash} and compares the
+candidate's own 8 bytes under the literal's length. The two lanes confirm up
+to 2 candidates per cycle against a sustained need of 1, so a burst at twice
+the candidate bound does not back up. Confirmed candidates leave as DFA jobs
+in candidate order, one per cycle, and a lane holds its result while the job
+stream is blocked. A job carries the record offset e, the tag, the rule, the
+start state, the global end position and the global replay start, which is
+the end position minus (e - r).
+
+2.6 History ring
+----------------
+
+The ring holds the last 4,096 bytes of the stream in four 128x64 two-port
+banks, interleaved by 8-byte word. Global position p lies in bank p[4:3], row
+p[11:5] and byte p[2:0]. Each beat writes 4 bytes, half a word, under the
+write mask. The four read ports serve only the DFA contexts. Each bank serves
+one read per cycle, the lower-numbered context first, and a read of the word
+that is written in the same cycle waits one cycle.
+
+Every unresolved item protects the oldest position it may still need, and the
+ring never overwrites a protected byte. The protected positions are set out
+below.
+
+=========================================  ==================================
+Item                                       Protected from
+=========================================  ==================================
+Beat in the skid or filter, or its vector  B - 71, with B its first byte
+Candidate in the expander, queue or lane   e - 71, with e its end position
+Queued or running DFA job                  Its replay start r
+=========================================  ==================================
+
+A job starts no earlier than e - (8 - 1) - 64 = e - 71, so the candidate's
+bound covers any literal entry it may read. A beat's candidates end at B or
+later, so B - 71 covers every candidate the beat can raise. Taking P as the
+oldest protected position, the writer holds a beat at W..W+3 while
+
+::
+
+  (W + 4 - P) mod 65536 > 4096
+
+The write of W..W+3 replaces the bytes at W - 4096 to W - 4093, and the rule
+keeps W - 4093 < P. An item made from another protects no older position
+than its source, and a new beat protects B - 71, just behind the writer. The
+minimum may therefore be taken over registered copies a few cycles old,
+provided that each item is counted from the edge that creates it until it
+resolves, with no cycle of gap as it passes from one unit to the next. A gap
+would let P jump forward while the writer waits at the limit.
+
+The following case shows the rule at work. The output is stalled, and the
+contexts and the four dispatch entries hold jobs with replay distance 0 from
+literals of length 8 ending at positions 1,000 to 1,003, so every job
+protects position 993 or later. A candidate ending at 1,003 waits in a lane,
+and its entry has length 8 and replay distance 64, so its job will start at
+932. Clean beats keep arriving. The figures with and without the candidate's
+own protection are given below.
+
+==================================  ====================  ====================
+Figure                              Jobs only             Jobs and candidate
+==================================  ====================  ====================
+Oldest protected position P         993                   932
+Last beat written, W                5,084                 5,024
+Newest old position replaced        991                   931
+Bytes the candidate's job loses     60 (932 to 991)       0
+==================================  ====================  ====================
+
+2.7 Dispatch and DFA contexts
+-----------------------------
+
+The dispatch queue holds 4 jobs. A free context takes the head job, an idle
+context before one that has room for a next job, and the lower-numbered one
+first. Each context holds its current job and the next, fetches history words
+into a 4-word buffer and looks up each byte's class a cycle before the
+transition. The transition loop is the DFA macro's read data, a 16-way select
+of the 8-bit next state by the registered class, and the macro's address
+pins. A state register copies the address on every active cycle, and the
+address mux holds it when the context must pause. After the last byte the
+accept flag is read, and an accepting job sends its record to the match FIFO.
+
+A job replays at most 72 bytes, since e - r + 1 <= E.len + 64. It takes one
+cycle per byte plus a fixed overhead O for taking the job, the first history
+word and the final accept lookup. The first two words of the next job are
+fetched while the current job runs, which keeps O within the budget below.
+
+::
+
+  T_job = (e - r + 1) + O <= 72 + 8 = 80 cycles
+
+N contexts finish at least N jobs in 80 cycles, while the stream brings 320
+bytes in that time. The sustained bound is one confirmed candidate per
+320 / N input bytes, 160 bytes for N = 2, 320 for N = 1 and about 107 for
+N = 3. The workload run reports the longest job in cycles.
+
+The loop has the following budget at SS, as an estimate from the macro's
+typical-only view. The macro gives its read data 218 ps after the clock
+(240 ps with the 10% derate) and needs 50 ps of setup (55 ps), and the clock
+uncertainty is 30 ps. That leaves 1,000 - 240 - 55 - 30 = 675 ps for the
+select, the hold mux and the wires between the macro's output and address
+pins, which sit on the same edge of the macro.
+
+2.8 Match output
+----------------
+
+The contexts' records enter a 4-entry match FIFO, the lower-numbered context
+first when two finish in one cycle. The head moves to the m_axis output
+register, which holds its record until m_axis_tready is 1. When the FIFO is
+full, a context holds its record and pauses, and the backpressure reaches
+ingress through the dispatch queue, the lanes and the credits.
+
+2.9 Control, table write and statistics
+---------------------------------------
+
+The AXI4-Lite slave and the registers run on ctl_clk. A commit or BIST start
+passes to the core as a level request, answered by a level acknowledge, after
+the refusal checks of the Jerash-SPF Interface, sections 5.4 and 5.5. The
+table writer sends one row per core cycle, with a write-valid flag announced a
+cycle ahead so that the root gates open in time, into every replica of the
+selected table. Status and the core counters are read by the control domain
+directly, over timed paths.
+
+3 Memories and sizes
+====================
+
+The macros are the kit's fakeram views, each behind a wrapper that holds the
+table-write and BIST muxes and holds its enables low while scan_en = 1. The
+kit's simulation models OR each write into the old word and the two-port
+model lacks its write mask, so the project's own models, with replacing
+writes under the mask, stand in for them in simulation. The macros are listed
+below.
+
+=============  ==================  =====  ============  ==========================
+Memory         Macro               Count  Size (um)     Contents
+=============  ==================  =====  ============  ==========================
+Hash table     fakeram_256x64      4      16.72 x 42.0  Mask, 8 buckets x 8 end
+                                                        offsets
+Literal store  fakeram_256x128     2      16.72 x 84.0  Literal entry
+History bank   fakeregfile_128x64  4      8.36 x 33.6   4 KB ring
+DFA table      fakeram_256x128     N      16.72 x 84.0  256 states x 16 classes
+=============  ==================  =====  ============  ==========================
+
+N is DFA_CONTEXTS, 2 as planned and 1 to 3 after trial synthesis, giving 11
+to 13 macros. The macros cover 9,551 um\ :sup:`2` at N = 2, and each context
+adds 1,404 um\ :sup:`2` and about 4,000 cells.
+
+The largest flop arrays are the beat-vector buffer (about 3,400 flops), the
+candidate queue (about 2,200), the CLASS and ACCEPT maps (1,280), the
+dispatch queue (416) and the match FIFO (256), with widths as estimates.
+
+The planned placed-cell budget per unit is given below. It is an estimate, to
+be replaced by the counts of the first synthesis, which should hold about
+39,000 cells before placement. The two arrays of the candidate queue unit
+already exceed its line, which the first synthesis sets afresh.
+
+==========================================  ============
+Unit                                        Cells
+==========================================  ============
+Ingress and filter                          7,500
+Candidate queue                             4,500
+Confirm, 2 lanes                            6,000
+History                                     2,000
+DFA, 2 contexts                             8,000
+Match output                                1,500
+Control and table write                     5,000
+BIST                                        4,000
+Clock gates and resets                      500
+Clock tree                                  700
+Hold buffers, macro inputs and scan shift   4,300
+Setup, slew and fanout repair               4,000
+Total                                       48,000
+==========================================  ============
+
+4 Clocks and clocking
+=====================
+
+The clocks are given below.
+
+=========  ====================================================  ======  ==========
+Clock      Source                                                Period  Modes
+=========  ====================================================  ======  ==========
+core_clk   Port core_clk                                         1.0 ns  func, bist
+ctl_clk    Port ctl_clk, a synchronous divide-by-two of the      2.0 ns  func, bist
+           chip clock, rising edges aligned with core_clk
+scan_clk   Both clock ports, from the chip clock controller      10 ns   shift
+=========  ====================================================  ======  ==========
+
+core_clk and ctl_clk are related and timed together, with no asynchronous
+crossing. Both trees are built to the same insertion delay, so every path
+between them has 1.0 ns, from a ctl_clk edge to the next core_clk edge or
+from a core_clk edge to the next ctl_clk edge. Requests and acknowledges
+between the domains are levels, so the phase of ctl_clk does not matter.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock, with 5%
+OCV on cells and nets and 10% on the typical-only macro views. Setup is closed
+at SS (0.63 V, 100 C) and hold at SS and FF.
+
+Each unit has exactly one root clock gate (ICGx2_ASAP7_75t_R behind a
+wrapper) just inside the clock entry, and every flop of the unit is clocked
+from it. Synthesis infers leaf gates on register enables. Root gates see the
+clock a full insertion delay before the flops they stop, so each root enable
+is a register clocked by the root clock and placed beside its gate. Its input
+is
+
+::
+
+  enable_next = reset | table write pending | BIST active
+              | upstream valid_next | own busy_next
+
+where valid_next is the value the producer's valid takes after the next edge,
+so the gate opens on the edge at which the data lands. A consumer's ready is
+qualified by its own enable register. The path into an enable register
+starts at a unit's flops, which the clock reaches one insertion delay
+D_ins after the root, and ends at the root, so it has
+
+::
+
+  T - D_ins - uncertainty - t_cq - t_setup  =  1,000 - 200 - 30 - 70 = 700 ps
+
+with D_ins planned at 200 ps and 70 ps for the flops, both figures to be
+replaced by the measured insertion delay after clock tree synthesis.
+
+The ungated flops are the ingress skid, the AXI4-Lite handshake registers,
+the root enable registers and the reset synchronizers. They come to about 200
+of some 11,000 planned flops, an estimate, against the 5% that the 95% target
+allows.
+
+5 Resets
+========
+
+Each domain has its own reset pin (core_rst_n, ctl_rst_n, active low). The
+pin passes through a two-flop synchronizer in its own domain for both
+assertion and release, and the synchronizer output is the domain's
+synchronous active-high reset. No flop has an asynchronous clear, and every
+path from the synchronizer output is timed. In test_mode the raw pin replaces
+the synchronizer output. Every ready and valid output of a domain is gated
+after its register by the synchronizer output, so a port is closed from the
+edge at which the reset begins. Every root enable includes the reset, so the
+gates are open while a domain is in reset.
+
+A core reset alone clears all work in flight, the counters and the BIST
+status, and the next accepted beat starts a new record. The table macros and
+the CLASS and ACCEPT flops have no reset and keep their contents, so traffic
+resumes without a reload. The control domain keeps running, reads the core's
+synchronizer output as STATUS.CORE_RESET on a timed path, and refuses commits
+and BIST starts.
+
+A control reset alone returns the registers to their reset values and drops
+any AXI4-Lite transfer in progress. CTRL becomes 0, so ingress stops at the
+next record end and the core drains. The tables, counters and BIST status
+are held in the core domain and are kept.
+
+6 Modes
+=======
+
+Three modes are timed, with the case analysis given below.
+
+======  ===================  =================================================
+Mode    Clocks               Case analysis
+======  ===================  =================================================
+func    core_clk, ctl_clk    test_mode 0, scan_en 0, BIST select register 0
+bist    core_clk, ctl_clk    test_mode 0, scan_en 0, BIST select register 1
+shift   scan_clk             test_mode 1, scan_en 1
+======  ===================  =================================================
+
+The BIST select register drives the wrapper muxes. In func mode the table
+write and read paths of the macros are timed, and in bist mode the BIST
+paths. In shift mode every clock gate passes the clock on its test enable,
+the reset synchronizers are bypassed and the macros are held disabled.
+
+7 Port budgets
+==============
+
+Every port is registered at the boundary. Port delays count from the mean
+clock arrival at the port registers, and the time left inside the block is
+the period less the external delay and the 30 ps of uncertainty. The budgets
+are given below.
+
+======  ==============================  ========  ================  ==========
+Edge    Ports                           Clock     External delay    Inside
+======  ==============================  ========  ================  ==========
+West    s_axis inputs                   core_clk  400 ps input      570 ps
+West    s_axis_tready                   core_clk  400 ps output     570 ps
+East    m_axis outputs                  core_clk  500 ps output     470 ps
+East    m_axis_tready                   core_clk  500 ps input      470 ps
+North   s_axil inputs and outputs       ctl_clk   1,000 ps          970 ps
+South   scan_in, scan_out, scan_en      scan_clk  400 ps            9,570 ps
+======  ==============================  ========  ================  ==========
+
+Minimum delays are 0, which gives no hold credit outside the block. Inputs
+are driven by BUFx4_ASAP7_75t_L and outputs loaded with 10 fF. The clocks,
+resets and test_mode sit on the south edge and are asynchronous or static.
+
+8 Floorplan
+===========
+
+The outline is portrait, because the two 84 um DFA tables stack on the east
+edge with a gap between them for the match output. It follows from the
+synthesized cell area, the macro area and 53% utilization, with an aspect
+ratio of at most 1.3.
+
+::
+
+  core area = (cells + macros) / 0.53 = (5,000 + 9,551) / 0.53 = 27,455 um2
+  146 x 188 um = 27,448 um2,   aspect 188 / 146 = 1.29
+
+The outline is set from the first synthesis and fixed at RTL freeze. Until
+then the figures below are the planned ones.
+
+==========================  ==================  =========
+Figure                      Value               Status
+==========================  ==================  =========
+Synthesized cell area       5,000 um\ :sup:`2`  planned
+Macro area (N = 2)          9,551 um\ :sup:`2`  planned
+Utilization                 53%                 planned
+Core                        146 x 188 um        planned
+Aspect ratio                1.29                planned
+==========================  ==================  =========
+
+The macro groups are placed as given below, west to east along the data flow.
+
+===================  ============================================  ======================
+Group                Place                                         Pins face
+===================  ============================================  ======================
+H0 to H3             2 x 2 cluster flush with the west edge, a     A central vertical
+                     gap of 14 um or more at mid-height for the    channel with the
+                     ingress path                                  shift-or
+L0, L1               West of centre, L0 flush with the north       East, to their lanes
+                     edge and L1 with the south edge
+B0 to B3             2 x 2 cluster at the centre                   A central channel
+                                                                   shared by the write
+                                                                   path and the contexts
+D0, D1               Flush with the east edge, D0 at the north     West, to their
+                     corner and D1 at the south corner             contexts
+===================  ============================================  ======================
+
+Every pin of the kit's macros lies on its west side at R0, so H0, H2, L0, L1,
+B0 and B2 are mirrored (MY) and the rest stay at R0. No macro is rotated. Each
+macro lies flush with the core edge or 14 um or more from it, since narrower
+rows beside a macro get no tap cells. A third DFA table does not fit on the
+east edge, so N = 3 needs a new outline.
+
+The pins are placed on the edges given below, on M4 for the east and west
+edges and M5 for the north and south edges.
+
+======  =====================================  ====  ============================
+Edge    Ports                                  Pins  Room
+======  =====================================  ====  ============================
+West    s_axis                                 55    Gap at mid-height of the
+                                                     hash cluster
+East    m_axis                                 67    20 um gap between D0 and D1
+North   s_axil                                 98    About 112 um between L0 and
+                                                     D0
+South   Clocks, resets, test_mode, scan        38    Whole edge
+======  =====================================  ====  ============================
+
+At four M4 tracks (0.19 um) a pin, the 67 east pins take 13 um of the 20 um
+gap. The root clock gates and their enable registers sit just inside the
+south edge at the clock entry.
+
+9 Power
+=======
+
+9.1 Load cases
+--------------
+
+Power is measured at TT from the activity of the routed netlist with
+extracted parasitics. Full load is the workload run, at 4 bytes per cycle
+with candidates evenly spaced just under both bounds and every DFA context
+busy. Partial load is the same stream at 25% tvalid duty. Idle is the stream
+stalled, the control port quiet and the clocks running, after the engine has
+drained. Standard-cell power must be at most 15% of full load at idle and at
+most 40% at partial load. At idle every root gate is closed and no macro is
+enabled, since macro enables are asserted only in cycles that read or write.
+
+9.2 Macro power
+---------------
+
+Macro power is taken at 256x64 3.0 mW, 256x128 5.0 mW and 128x64 two-port
+3.5 mW at full enable, scaled by enable duty in the workload. At full enable
+the 12 macros draw
+
+::
+
+  4 x 3.0 + 4 x 5.0 + 4 x 3.5 = 46 mW
+
+which is about 1.7 W/mm\ :sup:`2` over the planned core. The literal stores
+and DFA tables share one master, so both take the higher duty of the two.
+
+9.3 Power grid and IR drop
+--------------------------
+
+The static drop limit is 3% per rail at 1.25 times full-load power. Static
+drop is linear in current, so the limit at the full-load workload is
+
+::
+
+  3% / 1.25 = 2.4%,   2.4% x 0.7 V = 16.8 mV per rail
+
+The block is one level with bumps over it, so it holds the whole of this
+budget. Bumps sit on a 50 um grid at (25 + 50 i, 25 + 50 j) um from the die
+origin, VDD and VSS in a checkerboard, landing on M9. Over the planned
+outline that gives 12 sites, 6 per rail, and the macros alone at full enable
+draw 46 mW / 0.7 V = 66 mA per rail, or 11 mA per bump. Each bump feeds the
+M9 straps under its landing pad, taken as 20 um square, which chip
+integration is to confirm. The grid runs from the M1 and M2 rails through M5
+and M6 straps, joined to the macros' M4 pins, to a dense M8 and M9 mesh sized
+against 16.8 mV. Signals route on M1 to M7 only. The drop is first run on the
+placed database and then on every routed one.
+
+9.4 Macro hold
+--------------
+
+The macro views give 50 ps of hold on every input at their single typical
+corner, and the same view serves SS and FF. With the 10% derate every macro
+input needs 55 ps of hold at every corner, and with the 8 ps hold uncertainty
+a path into a macro needs 63 ps beyond the skew between its clocks. These
+figures are estimates until the macros have views per corner. The macro clock
+pins are skewed early against the flops that drive them, the shared write
+buses get their hold delay before they fan out to the replicas, and the
+channels leave room for the remaining buffers.
+
+10 Test
+=======
+
+The design has full scan. Flops are swapped for SDFHx1 scan flops after the
+floorplan and stitched by location after global placement into K = 16 balanced
+chains of at most 800 flops each, with core_clk and ctl_clk flops on separate
+chains. The planned 11,000 flops give about 690 a chain. Every functional flop
+uses a synchronous reset, since the kit's scan flops have none. The four
+reset-synchronizer flops are the only flops outside the chains. Clock gates
+take scan_en on their test enable, and the macro wrappers hold the macro
+enables low during shift. A simulation shifts a pattern through every chain.
+
+Memory BIST is written in RTL and runs at core_clk. It runs a March C-
+sequence (10 operations per word) on every macro in parallel, covering every
+word and bit, with the history banks written through their write ports and
+read through their read ports. A run takes about 2,600 cycles (2.6 us). It
+starts from the control port only on a drained engine, leaves TABLES_VALID
+clear and reports a fail bit per macro. It is shown working in simulation of
+the routed netlist, and an injected macro fault is shown to set its fail bit.
+
+11 Sign-off
+===========
+
+The block is signed off by the installed ``signoff`` command, configured in
+signoff/, together with the project's own scripts for the targets that the
+command does not measure. The targets and their checks are given below.
+
+======================================================  =====================
+Target                                                  Checked by
+======================================================  =====================
+Setup and hold in every mode at SS and FF, 5% OCV       Sign-off command
+Static IR drop at most 2.4% per rail at full load       Sign-off command
+Workload rate at least 4.0 bytes per cycle              Sign-off command
+SLVT at most 32% of cells                               Project script
+Idle standard-cell power at most 15% of full load       Project script
+Partial-load power at most 40% of full load             Project script
+At least 95% of flops behind clock gates                Project script
+No macro enabled on an idle cycle                       Project script
+Utilization, outline, pin sides and chains              Project script
+Insertion delay and skew                                Project script
+Scan shift through every chain                          Project script
+No control output unknown after reset (four states)     Project script
+======================================================  =====================
+
+The testbench runs, and the findings each one covers, are listed in the
+Jerash-SPF Design Review.
