@@ -1,0 +1,421 @@
+// ============================================================================
+// jspf_confirm.sv
+// Two literal-confirm lanes and the job output buffer
+// ============================================================================
+
+module jspf_confirm #(
+  parameter int JOB_DEPTH = 6
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         tw_valid,
+  input  logic         tw_valid_next,
+  input  logic [2:0]   tw_table,
+  input  logic [7:0]   tw_addr,
+  input  logic [127:0] tw_data,
+
+  input  logic         bist_active,
+  input  logic         bist_run_next,
+  input  logic         bist_en,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [127:0] bist_wdata,
+  output logic [255:0] bist_lit_rd_data,
+
+  input  logic [1:0]   in_available,
+  input  logic         in_valid_next,
+  output logic [1:0]   in_count,
+  input  logic [2:0]   in_bucket   [2],
+  input  logic [4:0]   in_hash     [2],
+  input  logic [63:0]  in_bytes    [2],
+  input  logic [15:0]  in_position [2],
+  input  logic [31:0]  in_offset   [2],
+  input  logic [15:0]  in_tag      [2],
+
+  output logic         job_valid,
+  output logic         job_valid_next,
+  input  logic         job_ready,
+  output logic [15:0]  job_end_pos,
+  output logic [15:0]  job_start_pos,
+  output logic [31:0]  job_offset,
+  output logic [15:0]  job_tag,
+  output logic [15:0]  job_rule,
+  output logic [7:0]   job_state,
+
+  output logic         oldest_valid,
+  output logic [15:0]  oldest_position,
+  output logic         empty,
+  output logic         stat_confirmed
+);
+
+  localparam int JOB_INDEX_BITS = $clog2(JOB_DEPTH);
+  localparam int JOB_COUNT_BITS = $clog2(JOB_DEPTH + 1);
+
+  // ---------------------------------------------------------------------------
+  // Root clock gate
+  // ---------------------------------------------------------------------------
+
+  logic enable;
+  logic enable_next;
+  logic gated_clk;
+
+  jspf_root_gate u_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (enable_next),
+    .enable      (enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Issue, reserving a job entry for every candidate in flight
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  stage1_valid;
+  logic [1:0]  stage2_valid;
+  logic [1:0]  stage3_valid;
+
+  logic [JOB_COUNT_BITS-1:0] job_count;
+  logic [JOB_COUNT_BITS+1:0] reserved;
+  logic [JOB_COUNT_BITS+1:0] issue_room;
+  logic [1:0]                issue;
+
+  always_comb begin
+    reserved = {2'b00, job_count};
+    for (int l = 0; l < 2; l++) begin
+      reserved = reserved + {{(JOB_COUNT_BITS+1){1'b0}}, stage1_valid[l]};
+      reserved = reserved + {{(JOB_COUNT_BITS+1){1'b0}}, stage2_valid[l]};
+      reserved = reserved + {{(JOB_COUNT_BITS+1){1'b0}}, stage3_valid[l]};
+    end
+    issue_room = (JOB_COUNT_BITS+2)'(JOB_DEPTH) - reserved;
+
+    if (!enable) begin
+      issue = 2'd0;
+    end else if (issue_room >= (JOB_COUNT_BITS+2)'(2)) begin
+      issue = in_available;
+    end else if ((issue_room == (JOB_COUNT_BITS+2)'(1)) && (in_available != 2'd0)) begin
+      issue = 2'd1;
+    end else begin
+      issue = 2'd0;
+    end
+  end
+
+  assign in_count = issue;
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: literal-store address
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]  stage1_bucket   [2];
+  logic [4:0]  stage1_hash     [2];
+  logic [63:0] stage1_bytes    [2];
+  logic [15:0] stage1_position [2];
+  logic [31:0] stage1_offset   [2];
+  logic [15:0] stage1_tag      [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage1_valid <= 2'b00;
+    end else begin
+      stage1_valid <= {issue == 2'd2, issue != 2'd0};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (issue > 2'(l)) begin
+        stage1_bucket[l]   <= in_bucket[l];
+        stage1_hash[l]     <= in_hash[l];
+        stage1_bytes[l]    <= in_bytes[l];
+        stage1_position[l] <= in_position[l];
+        stage1_offset[l]   <= in_offset[l];
+        stage1_tag[l]      <= in_tag[l];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Literal store replicas, one per lane
+  // ---------------------------------------------------------------------------
+
+  logic         literal_write;
+  logic [127:0] literal_read [2];
+
+  assign literal_write = tw_valid & (tw_table == 3'd1);
+
+  jspf_sram_256x128 u_lit0 (
+    .clk         (gated_clk),
+    .scan_en     (scan_en),
+    .rd_en       (stage1_valid[0]),
+    .rd_addr     ({stage1_bucket[0], stage1_hash[0]}),
+    .rd_data     (literal_read[0]),
+    .tw_en       (literal_write),
+    .tw_addr     (tw_addr),
+    .tw_data     (tw_data),
+    .bist_active (bist_active),
+    .bist_en     (bist_en),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata)
+  );
+
+  jspf_sram_256x128 u_lit1 (
+    .clk         (gated_clk),
+    .scan_en     (scan_en),
+    .rd_en       (stage1_valid[1]),
+    .rd_addr     ({stage1_bucket[1], stage1_hash[1]}),
+    .rd_data     (literal_read[1]),
+    .tw_en       (literal_write),
+    .tw_addr     (tw_addr),
+    .tw_data     (tw_data),
+    .bist_active (bist_active),
+    .bist_en     (bist_en),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata)
+  );
+
+  assign bist_lit_rd_data = {literal_read[1], literal_read[0]};
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: compare against the literal entry
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] stage2_bytes        [2];
+  logic [15:0] stage2_position     [2];
+  logic [15:0] stage2_record_start [2];
+  logic [31:0] stage2_offset       [2];
+  logic [15:0] stage2_tag          [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage2_valid <= 2'b00;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (stage1_valid[l]) begin
+        stage2_bytes[l]        <= stage1_bytes[l];
+        stage2_position[l]     <= stage1_position[l];
+        stage2_record_start[l] <= stage1_position[l] - stage1_offset[l][15:0];
+        stage2_offset[l]       <= stage1_offset[l];
+        stage2_tag[l]          <= stage1_tag[l];
+      end
+    end
+  end
+
+  logic [1:0] confirmed;
+  logic [6:0] span  [2];
+  logic [1:0] short_replay;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [3:0] length;
+      logic [6:0] replay;
+      logic [6:0] distance;
+      logic       length_ok;
+      logic       reach_ok;
+      logic       bytes_ok;
+      length    = literal_read[l][67:64];
+      replay    = literal_read[l][98:92];
+      length_ok = (length != 4'd0) & (length <= 4'd8);
+
+      // bytes under the length
+      bytes_ok = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if ((4'(i) < length) && (stage2_bytes[l][8*i +: 8] != literal_read[l][8*i +: 8])) begin
+          bytes_ok = 1'b0;
+        end
+      end
+
+      // e >= length - 1
+      reach_ok = (stage2_offset[l][31:4] != 28'd0) | ({1'b0, stage2_offset[l][3:0]} >= ({1'b0, length} - 5'd1));
+
+      // replay start distance
+      distance = (replay > 7'd64) ? 7'd64 : replay;
+      span[l]  = {3'd0, length} - 7'd1 + distance;
+      short_replay[l] = (stage2_offset[l][31:7] == 25'd0) & (stage2_offset[l][6:0] < span[l]);
+
+      confirmed[l] = stage2_valid[l] & length_ok & bytes_ok & reach_ok;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: replay start and job write
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] stage3_position     [2];
+  logic [15:0] stage3_record_start [2];
+  logic [6:0]  stage3_span         [2];
+  logic [1:0]  stage3_short;
+  logic [31:0] stage3_offset       [2];
+  logic [15:0] stage3_tag          [2];
+  logic [15:0] stage3_rule         [2];
+  logic [7:0]  stage3_state        [2];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage3_valid <= 2'b00;
+    end else begin
+      stage3_valid <= confirmed;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (confirmed[l]) begin
+        stage3_position[l]     <= stage2_position[l];
+        stage3_record_start[l] <= stage2_record_start[l];
+        stage3_span[l]         <= span[l];
+        stage3_short[l]        <= short_replay[l];
+        stage3_offset[l]       <= stage2_offset[l];
+        stage3_tag[l]          <= stage2_tag[l];
+        stage3_rule[l]         <= literal_read[l][83:68];
+        stage3_state[l]        <= literal_read[l][91:84];
+      end
+    end
+  end
+
+  logic [15:0] start_position [2];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      start_position[l] = stage3_short[l] ? stage3_record_start[l]
+                                          : stage3_position[l] - {9'd0, stage3_span[l]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Job buffer
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] job_entry_end    [JOB_DEPTH];
+  logic [15:0] job_entry_start  [JOB_DEPTH];
+  logic [31:0] job_entry_offset [JOB_DEPTH];
+  logic [15:0] job_entry_tag    [JOB_DEPTH];
+  logic [15:0] job_entry_rule   [JOB_DEPTH];
+  logic [7:0]  job_entry_state  [JOB_DEPTH];
+
+  logic [JOB_INDEX_BITS-1:0] job_write_index;
+  logic [JOB_INDEX_BITS-1:0] job_read_index;
+  logic [JOB_COUNT_BITS-1:0] job_count_next;
+  logic [1:0]                job_push;
+  logic                      job_pop;
+  logic [JOB_INDEX_BITS-1:0] lane_index [2];
+
+  function automatic logic [JOB_INDEX_BITS-1:0] advance(input logic [JOB_INDEX_BITS-1:0] index,
+                                                        input logic [1:0] step);
+    logic [JOB_INDEX_BITS:0] sum;
+    sum = {1'b0, index} + {{(JOB_INDEX_BITS-1){1'b0}}, step};
+    if (sum >= (JOB_INDEX_BITS+1)'(JOB_DEPTH)) begin
+      sum = sum - (JOB_INDEX_BITS+1)'(JOB_DEPTH);
+    end
+    advance = sum[JOB_INDEX_BITS-1:0];
+  endfunction
+
+  assign job_push       = {1'b0, stage3_valid[0]} + {1'b0, stage3_valid[1]};
+  assign job_pop        = job_valid & job_ready;
+  assign job_count_next = job_count + {{(JOB_COUNT_BITS-2){1'b0}}, job_push} - {{(JOB_COUNT_BITS-1){1'b0}}, job_pop};
+  assign lane_index[0]  = job_write_index;
+  assign lane_index[1]  = advance(job_write_index, {1'b0, stage3_valid[0]});
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      job_write_index <= '0;
+      job_read_index  <= '0;
+      job_count       <= '0;
+    end else begin
+      job_write_index <= advance(job_write_index, job_push);
+      job_read_index  <= advance(job_read_index, {1'b0, job_pop});
+      job_count       <= job_count_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (stage3_valid[l]) begin
+        job_entry_end[lane_index[l]]    <= stage3_position[l];
+        job_entry_start[lane_index[l]]  <= start_position[l];
+        job_entry_offset[lane_index[l]] <= stage3_offset[l];
+        job_entry_tag[lane_index[l]]    <= stage3_tag[l];
+        job_entry_rule[lane_index[l]]   <= stage3_rule[l];
+        job_entry_state[lane_index[l]]  <= stage3_state[l];
+      end
+    end
+  end
+
+  assign job_valid      = job_count != '0;
+  // registered terms only, may lead job_valid by a cycle
+  assign job_valid_next = (job_count != '0) | (stage3_valid != 2'b00);
+  assign job_end_pos    = job_entry_end[job_read_index];
+  assign job_start_pos  = job_entry_start[job_read_index];
+  assign job_offset     = job_entry_offset[job_read_index];
+  assign job_tag        = job_entry_tag[job_read_index];
+  assign job_rule       = job_entry_rule[job_read_index];
+  assign job_state      = job_entry_state[job_read_index];
+
+  assign stat_confirmed = job_pop;
+
+  // ---------------------------------------------------------------------------
+  // Hand-off hold for the history guard
+  // ---------------------------------------------------------------------------
+
+  // A job stays protected for three cycles after it leaves, so the guard has
+  // no gap while the receiving side registers its oldest position.
+  logic [1:0]  handoff_age;
+  logic [15:0] handoff_position;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      handoff_age <= 2'd0;
+    end else if (job_pop) begin
+      handoff_age <= 2'd3;
+    end else if (handoff_age != 2'd0) begin
+      handoff_age <= handoff_age - 2'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (job_pop) begin
+      handoff_position <= job_end_pos;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Oldest item, gate enable, empty
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    oldest_valid    = 1'b1;
+    oldest_position = handoff_position;
+    if (handoff_age != 2'd0) begin
+      oldest_position = handoff_position;
+    end else if (job_valid) begin
+      oldest_position = job_end_pos;
+    end else if (stage3_valid != 2'b00) begin
+      oldest_position = stage3_valid[0] ? stage3_position[0] : stage3_position[1];
+    end else if (stage2_valid != 2'b00) begin
+      oldest_position = stage2_position[0];
+    end else if (stage1_valid != 2'b00) begin
+      oldest_position = stage1_position[0];
+    end else begin
+      oldest_valid = 1'b0;
+    end
+  end
+
+  // Registered terms only: every state that can be non-idle after the next
+  // edge follows from one of them.
+  assign enable_next = rst | tw_valid_next | bist_run_next | in_valid_next
+                     | (stage1_valid != 2'b00) | (stage2_valid != 2'b00) | (stage3_valid != 2'b00)
+                     | (job_count != '0) | (handoff_age > 2'd1);
+
+  assign empty = (job_count == '0) & (stage1_valid == 2'b00) & (stage2_valid == 2'b00)
+               & (stage3_valid == 2'b00);
+
+endmodule
