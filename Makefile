@@ -1,0 +1,94 @@
+# ==============================================================================
+# Makefile  Build, check and sign off jerash_spf
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP      := jerash_spf
+THREADS  := 8
+BUILD    := build
+CONFIG   := signoff/$(TOP).toml
+PYTHON   := python3
+
+# Platform files of the kit, from the installed flow scripts
+export FLOW_HOME ?= /opt/orfs/flow
+
+# ---------------------------------------------------------------- sources
+# design.json lists the RTL and the bench; every stage reads them from there.
+design_field = $(shell $(PYTHON) -c "import json, shlex; d = json.load(open('design.json')); print($(1))")
+
+RTL_FILES   := $(call design_field,' '.join(d['files']))
+BENCH_TOP   := $(call design_field,d['bench']['top'])
+BENCH_FILES := $(call design_field,' '.join(d['bench']['files']))
+BENCH_RUNS  := $(call design_field,' '.join(shlex.quote(words) for words in d['bench']['plusargs']))
+PERIOD_NS   := $(call design_field,d['clocks'][0]['period_ns'])
+
+# ---------------------------------------------------------------- constraints
+# The flow file serves synthesis and layout, with scan_en and the BIST select
+# left free; sign-off reads one file for each mode.
+FLOW_SDC  := constraints/$(TOP)_flow.sdc
+SDC_PARTS := $(foreach part,io bist_select reset_pins,constraints/$(TOP)_$(part).sdc)
+MODE_SDC  := $(foreach mode,func bist shift,constraints/$(TOP)_$(mode).sdc)
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+
+# ---------------------------------------------------------------- stamps
+# A stage runs again when the content of its inputs changes, not their dates:
+# its stamp holds a hash of the files and words named, and is rewritten only
+# when that hash changes. content_stamp FILES, COMMANDS
+define content_stamp
+@mkdir -p $(@D)
+@{ $(2) sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------- stages
+.PHONY: all synth sim equiv equiv-synth signoff ci floorplan place cts route final check-floorplan
+all: synth
+
+include tools/tools.mk
+
+ifeq ($(wildcard tools/layout.mk),)
+floorplan place cts route final check-floorplan:
+	@echo "$@: the layout stages (tools/layout.mk) are not in this checkout" >&2
+	@exit 1
+else
+include tools/layout.mk
+endif
+
+PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
+PLACED_DEF     ?= $(BUILD)/place/$(TOP).def
+
+$(eval $(call equiv_job,synth,$(SYNTH_NETLIST)))
+$(eval $(call equiv_job,place,$(PLACED_NETLIST)))
+
+synth: $(SYNTH_NETLIST)
+
+sim: $(SIM_RESULT)
+	@cat $<
+
+equiv-synth: $(BUILD)/equiv/synth/pass
+
+equiv: $(BUILD)/equiv/place/pass
+
+# ---------------------------------------------------------------- sign-off
+signoff: final
+	signoff run $(CONFIG)
+
+# ---------------------------------------------------------------- CI
+# The sources' checks, synthesis and the layout through global placement,
+# equivalence of the placed netlist, the early sign-off on the placed
+# database and the floorplan and scan targets. Any failure stops it.
+ci: tools-check
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/ci/function
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/early
+	$(MAKE) check-floorplan
