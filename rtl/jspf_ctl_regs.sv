@@ -161,7 +161,10 @@ module jspf_ctl_regs
         write_resp   = RESP_SLVERR;
       end else begin
         case (aw_addr)
-          ADDR_CTRL,
+          ADDR_CTRL: begin
+            write_finish = 1'b1;
+            write_resp   = bist_busy ? RESP_SLVERR : RESP_OKAY;
+          end
           ADDR_TBL_SELECT,
           ADDR_TBL_ADDR,
           ADDR_TBL_COUNT,
@@ -298,8 +301,10 @@ module jspf_ctl_regs
       if (write_start & w_strobe_ok) begin
         case (aw_addr)
           ADDR_CTRL: begin
-            ctl_enable       <= w_data[0];
-            ctl_tables_valid <= w_data[1];
+            if (!bist_busy) begin
+              ctl_enable       <= w_data[0];
+              ctl_tables_valid <= w_data[1];
+            end
           end
           ADDR_TBL_SELECT: tbl_select       <= w_data[2:0];
           ADDR_TBL_ADDR:   tbl_addr         <= w_data[7:0];
