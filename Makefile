@@ -62,6 +62,9 @@ else
 include tools/layout.mk
 endif
 
+include checks/checks.mk
+-include checks/figures.mk
+
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 PLACED_DEF     ?= $(BUILD)/place/$(TOP).def
 
@@ -92,3 +95,4 @@ ci: tools-check
 	$(MAKE) equiv
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/ci/early
 	$(MAKE) check-floorplan
+	$(MAKE) checks-rtl checks-place

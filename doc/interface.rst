@@ -25,8 +25,8 @@ core_rst_n         in   1      async      Core domain reset, active low
 ctl_rst_n          in   1      async      Control domain reset, active low
 test_mode          in   1      static     0 in function
 scan_en            in   1                 Scan shift enable, 0 in function
-scan_in            in   16                Scan chain inputs
-scan_out           out  16                Scan chain outputs
+scan_in            in   18                Scan chain inputs
+scan_out           out  18                Scan chain outputs
 s_axis_tdata       in   32     core_clk   Bits 7:0 hold the first byte of the beat
 s_axis_tkeep       in   4      core_clk   Byte qualifiers
 s_axis_tlast       in   1      core_clk   Last beat of a record
@@ -344,7 +344,11 @@ and ends at the second edge after the pin rises. Transfers completed at or
 before the edge at which it begins are accepted normally. After that edge and
 until the reset ends, every ready and valid output of the domain is 0, so no
 transfer is accepted. In test_mode the raw pin acts at once in place of the
-synchronizer.
+synchronizer. A reset pin must stay low for at least 4 cycles of its domain's
+clock, because the gated units and the other domain see the reset only when
+the synchronizer output is high for 2 cycles or more. STATUS.DRAINED reads 0
+while the core domain is in reset. The response codes s_axil_bresp and
+s_axil_rresp are defined only while their valid is 1.
 
 A core reset alone loses all work in flight and every match not yet
 transferred, and clears the counters and the BIST status. The tables, CLASS

@@ -540,9 +540,11 @@ channels leave room for the remaining buffers.
 =======
 
 The design has full scan. Flops are swapped for SDFHx1 scan flops after the
-floorplan and stitched by location after global placement into K = 16 balanced
+floorplan and stitched by location after global placement into K = 18
 chains of at most 800 flops each, with core_clk and ctl_clk flops on separate
-chains. The planned 11,000 flops give about 690 a chain. Every functional flop
+chains. The first synthesis gave 12,908 scan flops, 12,663 on core_clk and 245
+on ctl_clk. The plan's 16 chains would need 845 flops a chain, so K was raised
+to 18: 17 core_clk chains of at most 745 flops and one ctl_clk chain. Every functional flop
 uses a synchronous reset, since the kit's scan flops have none. The four
 reset-synchronizer flops are the only flops outside the chains. Clock gates
 take scan_en on their test enable, and the macro wrappers hold the macro

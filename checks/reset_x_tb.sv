@@ -1,0 +1,47 @@
+// =============================================================================
+// reset_x_tb.sv
+// No unknown control output after both resets
+// =============================================================================
+
+module reset_x_tb;
+
+  `include "bench_common.svh"
+
+  localparam int RESET_CTL_CYCLES = 6;
+  localparam int AFTER_CTL_CYCLES = 32;
+
+  bit     watching = 1'b0;
+  longint samples  = 0;
+
+  // Control outputs, one bit each
+  wire [13:0] control = {s_axis_tready, m_axis_tvalid, m_axis_tlast,
+                         s_axil_awready, s_axil_wready, s_axil_arready,
+                         s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp};
+
+  // Sampled in the middle of each core cycle
+  always @(negedge core_clk) begin
+    if (watching) begin
+      samples++;
+      if ($isunknown(control)) begin
+        check_fail($sformatf("control output unknown: tready %b m_tvalid %b m_tlast %b awready %b wready %b arready %b bvalid %b rvalid %b bresp %b rresp %b",
+                             s_axis_tready, m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready,
+                             s_axil_arready, s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp));
+      end
+    end
+  end
+
+  initial begin
+    // Synchronizer output from the second edge, registers reset at the third
+    ctl_step(3);
+    watching = 1'b1;
+    ctl_step(RESET_CTL_CYCLES);
+    core_rst_n = 1'b1;
+    ctl_rst_n  = 1'b1;
+    ctl_step(AFTER_CTL_CYCLES);
+    watching = 1'b0;
+    $display("CHECK PASS reset_x: %0d samples of %0d control outputs known, in reset and %0d control cycles after",
+             samples, $bits(control), AFTER_CTL_CYCLES);
+    $finish;
+  end
+
+endmodule
