@@ -50,7 +50,6 @@ module jspf_confirm #(
   output logic         stat_confirmed
 );
 
-  localparam int JOB_INDEX_BITS = $clog2(JOB_DEPTH);
   localparam int JOB_COUNT_BITS = $clog2(JOB_DEPTH + 1);
 
   // ---------------------------------------------------------------------------
@@ -186,7 +185,8 @@ module jspf_confirm #(
 
   logic [63:0] stage2_bytes        [2];
   logic [15:0] stage2_position     [2];
-  logic [15:0] stage2_record_start [2];
+  logic [7:0]  stage2_start_low    [2];
+  logic [1:0]  stage2_start_borrow;
   logic [31:0] stage2_offset       [2];
   logic [15:0] stage2_tag          [2];
 
@@ -203,16 +203,17 @@ module jspf_confirm #(
       if (stage1_valid[l]) begin
         stage2_bytes[l]        <= stage1_bytes[l];
         stage2_position[l]     <= stage1_position[l];
-        stage2_record_start[l] <= stage1_position[l] - stage1_offset[l][15:0];
+        {stage2_start_borrow[l], stage2_start_low[l]} <= {1'b0, stage1_position[l][7:0]} - {1'b0, stage1_offset[l][7:0]};
         stage2_offset[l]       <= stage1_offset[l];
         stage2_tag[l]          <= stage1_tag[l];
       end
     end
   end
 
-  logic [1:0] confirmed;
-  logic [6:0] span  [2];
-  logic [1:0] short_replay;
+  logic [1:0]  confirmed;
+  logic [6:0]  span  [2];
+  logic [1:0]  short_replay;
+  logic [15:0] record_start [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -243,6 +244,11 @@ module jspf_confirm #(
       short_replay[l] = (stage2_offset[l][31:7] == 25'd0) & (stage2_offset[l][6:0] < span[l]);
 
       confirmed[l] = stage2_valid[l] & length_ok & bytes_ok & reach_ok;
+
+      // Record start in two byte halves, the borrow registered between them,
+      // so that no stage holds a 16-bit carry chain.
+      record_start[l][7:0]  = stage2_start_low[l];
+      record_start[l][15:8] = stage2_position[l][15:8] - stage2_offset[l][15:8] - {7'd0, stage2_start_borrow[l]};
     end
   end
 
@@ -251,6 +257,7 @@ module jspf_confirm #(
   // ---------------------------------------------------------------------------
 
   logic [15:0] stage3_position     [2];
+  logic [8:0]  stage3_upper_less   [2];
   logic [15:0] stage3_record_start [2];
   logic [6:0]  stage3_span         [2];
   logic [1:0]  stage3_short;
@@ -271,7 +278,8 @@ module jspf_confirm #(
     for (int l = 0; l < 2; l++) begin
       if (confirmed[l]) begin
         stage3_position[l]     <= stage2_position[l];
-        stage3_record_start[l] <= stage2_record_start[l];
+        stage3_upper_less[l]   <= stage2_position[l][15:7] - 9'd1;
+        stage3_record_start[l] <= record_start[l];
         stage3_span[l]         <= span[l];
         stage3_short[l]        <= short_replay[l];
         stage3_offset[l]       <= stage2_offset[l];
@@ -282,12 +290,17 @@ module jspf_confirm #(
     end
   end
 
+  // The span is below 128, so the end position minus the span is a 7-bit
+  // subtract whose borrow picks the upper bits or their registered decrement.
   logic [15:0] start_position [2];
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      start_position[l] = stage3_short[l] ? stage3_record_start[l]
-                                          : stage3_position[l] - {9'd0, stage3_span[l]};
+      logic [7:0]  lower;
+      logic [15:0] reach_start;
+      lower       = {1'b0, stage3_position[l][6:0]} - {1'b0, stage3_span[l]};
+      reach_start = {lower[7] ? stage3_upper_less[l] : stage3_position[l][15:7], lower[6:0]};
+      start_position[l] = stage3_short[l] ? stage3_record_start[l] : reach_start;
     end
   end
 
@@ -302,63 +315,126 @@ module jspf_confirm #(
   logic [15:0] job_entry_rule   [JOB_DEPTH];
   logic [7:0]  job_entry_state  [JOB_DEPTH];
 
-  logic [JOB_INDEX_BITS-1:0] job_write_index;
-  logic [JOB_INDEX_BITS-1:0] job_read_index;
+  // One-hot pointers: the write enables and the head multiplexer need no
+  // decoder, and every read index is in range.
+  logic [JOB_DEPTH-1:0]      job_write_select;
+  logic [JOB_DEPTH-1:0]      job_read_select;
   logic [JOB_COUNT_BITS-1:0] job_count_next;
   logic [1:0]                job_push;
   logic                      job_pop;
-  logic [JOB_INDEX_BITS-1:0] lane_index [2];
+  logic [JOB_DEPTH-1:0]      lane_select [2];
+  logic [JOB_DEPTH-1:0]      read_select_next;
+  logic [15:0]               head_end_next;
+  logic [15:0]               head_start_next;
+  logic [15:0]               head_end;
+  logic [15:0]               head_start;
 
-  function automatic logic [JOB_INDEX_BITS-1:0] advance(input logic [JOB_INDEX_BITS-1:0] index,
-                                                        input logic [1:0] step);
-    logic [JOB_INDEX_BITS:0] sum;
-    sum = {1'b0, index} + {{(JOB_INDEX_BITS-1){1'b0}}, step};
-    if (sum >= (JOB_INDEX_BITS+1)'(JOB_DEPTH)) begin
-      sum = sum - (JOB_INDEX_BITS+1)'(JOB_DEPTH);
-    end
-    advance = sum[JOB_INDEX_BITS-1:0];
+  function automatic logic [JOB_DEPTH-1:0] rotate(input logic [JOB_DEPTH-1:0] select);
+    rotate = {select[JOB_DEPTH-2:0], select[JOB_DEPTH-1]};
   endfunction
 
   assign job_push       = {1'b0, stage3_valid[0]} + {1'b0, stage3_valid[1]};
   assign job_pop        = job_valid & job_ready;
   assign job_count_next = job_count + {{(JOB_COUNT_BITS-2){1'b0}}, job_push} - {{(JOB_COUNT_BITS-1){1'b0}}, job_pop};
-  assign lane_index[0]  = job_write_index;
-  assign lane_index[1]  = advance(job_write_index, {1'b0, stage3_valid[0]});
+  assign lane_select[0] = job_write_select;
+  assign lane_select[1] = stage3_valid[0] ? rotate(job_write_select) : job_write_select;
 
-  always_ff @(posedge gated_clk) begin
+  always_comb begin
     if (rst) begin
-      job_write_index <= '0;
-      job_read_index  <= '0;
-      job_count       <= '0;
+      read_select_next = JOB_DEPTH'(1);
+    end else if (job_pop) begin
+      read_select_next = rotate(job_read_select);
     end else begin
-      job_write_index <= advance(job_write_index, job_push);
-      job_read_index  <= advance(job_read_index, {1'b0, job_pop});
-      job_count       <= job_count_next;
+      read_select_next = job_read_select;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (stage3_valid[l]) begin
-        job_entry_end[lane_index[l]]    <= stage3_position[l];
-        job_entry_start[lane_index[l]]  <= start_position[l];
-        job_entry_offset[lane_index[l]] <= stage3_offset[l];
-        job_entry_tag[lane_index[l]]    <= stage3_tag[l];
-        job_entry_rule[lane_index[l]]   <= stage3_rule[l];
-        job_entry_state[lane_index[l]]  <= stage3_state[l];
+    if (rst) begin
+      job_write_select <= JOB_DEPTH'(1);
+      job_read_select  <= JOB_DEPTH'(1);
+      job_count        <= '0;
+    end else begin
+      if (job_push == 2'd1) begin
+        job_write_select <= rotate(job_write_select);
+      end else if (job_push == 2'd2) begin
+        job_write_select <= rotate(rotate(job_write_select));
+      end
+      job_count <= job_count_next;
+    end
+    job_read_select <= read_select_next;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int e = 0; e < JOB_DEPTH; e++) begin
+      for (int l = 0; l < 2; l++) begin
+        if (stage3_valid[l] && lane_select[l][e]) begin
+          job_entry_end[e]    <= stage3_position[l];
+          job_entry_start[e]  <= start_position[l];
+          job_entry_offset[e] <= stage3_offset[l];
+          job_entry_tag[e]    <= stage3_tag[l];
+          job_entry_rule[e]   <= stage3_rule[l];
+          job_entry_state[e]  <= stage3_state[l];
+        end
       end
     end
   end
 
+  // The head end and replay start are kept in their own registers, loaded
+  // with the entry that the read pointer will select, the write of this cycle
+  // included. The guard and the oldest-start compare behind them then start
+  // at registers. The bypass is decided per lane, apart from the entry write
+  // enables and their fan-out.
+  logic [1:0]  head_bypass;
+  logic [15:0] head_stored_end;
+  logic [15:0] head_stored_start;
+
+  always_comb begin
+    head_stored_end   = '0;
+    head_stored_start = '0;
+    for (int e = 0; e < JOB_DEPTH; e++) begin
+      head_stored_end   = head_stored_end   | ({16{read_select_next[e]}} & job_entry_end[e]);
+      head_stored_start = head_stored_start | ({16{read_select_next[e]}} & job_entry_start[e]);
+    end
+    for (int l = 0; l < 2; l++) begin
+      head_bypass[l] = stage3_valid[l] & ((read_select_next & lane_select[l]) != '0);
+    end
+    if (head_bypass[1]) begin
+      head_end_next   = stage3_position[1];
+      head_start_next = start_position[1];
+    end else if (head_bypass[0]) begin
+      head_end_next   = stage3_position[0];
+      head_start_next = start_position[0];
+    end else begin
+      head_end_next   = head_stored_end;
+      head_start_next = head_stored_start;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    head_end   <= head_end_next;
+    head_start <= head_start_next;
+  end
+
+  // head
+  always_comb begin
+    job_offset    = '0;
+    job_tag       = '0;
+    job_rule      = '0;
+    job_state     = '0;
+    for (int e = 0; e < JOB_DEPTH; e++) begin
+      job_offset    = job_offset    | ({32{job_read_select[e]}} & job_entry_offset[e]);
+      job_tag       = job_tag       | ({16{job_read_select[e]}} & job_entry_tag[e]);
+      job_rule      = job_rule      | ({16{job_read_select[e]}} & job_entry_rule[e]);
+      job_state     = job_state     | ({8{job_read_select[e]}} & job_entry_state[e]);
+    end
+  end
+
+  assign job_end_pos    = head_end;
+  assign job_start_pos  = head_start;
   assign job_valid      = job_count != '0;
   // registered terms only, may lead job_valid by a cycle
   assign job_valid_next = (job_count != '0) | (stage3_valid != 2'b00);
-  assign job_end_pos    = job_entry_end[job_read_index];
-  assign job_start_pos  = job_entry_start[job_read_index];
-  assign job_offset     = job_entry_offset[job_read_index];
-  assign job_tag        = job_entry_tag[job_read_index];
-  assign job_rule       = job_entry_rule[job_read_index];
-  assign job_state      = job_entry_state[job_read_index];
 
   assign stat_confirmed = job_pop;
 

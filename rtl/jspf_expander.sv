@@ -14,6 +14,7 @@ module jspf_expander (
   input  logic        in_valid_next,
   output logic        in_ready,
   input  logic [31:0] in_candidates,
+  input  logic [5:0]  in_bit_count,
   input  logic [19:0] in_hashes,
   input  logic [87:0] in_window,
   input  logic [15:0] in_position,
@@ -92,15 +93,28 @@ module jspf_expander (
     end
   endfunction
 
+  // Bit n is kept when a set bit lies below it. The prefix OR is built in
+  // five levels instead of the borrow chain of bits - 1.
   function automatic logic [31:0] clear_lowest(input logic [31:0] bits);
-    clear_lowest = bits & (bits - 32'd1);
+    logic [31:0] below;
+    below = {bits[30:0], 1'b0};
+    for (int span = 1; span < 32; span = span * 2) begin
+      below = below | (below << span);
+    end
+    clear_lowest = bits & below;
   endfunction
 
-  function automatic logic [5:0] bit_count(input logic [31:0] bits);
-    bit_count = 6'd0;
-    for (int n = 0; n < 32; n++) begin
-      bit_count = bit_count + {5'd0, bits[n]};
+  // Bit n is kept when two set bits lie below it, by the same prefix scheme
+  function automatic logic [31:0] clear_two_lowest(input logic [31:0] bits);
+    logic [31:0] one_below;
+    logic [31:0] two_below;
+    one_below = {bits[30:0], 1'b0};
+    two_below = '0;
+    for (int span = 1; span < 32; span = span * 2) begin
+      two_below = two_below | (two_below << span) | (one_below & (one_below << span));
+      one_below = one_below | (one_below << span);
     end
+    clear_two_lowest = bits & two_below;
   endfunction
 
   // candidates taken this cycle
@@ -205,7 +219,7 @@ module jspf_expander (
   assign current_rest_after_one = clear_lowest(current_rest);
   assign next_rest_after_one    = clear_lowest(next_rest);
   assign head_rest              = clear_lowest(in_candidates);
-  assign head_count             = bit_count(in_candidates);
+  assign head_count             = in_bit_count;
 
   logic current_valid_next;
   logic next_valid_next;
@@ -243,7 +257,7 @@ module jspf_expander (
         current_count      <= current_count - 6'd1;
       end else if (take_current == 2'd2) begin
         current_candidates <= current_rest_after_one;
-        current_rest       <= clear_lowest(current_rest_after_one);
+        current_rest       <= clear_two_lowest(current_rest);
         current_count      <= current_count - 6'd2;
       end
     end else if (next_keeps) begin

@@ -82,11 +82,12 @@ module jspf_front (
   logic        filter_credit_return;
   logic        expander_credit_return;
   logic        guard_valid;
-  logic [15:0] guard_position;
+  logic [15:0] guard_end;
   logic        ingress_empty;
 
   jspf_ingress #(
-    .CREDITS (VECTOR_DEPTH)
+    .CREDITS      (VECTOR_DEPTH),
+    .REPLAY_REACH (REPLAY_REACH)
   ) u_ingress (
     .clk                    (clk),
     .rst                    (rst),
@@ -114,7 +115,7 @@ module jspf_front (
     .filter_credit_return   (filter_credit_return),
     .expander_credit_return (expander_credit_return),
     .guard_valid            (guard_valid),
-    .guard_position         (guard_position),
+    .guard_end              (guard_end),
     .back_oldest_valid      (back_oldest_valid),
     .back_oldest_pos        (back_oldest_pos),
     .hist_wr_valid          (hist_wr_valid),
@@ -188,6 +189,7 @@ module jspf_front (
   logic        buffered_valid_next;
   logic        buffered_ready;
   logic [31:0] buffered_candidates;
+  logic [5:0]  buffered_bit_count;
   logic [19:0] buffered_hashes;
   logic [87:0] buffered_window;
   logic [15:0] buffered_position;
@@ -217,6 +219,7 @@ module jspf_front (
     .out_valid_next  (buffered_valid_next),
     .out_ready       (buffered_ready),
     .out_candidates  (buffered_candidates),
+    .out_bit_count   (buffered_bit_count),
     .out_hashes      (buffered_hashes),
     .out_window      (buffered_window),
     .out_position    (buffered_position),
@@ -254,6 +257,7 @@ module jspf_front (
     .in_valid_next   (buffered_valid_next),
     .in_ready        (buffered_ready),
     .in_candidates   (buffered_candidates),
+    .in_bit_count    (buffered_bit_count),
     .in_hashes       (buffered_hashes),
     .in_window       (buffered_window),
     .in_position     (buffered_position),
@@ -377,28 +381,25 @@ module jspf_front (
   // ---------------------------------------------------------------------------
 
   // Items leave the units in stream order, so the oldest is the head of the
-  // most downstream unit that holds one.
-  logic [15:0] oldest_end;
-
+  // most downstream unit that holds one. The ingress takes the end position
+  // and subtracts the replay reach after its input register.
   always_comb begin
     guard_valid = 1'b1;
-    oldest_end  = filter_oldest_position;
+    guard_end   = filter_oldest_position;
     if (confirm_oldest_valid) begin
-      oldest_end = confirm_oldest_position;
+      guard_end = confirm_oldest_position;
     end else if (queue_oldest_valid) begin
-      oldest_end = queue_oldest_position;
+      guard_end = queue_oldest_position;
     end else if (expander_oldest_valid) begin
-      oldest_end = expander_oldest_position;
+      guard_end = expander_oldest_position;
     end else if (buffer_oldest_valid) begin
-      oldest_end = buffer_oldest_position;
+      guard_end = buffer_oldest_position;
     end else if (filter_oldest_valid) begin
-      oldest_end = filter_oldest_position;
+      guard_end = filter_oldest_position;
     end else begin
       guard_valid = 1'b0;
     end
   end
-
-  assign guard_position = oldest_end - REPLAY_REACH;
 
   // ---------------------------------------------------------------------------
   // Empty

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module jspf_ingress #(
-  parameter int CREDITS = 17
+  parameter int          CREDITS      = 17,
+  parameter logic [15:0] REPLAY_REACH = 16'd71
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -36,7 +37,7 @@ module jspf_ingress #(
   input  logic        expander_credit_return,
 
   input  logic        guard_valid,
-  input  logic [15:0] guard_position,
+  input  logic [15:0] guard_end,
   input  logic        back_oldest_valid,
   input  logic [15:0] back_oldest_pos,
 
@@ -87,7 +88,13 @@ module jspf_ingress #(
   logic                   record_open_q;
   logic [15:0]            next_position;
   logic                   guard_valid_q;
-  logic [15:0]            guard_position_q;
+  logic [15:0]            guard_end_q;
+  logic                   guard_valid_d;
+  logic [15:0]            guard_position_d;
+  logic [15:0]            front_distance_q;
+  logic                   back_valid_q;
+  logic [15:0]            back_position_q;
+  logic [15:0]            back_distance_q;
   logic                   protect_valid;
   logic [15:0]            protect_position;
   logic                   stat_beat_q;
@@ -124,14 +131,16 @@ module jspf_ingress #(
   logic        protect_valid_next;
   logic [15:0] protect_position_next;
 
-  // The guard is registered twice on its way to tready. A stale oldest
-  // position is never newer than the true one, so the delay only adds margin.
-  assign front_distance = next_position - guard_position_q;
+  // The front guard is registered three times on its way to tready and the
+  // back guard twice. A stale oldest position is never newer than the true
+  // one, so the delay only adds margin. Both distances are registered before
+  // the compare, which keeps the subtracts and the compare in separate cycles.
+  assign front_distance = next_position - guard_end_q + REPLAY_REACH;
   assign back_distance  = next_position - back_oldest_pos;
-  assign take_back      = back_oldest_valid & (~guard_valid_q | (back_distance > front_distance));
+  assign take_back      = back_valid_q & (~guard_valid_d | (back_distance_q > front_distance_q));
 
-  assign protect_valid_next    = guard_valid_q | back_oldest_valid;
-  assign protect_position_next = take_back ? back_oldest_pos : guard_position_q;
+  assign protect_valid_next    = guard_valid_d | back_valid_q;
+  assign protect_position_next = take_back ? back_position_q : guard_position_d;
 
   // history ring room for the next beat
   logic [15:0] room_distance_hold;
@@ -161,13 +170,25 @@ module jspf_ingress #(
       record_open_q    <= 1'b0;
       next_position    <= 16'd0;
       guard_valid_q    <= 1'b0;
-      guard_position_q <= 16'd0;
+      guard_end_q      <= REPLAY_REACH;
+      guard_valid_d    <= 1'b0;
+      guard_position_d <= 16'd0;
+      front_distance_q <= 16'd0;
+      back_valid_q     <= 1'b0;
+      back_position_q  <= 16'd0;
+      back_distance_q  <= 16'd0;
       protect_valid    <= 1'b0;
       protect_position <= 16'd0;
       stat_beat_q      <= 1'b0;
     end else begin
       guard_valid_q    <= guard_valid;
-      guard_position_q <= guard_position;
+      guard_end_q      <= guard_end;
+      guard_valid_d    <= guard_valid_q;
+      guard_position_d <= guard_end_q - REPLAY_REACH;
+      front_distance_q <= front_distance;
+      back_valid_q     <= back_oldest_valid;
+      back_position_q  <= back_oldest_pos;
+      back_distance_q  <= back_distance;
       skid_count       <= skid_count + {1'b0, accept} - {1'b0, pop};
       skid_write_index <= skid_write_index ^ accept;
       skid_read_index  <= skid_read_index ^ pop;

@@ -43,6 +43,8 @@ module jspf_match_out #(
 
   // output register
   logic        out_valid;
+  logic        port_valid;
+  logic        port_last;
   logic [63:0] out_record;
   logic        transfer;
   logic        out_load;
@@ -70,7 +72,8 @@ module jspf_match_out #(
     .gated_clk   (gated_clk)
   );
 
-  // context pick, after the last granted
+  // Context pick, after the last granted. Contexts are visited by constant
+  // index, so no read passes the end of result_valid.
   always_comb begin
     logic found;
     int   candidate;
@@ -82,10 +85,12 @@ module jspf_match_out #(
       if (candidate >= DFA_CONTEXTS) begin
         candidate = candidate - DFA_CONTEXTS;
       end
-      if (!found && result_valid[candidate]) begin
-        found = 1'b1;
-        pick[candidate] = 1'b1;
-        pick_index = INDEX_WIDTH'(candidate);
+      for (int index = 0; index < DFA_CONTEXTS; index++) begin
+        if (!found && (candidate == index) && result_valid[index]) begin
+          found = 1'b1;
+          pick[index] = 1'b1;
+          pick_index = INDEX_WIDTH'(index);
+        end
       end
     end
   end
@@ -133,13 +138,21 @@ module jspf_match_out #(
   assign transfer = m_axis_tvalid && m_axis_tready;
   assign out_load = fifo_has_record && (!out_valid || transfer);
 
+  // port_valid and port_last copy out_valid, one for each stream port, so
+  // the port paths carry no internal load.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      out_valid  <= 1'b0;
+      port_valid <= 1'b0;
+      port_last  <= 1'b0;
     end else if (out_load) begin
-      out_valid <= 1'b1;
+      out_valid  <= 1'b1;
+      port_valid <= 1'b1;
+      port_last  <= 1'b1;
     end else if (transfer) begin
-      out_valid <= 1'b0;
+      out_valid  <= 1'b0;
+      port_valid <= 1'b0;
+      port_last  <= 1'b0;
     end
   end
 
@@ -158,8 +171,8 @@ module jspf_match_out #(
   end
 
   // stream outputs
-  assign m_axis_tvalid = out_valid && !rst;
-  assign m_axis_tlast = m_axis_tvalid;
+  assign m_axis_tvalid = port_valid && !rst;
+  assign m_axis_tlast = port_last && !rst;
   assign m_axis_tdata = out_record;
   assign match_empty = !fifo_has_record && !out_valid;
 

@@ -57,18 +57,61 @@ module jspf_stats (
   );
 
   // Counters
+  // Only the low nibble is added each cycle. Bits 15:4 and 31:16 flip under
+  // registered masks of the ones below each bit, with a registered flag for
+  // bits 15:4 all ones, so the carry passes a few gates and no chain. The
+  // masks are taken from the counter one edge late. That is exact, because a
+  // carry out of the nibble takes at least 13 counts (7 edges at 2 a cycle)
+  // after the previous one, and a carry out of bit 15 far more.
+  logic [3:0][1:0]  count_event;
+  logic [3:0][31:0] count_value;
+  logic [3:0][11:0] middle_mask;
+  logic [3:0]       middle_full;
+  logic [3:0][15:0] high_mask;
+
+  assign count_event[0] = {1'b0, event_beat};
+  assign count_event[1] = event_candidates;
+  assign count_event[2] = {1'b0, event_confirmed};
+  assign count_event[3] = {1'b0, event_match};
+
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      count_beats      <= '0;
-      count_candidates <= '0;
-      count_confirmed  <= '0;
-      count_matches    <= '0;
-    end else begin
-      count_beats      <= count_beats + 32'(event_beat);
-      count_candidates <= count_candidates + 32'(event_candidates);
-      count_confirmed  <= count_confirmed + 32'(event_confirmed);
-      count_matches    <= count_matches + 32'(event_match);
+    for (int c = 0; c < 4; c++) begin
+      logic [4:0] nibble_sum;
+      logic       nibble_carry;
+      logic       middle_carry;
+      logic       ones;
+      nibble_sum   = {1'b0, count_value[c][3:0]} + {3'd0, count_event[c]};
+      nibble_carry = nibble_sum[4];
+      middle_carry = nibble_carry & middle_full[c];
+      if (rst) begin
+        count_value[c] <= '0;
+        middle_mask[c] <= 12'd1;
+        middle_full[c] <= 1'b0;
+        high_mask[c]   <= 16'd1;
+      end else begin
+        count_value[c][3:0]   <= nibble_sum[3:0];
+        count_value[c][15:4]  <= count_value[c][15:4] ^ ({12{nibble_carry}} & middle_mask[c]);
+        count_value[c][31:16] <= count_value[c][31:16] ^ ({16{middle_carry}} & high_mask[c]);
+
+        // masks of the present value
+        ones = 1'b1;
+        for (int b = 0; b < 12; b++) begin
+          middle_mask[c][b] <= ones;
+          ones = ones & count_value[c][4+b];
+        end
+        middle_full[c] <= ones;
+        ones = 1'b1;
+        for (int b = 0; b < 16; b++) begin
+          high_mask[c][b] <= ones;
+          ones = ones & count_value[c][16+b];
+        end
+      end
     end
   end
+
+  assign count_beats      = count_value[0];
+  assign count_candidates = count_value[1];
+  assign count_confirmed  = count_value[2];
+  assign count_matches    = count_value[3];
 
 endmodule

@@ -25,6 +25,7 @@ module jspf_vector_buffer #(
   output logic        out_valid_next,
   input  logic        out_ready,
   output logic [31:0] out_candidates,
+  output logic [5:0]  out_bit_count,
   output logic [19:0] out_hashes,
   output logic [87:0] out_window,
   output logic [15:0] out_position,
@@ -61,14 +62,17 @@ module jspf_vector_buffer #(
   // ---------------------------------------------------------------------------
 
   logic [31:0] entry_candidates [DEPTH];
+  logic [5:0]  entry_bit_count  [DEPTH];
   logic [19:0] entry_hashes     [DEPTH];
   logic [87:0] entry_window     [DEPTH];
   logic [15:0] entry_position   [DEPTH];
   logic [31:0] entry_offset     [DEPTH];
   logic [15:0] entry_tag        [DEPTH];
 
+  // The read side keeps a one-hot pointer: the head multiplexer needs no
+  // decoder, and no read passes the end of the storage.
   logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
+  logic [DEPTH-1:0]      read_select;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
 
@@ -79,16 +83,45 @@ module jspf_vector_buffer #(
   assign push = in_valid & enable;
   assign pop  = out_valid & out_ready;
 
-  assign count_next = count + {{(COUNT_BITS-1){1'b0}}, push} - {{(COUNT_BITS-1){1'b0}}, pop};
+  // Both neighbours of the count come from the register, so the late pop
+  // only selects.
+  logic [COUNT_BITS-1:0] count_up;
+  logic [COUNT_BITS-1:0] count_down;
+
+  assign count_up   = count + {{(COUNT_BITS-1){1'b0}}, 1'b1};
+  assign count_down = count - {{(COUNT_BITS-1){1'b0}}, 1'b1};
+
+  always_comb begin
+    if (push & ~pop) begin
+      count_next = count_up;
+    end else if (~push & pop) begin
+      count_next = count_down;
+    end else begin
+      count_next = count;
+    end
+  end
+
+  // The candidate count is taken on the way in, which keeps it off the path
+  // from the head to the expander slots.
+  function automatic logic [5:0] bit_count(input logic [31:0] bits);
+    bit_count = 6'd0;
+    for (int n = 0; n < 32; n++) begin
+      bit_count = bit_count + {5'd0, bits[n]};
+    end
+  endfunction
 
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
     next_index = (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
+  function automatic logic [DEPTH-1:0] next_select(input logic [DEPTH-1:0] select);
+    next_select = {select[DEPTH-2:0], select[DEPTH-1]};
+  endfunction
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       write_index <= '0;
-      read_index  <= '0;
+      read_select <= DEPTH'(1);
       count       <= '0;
     end else begin
       count <= count_next;
@@ -96,7 +129,7 @@ module jspf_vector_buffer #(
         write_index <= next_index(write_index);
       end
       if (pop) begin
-        read_index <= next_index(read_index);
+        read_select <= next_select(read_select);
       end
     end
   end
@@ -104,6 +137,7 @@ module jspf_vector_buffer #(
   always_ff @(posedge gated_clk) begin
     if (push) begin
       entry_candidates[write_index] <= in_candidates;
+      entry_bit_count[write_index]  <= bit_count(in_candidates);
       entry_hashes[write_index]     <= in_hashes;
       entry_window[write_index]     <= in_window;
       entry_position[write_index]   <= in_position;
@@ -119,15 +153,28 @@ module jspf_vector_buffer #(
   assign out_valid      = (count != '0) & enable;
   // registered terms only, may lead the head by a cycle
   assign out_valid_next = (count != '0) | in_valid;
-  assign out_candidates = entry_candidates[read_index];
-  assign out_hashes     = entry_hashes[read_index];
-  assign out_window     = entry_window[read_index];
-  assign out_position   = entry_position[read_index];
-  assign out_offset     = entry_offset[read_index];
-  assign out_tag        = entry_tag[read_index];
+
+  always_comb begin
+    out_candidates = '0;
+    out_bit_count  = '0;
+    out_hashes     = '0;
+    out_window     = '0;
+    out_position   = '0;
+    out_offset     = '0;
+    out_tag        = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      out_candidates = out_candidates | ({32{read_select[e]}} & entry_candidates[e]);
+      out_bit_count  = out_bit_count  | ({6{read_select[e]}} & entry_bit_count[e]);
+      out_hashes     = out_hashes     | ({20{read_select[e]}} & entry_hashes[e]);
+      out_window     = out_window     | ({88{read_select[e]}} & entry_window[e]);
+      out_position   = out_position   | ({16{read_select[e]}} & entry_position[e]);
+      out_offset     = out_offset     | ({32{read_select[e]}} & entry_offset[e]);
+      out_tag        = out_tag        | ({16{read_select[e]}} & entry_tag[e]);
+    end
+  end
 
   assign oldest_valid    = count != '0;
-  assign oldest_position = entry_position[read_index];
+  assign oldest_position = out_position;
 
   assign enable_next = rst | tw_valid_next | bist_run_next | in_valid_next | in_valid | (count != '0);
 
