@@ -29,29 +29,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ctl_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ctl_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ctl_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "jerash_spf_tb",
-    "files": ["tb/jspf_model.sv", "tb/jspf_stimulus.sv", "tb/jerash_spf_tb.sv"],
+    "files": [
+      "tb/jspf_model.sv",
+      "tb/jspf_stimulus.sv",
+      "tb/jerash_spf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=out_stall",
+      "+test=bursts",
+      "+test=tables",
+      "+test=resets",
+      "+test=bist",
+      "+test=history",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/jspf_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/settings.tcl",
-    "sdc": ["constraints/jerash_spf_flow.sdc"]
+    "sdc": [
+      "constraints/jerash_spf_flow.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

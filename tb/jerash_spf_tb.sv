@@ -1,0 +1,1505 @@
+// ============================================================================
+//  jerash_spf_tb.sv
+//  Self-checking top-level testbench of the search engine
+// ============================================================================
+
+module jerash_spf_tb;
+
+  import jspf_model_pkg::*;
+  import jspf_stimulus_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ------------------------------------------------------------------------
+  //  Register map
+  // ------------------------------------------------------------------------
+  localparam logic [7:0] ADDR_ID          = 8'h00;
+  localparam logic [7:0] ADDR_CTRL        = 8'h04;
+  localparam logic [7:0] ADDR_STATUS      = 8'h08;
+  localparam logic [7:0] ADDR_CONFIG      = 8'h0C;
+  localparam logic [7:0] ADDR_TBL_SELECT  = 8'h10;
+  localparam logic [7:0] ADDR_TBL_ADDR    = 8'h14;
+  localparam logic [7:0] ADDR_TBL_COUNT   = 8'h18;
+  localparam logic [7:0] ADDR_TBL_DATA0   = 8'h20;
+  localparam logic [7:0] ADDR_TBL_COMMIT  = 8'h30;
+  localparam logic [7:0] ADDR_BIST_START  = 8'h34;
+  localparam logic [7:0] ADDR_BIST_RESULT = 8'h38;
+  localparam logic [7:0] ADDR_CNT_BEATS   = 8'h40;
+  localparam logic [7:0] ADDR_CNT_CAND    = 8'h44;
+  localparam logic [7:0] ADDR_CNT_CONF    = 8'h48;
+  localparam logic [7:0] ADDR_CNT_MATCHES = 8'h4C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4A53_5046;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int         ANY_RESPONSE = -1;
+
+  localparam int STATUS_DRAINED     = 0;
+  localparam int STATUS_RECORD_OPEN = 1;
+  localparam int STATUS_CORE_RESET  = 2;
+  localparam int STATUS_BIST_BUSY   = 3;
+  localparam int STATUS_BIST_DONE   = 4;
+  localparam int STATUS_BIST_PASS   = 5;
+
+  // output ready modes
+  localparam int OUT_ALWAYS = 0;
+  localparam int OUT_STALL  = 1;
+  localparam int OUT_RANDOM = 2;
+
+  // ------------------------------------------------------------------------
+  //  Clocks: ctl_clk rises with every second core_clk rising edge
+  // ------------------------------------------------------------------------
+  real    period_ns = 1.0;
+  logic   core_clk = 1'b0;
+  logic   ctl_clk = 1'b0;
+  longint cycle = 0;
+  longint ctl_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (core_clk) ctl_clk = ~ctl_clk;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+  always @(posedge ctl_clk) ctl_cycle <= ctl_cycle + 1;
+
+  // ------------------------------------------------------------------------
+  //  Design under test
+  // ------------------------------------------------------------------------
+  logic        core_rst_n = 1'b0;
+  logic        ctl_rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic [31:0] s_axis_tdata = '0;
+  logic [3:0]  s_axis_tkeep = '0;
+  logic        s_axis_tlast = 1'b0;
+  logic [15:0] s_axis_tuser = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b0;
+  logic        m_axis_tlast;
+
+  logic [7:0]  s_axil_awaddr = '0;
+  logic        s_axil_awvalid = 1'b0;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0]  s_axil_wstrb = '0;
+  logic        s_axil_wvalid = 1'b0;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready = 1'b0;
+  logic [7:0]  s_axil_araddr = '0;
+  logic        s_axil_arvalid = 1'b0;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready = 1'b0;
+
+  jerash_spf dut (
+    .core_clk       (core_clk),
+    .ctl_clk        (ctl_clk),
+    .core_rst_n     (core_rst_n),
+    .ctl_rst_n      (ctl_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready)
+  );
+
+  // ------------------------------------------------------------------------
+  //  Run state
+  // ------------------------------------------------------------------------
+  string      test_name = "workload";
+  int         seed = 1;
+  int         contexts = 2;
+  jspf_model  model;
+  jspf_random bench_random;
+  longint     watchdog_limit = 400000;
+  bit         checks_on = 1'b0;
+  longint     core_fall_cycle = 0;
+  longint     ctl_fall_cycle = 0;
+
+  // failure ends the run at once
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    $finish;
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (cycle >= watchdog_limit) fail($sformatf("watchdog expired after %0d core cycles", watchdog_limit));
+  end
+
+  task automatic core_steps(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // one point per ctl_clk cycle, a quarter period after its rising edge
+  task automatic ctl_step();
+    do @(negedge core_clk); while (ctl_clk !== 1'b1);
+  endtask
+
+  task automatic ctl_steps(input int count);
+    repeat (count) ctl_step();
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Ports low while a domain's synchronizer holds it in reset
+  // ------------------------------------------------------------------------
+  always @(negedge core_clk) begin
+    if (!core_rst_n && cycle - core_fall_cycle >= 2) begin
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready high during core reset");
+      if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during core reset");
+    end
+    if (ctl_clk && !ctl_rst_n && ctl_cycle - ctl_fall_cycle >= 2) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
+          s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail("AXI4-Lite ready or valid high during control reset");
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  //  Input stream driver
+  // ------------------------------------------------------------------------
+  beat_t  beat_queue [$];
+  beat_t  current_beat;
+  bit     driver_holding = 1'b0;
+  int     gap_left = 0;
+  longint pause_after_beats = -1;
+  longint accepted_beats = 0;
+  longint accepted_bytes = 0;
+  longint first_accept_cycle = -1;
+  longint last_accept_cycle = -1;
+  bit     next_beat_first = 1'b1;
+  bit     holding_first = 1'b0;
+  longint last_accept_mark_beats [int];
+  int     stalls_in_mark [int];
+  longint record_cycle [logic [63:0]];
+
+  always @(negedge core_clk) begin
+    if (!driver_holding && beat_queue.size() > 0 &&
+        !(pause_after_beats >= 0 && accepted_beats >= pause_after_beats)) begin
+      current_beat = beat_queue.pop_front();
+      gap_left = current_beat.gap;
+      driver_holding = 1'b1;
+      holding_first = next_beat_first;
+    end
+    if (driver_holding && gap_left > 0) begin
+      gap_left--;
+      s_axis_tvalid = 1'b0;
+    end
+    else if (driver_holding) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = current_beat.data;
+      s_axis_tkeep = current_beat.keep;
+      s_axis_tlast = current_beat.last;
+      s_axis_tuser = current_beat.user;
+      if (s_axis_tready === 1'b1) begin
+        model.accept_beat(current_beat.data, current_beat.keep, current_beat.last, current_beat.user);
+        foreach (model.last_records[i]) begin
+          if (!record_cycle.exists(model.last_records[i])) record_cycle[model.last_records[i]] = cycle + 1;
+        end
+        accepted_beats++;
+        accepted_bytes += $countones(current_beat.keep);
+        if (first_accept_cycle < 0) first_accept_cycle = cycle + 1;
+        last_accept_cycle = cycle + 1;
+        last_accept_mark_beats[current_beat.mark] = accepted_beats;
+        next_beat_first = current_beat.last;
+        driver_holding = 1'b0;
+      end
+      else if (current_beat.mark != 0) begin
+        if (stalls_in_mark.exists(current_beat.mark)) stalls_in_mark[current_beat.mark]++;
+        else stalls_in_mark[current_beat.mark] = 1;
+      end
+    end
+    else s_axis_tvalid = 1'b0;
+  end
+
+  task automatic send_beats(input beat_t beats [$]);
+    foreach (beats[i]) beat_queue.push_back(beats[i]);
+  endtask
+
+  task automatic wait_sent(input longint total, input longint timeout_cycles, input string what);
+    longint limit;
+    limit = cycle + timeout_cycles;
+    while (accepted_beats < total) begin
+      @(negedge core_clk);
+      if (cycle > limit) fail($sformatf("%s: %0d of %0d beats accepted", what, accepted_beats, total));
+    end
+  endtask
+
+  // driver stuck on a held beat with tready low for this many cycles
+  task automatic expect_held(input int cycles, input string what);
+    longint start_beats;
+    start_beats = accepted_beats;
+    repeat (cycles) begin
+      @(negedge core_clk);
+      if (accepted_beats != start_beats) fail($sformatf("%s: a beat was accepted", what));
+    end
+    if (!driver_holding) fail($sformatf("%s: no beat was offered", what));
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Output monitor
+  // ------------------------------------------------------------------------
+  int          out_mode = OUT_ALWAYS;
+  int          out_percent = 100;
+  int          out_burst_left = 0;
+  bit          out_burst_ready = 1'b1;
+  bit          out_pending = 1'b0;
+  logic [63:0] out_pending_data = '0;
+  longint      records_received = 0;
+  longint      latency_max = 0;
+  bit          latency_on = 1'b0;
+  string       take_message;
+
+  function automatic bit next_out_ready();
+    case (out_mode)
+      OUT_ALWAYS: return 1'b1;
+      OUT_STALL:  return 1'b0;
+      default: begin
+        if (out_burst_left == 0) begin
+          out_burst_ready = bench_random.percent(out_percent);
+          out_burst_left = bench_random.between(1, 12);
+        end
+        out_burst_left--;
+        return out_burst_ready;
+      end
+    endcase
+  endfunction
+
+  always @(negedge core_clk) begin
+    logic [63:0] record;
+    m_axis_tready = checks_on ? next_out_ready() : 1'b0;
+    if (!core_rst_n) out_pending = 1'b0;
+    else if (checks_on) begin
+      if (out_pending && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== out_pending_data))
+        fail($sformatf("m_axis record %h withdrawn or changed before tready", out_pending_data));
+      if (m_axis_tvalid === 1'b1 && m_axis_tlast !== 1'b1) fail("m_axis_tlast low on a match record");
+      if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+        record = m_axis_tdata;
+        take_message = model.take(record);
+        if (take_message != "") fail(take_message);
+        if (latency_on && record_cycle.exists(record) && cycle + 1 - record_cycle[record] > latency_max)
+          latency_max = cycle + 1 - record_cycle[record];
+        records_received++;
+        out_pending = 1'b0;
+      end
+      else begin
+        out_pending = (m_axis_tvalid === 1'b1);
+        out_pending_data = m_axis_tdata;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  //  AXI4-Lite master, stepping once per ctl_clk cycle
+  // ------------------------------------------------------------------------
+  bit     ctl_abort = 1'b0;
+  bit     write_busy = 1'b0;
+  bit     read_busy = 1'b0;
+  bit     write_taken = 1'b0;
+  longint write_taken_cycle = 0;
+  longint write_done_cycle = 0;
+  longint read_taken_cycle = 0;
+  int     axil_timeout = 4000;
+
+  always @(negedge core_clk) begin
+    if (checks_on && ctl_clk && ctl_rst_n) begin
+      if (s_axil_bvalid === 1'b1 && !write_busy) fail("write response without a write");
+      if (s_axil_rvalid === 1'b1 && !read_busy) fail("read response without a read");
+    end
+  end
+
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response, input int aw_delay = 0, input int w_delay = 0,
+                            input int b_delay = 0);
+    bit aw_done;
+    bit w_done;
+    int step;
+    logic [1:0] held_response;
+    bit held;
+    aw_done = 0;
+    w_done = 0;
+    step = 0;
+    held = 0;
+    held_response = '0;
+    response = 2'b11;
+    write_busy = 1'b1;
+    write_taken = 1'b0;
+    while (!(aw_done && w_done)) begin
+      ctl_step();
+      if (ctl_abort) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        return;
+      end
+      s_axil_bready = 1'b0;
+      s_axil_awaddr = address;
+      s_axil_wdata = data;
+      s_axil_wstrb = strobe;
+      s_axil_awvalid = !aw_done && step >= aw_delay;
+      s_axil_wvalid = !w_done && step >= w_delay;
+      if (s_axil_bvalid === 1'b1) fail($sformatf("write response before the write to %h was taken", address));
+      if (s_axil_awvalid && s_axil_awready === 1'b1) aw_done = 1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1) w_done = 1;
+      step++;
+      if (step > axil_timeout) fail($sformatf("write to %h not taken", address));
+    end
+    write_taken = 1'b1;
+    write_taken_cycle = ctl_cycle + 1;
+    step = 0;
+    forever begin
+      ctl_step();
+      if (ctl_abort) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        return;
+      end
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      if (held && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== held_response))
+        fail("write response withdrawn or changed before bready");
+      s_axil_bready = step >= b_delay;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        response = s_axil_bresp;
+        write_done_cycle = ctl_cycle + 1;
+        break;
+      end
+      held = (s_axil_bvalid === 1'b1);
+      held_response = s_axil_bresp;
+      step++;
+      if (step > axil_timeout) fail($sformatf("no write response from %h", address));
+    end
+    ctl_step();
+    s_axil_bready = 1'b0;
+    write_busy = 1'b0;
+    write_taken = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                           input int ar_delay = 0, input int r_delay = 0);
+    int step;
+    bit held;
+    logic [33:0] held_value;
+    step = 0;
+    held = 0;
+    held_value = '0;
+    data = '0;
+    response = 2'b11;
+    read_busy = 1'b1;
+    forever begin
+      ctl_step();
+      if (ctl_abort) begin
+        s_axil_arvalid = 1'b0;
+        return;
+      end
+      s_axil_rready = 1'b0;
+      s_axil_araddr = address;
+      s_axil_arvalid = step >= ar_delay;
+      if (s_axil_rvalid === 1'b1) fail($sformatf("read data before the read of %h was taken", address));
+      step++;
+      if (step > axil_timeout) fail($sformatf("read of %h not taken", address));
+      if (s_axil_arvalid && s_axil_arready === 1'b1) break;
+    end
+    read_taken_cycle = ctl_cycle + 1;
+    step = 0;
+    forever begin
+      ctl_step();
+      if (ctl_abort) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+        return;
+      end
+      s_axil_arvalid = 1'b0;
+      if (held && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== held_value))
+        fail("read data withdrawn or changed before rready");
+      s_axil_rready = step >= r_delay;
+      if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+        break;
+      end
+      held = (s_axil_rvalid === 1'b1);
+      held_value = {s_axil_rresp, s_axil_rdata};
+      step++;
+      if (step > axil_timeout) fail($sformatf("no read data from %h", address));
+    end
+    ctl_step();
+    s_axil_rready = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  task automatic write_expect(input logic [7:0] address, input logic [31:0] data, input int expected,
+                              input string what, input logic [3:0] strobe = 4'b1111);
+    logic [1:0] response;
+    axil_write(address, data, strobe, response);
+    if (expected != ANY_RESPONSE && response != 2'(expected))
+      fail($sformatf("%s: write %h to %h gave response %b, expected %b", what, data, address, response, 2'(expected)));
+  endtask
+
+  task automatic read_expect(input logic [7:0] address, output logic [31:0] data, input int expected,
+                             input string what);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (expected != ANY_RESPONSE && response != 2'(expected))
+      fail($sformatf("%s: read of %h gave response %b, expected %b", what, address, response, 2'(expected)));
+  endtask
+
+  task automatic read_check(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    read_expect(address, data, OKAY, what);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_expect(ADDR_STATUS, status, OKAY, "STATUS");
+  endtask
+
+  task automatic set_ctrl(input bit enable, input bit tables_valid);
+    write_expect(ADDR_CTRL, {30'h0, tables_valid, enable}, OKAY, "CTRL");
+  endtask
+
+  task automatic wait_drained(input longint timeout_cycles, input string what);
+    logic [31:0] status;
+    longint limit;
+    limit = cycle + timeout_cycles;
+    forever begin
+      read_status(status);
+      if (status[STATUS_DRAINED]) break;
+      if (cycle > limit) fail($sformatf("%s: engine not drained (STATUS %h)", what, status));
+      ctl_steps(4);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Table loading with row fills
+  // ------------------------------------------------------------------------
+  int          shadow_select = 0;
+  int          shadow_address = 0;
+  int          shadow_count = 0;
+  logic [31:0] shadow_data [4];
+  bit          shadow_select_known = 1'b0;
+  bit          shadow_address_known = 1'b0;
+  bit          shadow_count_known = 1'b0;
+  bit          shadow_data_known [4] = '{0, 0, 0, 0};
+  int          commits_done = 0;
+
+  function automatic void forget_shadow();
+    shadow_select_known = 1'b0;
+    shadow_address_known = 1'b0;
+    shadow_count_known = 1'b0;
+    foreach (shadow_data_known[i]) shadow_data_known[i] = 1'b0;
+  endfunction
+
+  task automatic set_table_registers(input int table_select, input int address, input int count,
+                                     input row_t data, input int words);
+    if (!shadow_select_known || shadow_select != table_select) begin
+      write_expect(ADDR_TBL_SELECT, 32'(table_select), OKAY, "TBL_SELECT");
+      shadow_select = table_select;
+      shadow_select_known = 1'b1;
+    end
+    if (!shadow_address_known || shadow_address != address) begin
+      write_expect(ADDR_TBL_ADDR, 32'(address), OKAY, "TBL_ADDR");
+      shadow_address = address;
+      shadow_address_known = 1'b1;
+    end
+    if (!shadow_count_known || shadow_count != count) begin
+      write_expect(ADDR_TBL_COUNT, 32'(count), OKAY, "TBL_COUNT");
+      shadow_count = count;
+      shadow_count_known = 1'b1;
+    end
+    for (int word = 0; word < words; word++) begin
+      if (!shadow_data_known[word] || shadow_data[word] != data[32 * word +: 32]) begin
+        write_expect(ADDR_TBL_DATA0 + 8'(4 * word), data[32 * word +: 32], OKAY, "TBL_DATA");
+        shadow_data[word] = data[32 * word +: 32];
+        shadow_data_known[word] = 1'b1;
+      end
+    end
+  endtask
+
+  // the model takes the rows only when the engine answers OKAY
+  task automatic commit_rows(input int table_select, input int address, input int count, input row_t data,
+                             input int expected, input string what, output logic [1:0] response,
+                             input logic [3:0] strobe = 4'b1111);
+    int words;
+    words = (table_select == TABLE_HASH || table_select == TABLE_CLASS) ? 2 : 4;
+    set_table_registers(table_select, address, count, data, words);
+    axil_write(ADDR_TBL_COMMIT, 32'h1, strobe, response);
+    if (ctl_abort) return;
+    if (response == OKAY) begin
+      if (strobe != 4'b1111) fail($sformatf("%s: commit with wstrb %b answered OKAY", what, strobe));
+      model.tables.commit(table_select, address, count, data);
+      shadow_address = (address + count + 1) & 255;
+      commits_done++;
+    end
+    else if (response != SLVERR) fail($sformatf("%s: commit response %b", what, response));
+    if (expected != ANY_RESPONSE && response != 2'(expected))
+      fail($sformatf("%s: commit to table %0d rows %0d+%0d answered %b, expected %b", what, table_select,
+                     address, count, response, 2'(expected)));
+  endtask
+
+  task automatic load_table(jspf_tables target, input int table_select);
+    int rows;
+    int start;
+    logic [1:0] response;
+    row_t value;
+    rows = target.row_count(table_select);
+    start = 0;
+    while (start < rows) begin
+      int length;
+      value = target.get_row(table_select, start);
+      length = 1;
+      while (start + length < rows && target.get_row(table_select, start + length) == value) length++;
+      commit_rows(table_select, start, length - 1, value, OKAY, "table load", response);
+      start += length;
+    end
+  endtask
+
+  task automatic load_tables(jspf_tables target);
+    int first_commit;
+    first_commit = commits_done;
+    for (int table_select = TABLE_HASH; table_select <= TABLE_ACCEPT; table_select++) load_table(target, table_select);
+    for (int table_select = TABLE_HASH; table_select <= TABLE_ACCEPT; table_select++) begin
+      for (int row = 0; row < target.row_count(table_select); row++) begin
+        if (model.tables.get_row(table_select, row) != target.get_row(table_select, row))
+          fail($sformatf("table %0d row %0d differs after load", table_select, row));
+      end
+    end
+    note($sformatf("tables loaded with %0d commits", commits_done - first_commit));
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Common checks
+  // ------------------------------------------------------------------------
+  task automatic check_no_missing(input string what);
+    if (model.missing_count() != 0)
+      fail($sformatf("%s: %0d expected match records missing:%s", what, model.missing_count(),
+                     model.missing_list(8)));
+    if (model.protocol_error != "") fail(model.protocol_error);
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    read_check(ADDR_CNT_BEATS, '1, 32'(model.beats), {what, ": CNT_BEATS"});
+    if (model.counts_defined) begin
+      read_check(ADDR_CNT_CAND, '1, 32'(model.candidates), {what, ": CNT_CANDIDATES"});
+      read_check(ADDR_CNT_CONF, '1, 32'(model.confirmed), {what, ": CNT_CONFIRMED"});
+    end
+    else note("CNT_CANDIDATES and CNT_CONFIRMED not checked: a record had an illegal tkeep");
+    read_check(ADDR_CNT_MATCHES, '1, 32'(records_received), {what, ": CNT_MATCHES"});
+  endtask
+
+  // engine stopped and empty, every expected record seen
+  task automatic drain_and_check(input string what, input bit tables_valid = 1'b1);
+    set_ctrl(1'b0, tables_valid);
+    wait_drained(60000, what);
+    check_no_missing(what);
+    check_counters(what);
+  endtask
+
+  task automatic start_reset_core();
+    core_rst_n = 1'b0;
+    core_fall_cycle = cycle;
+    model.core_reset_asserted();
+  endtask
+
+  task automatic end_reset_core();
+    core_rst_n = 1'b1;
+    model.core_reset_released();
+    records_received = 0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Runs
+  // ------------------------------------------------------------------------
+
+  function automatic real edge_ns(input longint edge_number);
+    return (real'(edge_number) - 0.5) * period_ns;
+  endfunction
+
+  // ---------------------------------------------------------------- workload
+  // Full load: candidates just under one per 4 bytes, confirmed literals just
+  // under one per 320 / DFA_CONTEXTS bytes, replay 64 so every context is busy.
+  task automatic run_workload(input int gap);
+    jspf_simple_builder builder;
+    int     spacing;
+    longint total;
+    longint first_beats;
+    real    rate;
+    string  name;
+    name = (gap == 0) ? "workload" : "partial";
+    builder = new(64'(seed) + 64'd101, 0);
+    spacing = (320 + contexts - 1) / contexts + 8;
+    builder.replay_choices = '{64, 100};
+    for (int r = 0; r < 12; r++) builder.add_even_record(1024, 16'h1000 + 16'(r), 15, 64, spacing);
+    builder.push_gap(gap);
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    first_beats = accepted_beats;
+    total = accepted_beats + builder.beats.size();
+    first_accept_cycle = -1;
+    accepted_bytes = 0;
+    latency_on = 1'b1;
+    send_beats(builder.beats);
+    wait_sent(total, 400000, name);
+    latency_on = 1'b0;
+    rate = real'(accepted_bytes) / real'(last_accept_cycle - first_accept_cycle + 1);
+    note($sformatf("%s: %0d bytes in %0d cycles, %0d candidates, %0d confirmed, %0d expected records",
+                   name, accepted_bytes, last_accept_cycle - first_accept_cycle + 1, model.candidates,
+                   model.confirmed, model.records_expected));
+    if (model.candidates * 4 >= accepted_bytes)
+      fail($sformatf("stream holds %0d candidates in %0d bytes, not under the bound", model.candidates, accepted_bytes));
+    if (model.confirmed * 320 / contexts >= accepted_bytes)
+      fail($sformatf("stream holds %0d confirmed literals in %0d bytes, not under the bound", model.confirmed,
+                     accepted_bytes));
+    if (builder.literals_made * spacing < accepted_bytes * 9 / 10)
+      fail($sformatf("stream holds only %0d literals", builder.literals_made));
+    $display("FIGURE %s_start_ns %0.1f", name, edge_ns(first_accept_cycle));
+    $display("FIGURE %s_end_ns %0.1f", name, edge_ns(last_accept_cycle));
+    if (gap == 0) begin
+      $display("FIGURE bytes_per_cycle %0.4f", rate);
+      $display("FIGURE match_latency_max_cycles %0d", latency_max);
+      if (rate < 4.0) fail($sformatf("sustained rate %0.4f bytes per cycle is under 4.0", rate));
+    end
+    else $display("FIGURE partial_bytes_per_cycle %0.4f", rate);
+    drain_and_check(name);
+  endtask
+
+  // ---------------------------------------------------------------- idle
+  // Idle with the stream stalled and the control port quiet, then single
+  // beats and single candidates leaving idle again and again.
+  task automatic run_idle();
+    jspf_simple_builder builder;
+    int     plan [$];
+    int     first [$];
+    int     count [$];
+    int     warm;
+    beat_t  beats [$];
+    longint total;
+    longint limit;
+    builder = new(64'(seed) + 64'd202, 0);
+    builder.add_even_record(256, 16'h2000, 15, 64, 60);
+    warm = builder.beats.size();
+    for (int n = 0; n < 24; n++) begin
+      int length;
+      length = (n < 8) ? 4 : builder.random.between(1, 14);
+      plan.delete();
+      for (int i = 0; i < length - 1; i++) plan.push_back(PLAN_BACKGROUND);
+      plan.push_back(PLAN_LITERAL);
+      builder.start_choices = (n % 2 == 0) ? '{builder.state_always_accept()} : '{0, 2, 4};
+      first.push_back(builder.beats.size());
+      builder.add_planned_record(plan, 16'h2100 + 16'(n));
+      count.push_back(builder.beats.size() - first[n]);
+    end
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+
+    // warm traffic, then drain
+    for (int i = 0; i < warm; i++) beats.push_back(builder.beats[i]);
+    total = accepted_beats + warm;
+    send_beats(beats);
+    wait_sent(total, 20000, "idle warm traffic");
+    set_ctrl(1'b0, 1'b1);
+    wait_drained(20000, "idle warm traffic");
+    check_no_missing("idle warm traffic");
+    set_ctrl(1'b1, 1'b1);
+
+    // idle window
+    core_steps(8);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    core_steps(2000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    // leave idle with one record at a time, beats apart
+    for (int n = 0; n < 24; n++) begin
+      beats.delete();
+      for (int i = 0; i < count[n]; i++) begin
+        beat_t beat;
+        beat = builder.beats[first[n] + i];
+        beat.gap = (i == 0) ? 0 : builder.random.between(15, 160);
+        beats.push_back(beat);
+      end
+      total = accepted_beats + count[n];
+      send_beats(beats);
+      wait_sent(total, 5000, $sformatf("idle record %0d", n));
+      limit = cycle + 2000;
+      while (model.missing_count() != 0) begin
+        @(negedge core_clk);
+        if (cycle > limit) check_no_missing($sformatf("record %0d after idle", n));
+      end
+      core_steps(builder.random.between(20, 300));
+    end
+    drain_and_check("idle");
+  endtask
+
+  // ---------------------------------------------------------------- out_stall
+  // Match output stalled for thousands of cycles while matches pile up.
+  task automatic run_out_stall();
+    jspf_simple_builder builder;
+    longint total;
+    longint start_records;
+    builder = new(64'(seed) + 64'd303, 0);
+    builder.start_choices = '{1, 1, 0, 2};
+    builder.replay_choices = '{0, 64};
+    for (int r = 0; r < 8; r++) builder.add_even_record(512, 16'h5000 + 16'(r), 15, 64, 48);
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    out_mode = OUT_STALL;
+    total = accepted_beats + builder.beats.size();
+    start_records = records_received;
+    send_beats(builder.beats);
+    core_steps(4000);
+    note($sformatf("output stalled: %0d beats taken, %0d records expected", accepted_beats, model.records_expected));
+    if (records_received != start_records) fail("record transferred with tready low");
+    out_mode = OUT_ALWAYS;
+    core_steps(100);
+    out_mode = OUT_STALL;
+    core_steps(1500);
+    out_mode = OUT_RANDOM;
+    out_percent = 40;
+    wait_sent(total, 100000, "out_stall stream");
+    drain_and_check("out_stall");
+  endtask
+
+  // ---------------------------------------------------------------- bursts
+  // Clustered candidates under the bound and bursts at twice the bound for
+  // 40 beats, with tready required high throughout; then over the bound.
+  task automatic run_bursts();
+    jspf_simple_builder builder;
+    int     plan [$];
+    longint total;
+    int     literal_gap;
+    builder = new(64'(seed) + 64'd404, 0);
+    builder.replay_choices = '{0, 64};
+    builder.noise_literal_percent = 30;
+
+    // warm-up
+    builder.add_even_record(128, 16'h6000, 1, 8, 0);
+
+    // one beat in four with three candidates
+    plan.delete();
+    literal_gap = 0;
+    for (int beat = 0; beat < 128; beat++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (beat % 4 == 0 && lane < 3) begin
+          if (lane == 2 && beat % 52 == 24) plan.push_back(PLAN_LITERAL);
+          else plan.push_back(PLAN_NOISE);
+        end
+        else plan.push_back(PLAN_BACKGROUND);
+      end
+    end
+    builder.add_planned_record(plan, 16'h6001, 1);
+
+    // 40 beats of two candidates, 41 clean beats, three times
+    plan.delete();
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+      for (int beat = 0; beat < 81; beat++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (beat < 40 && (lane == 0 || lane == 2)) begin
+            if (beat == 20 && lane == 2) plan.push_back(PLAN_LITERAL);
+            else plan.push_back(PLAN_NOISE);
+          end
+          else plan.push_back(PLAN_BACKGROUND);
+        end
+      end
+    end
+    builder.add_planned_record(plan, 16'h6002, 2);
+
+    // over the bound: backpressure allowed
+    plan.delete();
+    for (int beat = 0; beat < 200; beat++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (beat < 100 || lane % 2 == 0) plan.push_back((beat % 10 == 5 && lane == 3) ? PLAN_LITERAL : PLAN_NOISE);
+        else plan.push_back(PLAN_BACKGROUND);
+      end
+    end
+    builder.add_planned_record(plan, 16'h6003, 3);
+    builder.add_even_record(256, 16'h6004, 15, 64, 170);
+
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    total = accepted_beats + builder.beats.size();
+    send_beats(builder.beats);
+    wait_sent(total, 60000, "bursts stream");
+    note($sformatf("bursts: %0d plan misses, stalls over the bound %0d", builder.plan_misses,
+                   stalls_in_mark.exists(3) ? stalls_in_mark[3] : 0));
+    if (builder.plan_misses != 0) fail($sformatf("burst plan missed %0d candidates", builder.plan_misses));
+    if (stalls_in_mark.exists(1)) fail($sformatf("tready low %0d cycles in clustered candidates", stalls_in_mark[1]));
+    if (stalls_in_mark.exists(2)) fail($sformatf("tready low %0d cycles in the two-candidate bursts", stalls_in_mark[2]));
+    drain_and_check("bursts");
+  endtask
+
+  // ---------------------------------------------------------------- tables
+  task automatic check_registers();
+    logic [31:0] value;
+    logic [31:0] written [4];
+    logic [7:0]  read_only [8];
+    logic [7:0]  unmapped [6];
+    logic [1:0]  response;
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_CONFIG, ADDR_BIST_RESULT, ADDR_CNT_BEATS, ADDR_CNT_CAND,
+                  ADDR_CNT_CONF, ADDR_CNT_MATCHES};
+    unmapped = '{8'h1C, 8'h3C, 8'h50, 8'h7C, 8'hA0, 8'hFC};
+
+    read_check(ADDR_STATUS, 32'h3F, 32'h01, "STATUS after reset");
+    read_check(ADDR_BIST_RESULT, 32'h1FFF, 32'h0, "BIST_RESULT after reset");
+    foreach (read_only[i]) write_expect(read_only[i], 32'hFFFF_FFFF, SLVERR, "write to a read-only register");
+    read_check(ADDR_ID, '1, ID_VALUE, "ID after write");
+    read_check(ADDR_CONFIG, 32'h3, 32'(contexts), "CONFIG after write");
+    read_check(ADDR_CNT_BEATS, '1, 32'h0, "CNT_BEATS after write");
+    read_check(ADDR_STATUS, 32'h3F, 32'h01, "STATUS after write");
+    foreach (unmapped[i]) begin
+      read_expect(unmapped[i], value, SLVERR, "read of an unmapped address");
+      if (value !== 32'h0) fail($sformatf("unmapped address %h reads %h", unmapped[i], value));
+      write_expect(unmapped[i], 32'h1234_5678, SLVERR, "write to an unmapped address");
+    end
+    read_check(ADDR_TBL_COMMIT, '1, 32'h0, "TBL_COMMIT read");
+    read_check(ADDR_BIST_START, '1, 32'h0, "BIST_START read");
+
+    // read-write registers
+    write_expect(ADDR_TBL_SELECT, 32'h5, OKAY, "TBL_SELECT");
+    read_check(ADDR_TBL_SELECT, 32'h7, 32'h5, "TBL_SELECT");
+    write_expect(ADDR_TBL_ADDR, 32'hA5, OKAY, "TBL_ADDR");
+    read_check(ADDR_TBL_ADDR, 32'hFF, 32'hA5, "TBL_ADDR");
+    write_expect(ADDR_TBL_COUNT, 32'h5A, OKAY, "TBL_COUNT");
+    read_check(ADDR_TBL_COUNT, 32'hFF, 32'h5A, "TBL_COUNT");
+    for (int word = 0; word < 4; word++) begin
+      written[word] = bench_random.next();
+      write_expect(ADDR_TBL_DATA0 + 8'(4 * word), written[word], OKAY, "TBL_DATA");
+    end
+    for (int word = 0; word < 4; word++) read_check(ADDR_TBL_DATA0 + 8'(4 * word), '1, written[word], "TBL_DATA");
+
+    // address and data in either order
+    axil_write(ADDR_TBL_DATA0 + 8'd4, 32'hCAFE_0001, 4'b1111, response, 3, 0, 0);
+    if (response != OKAY) fail("write with data first");
+    read_check(ADDR_TBL_DATA0 + 8'd4, '1, 32'hCAFE_0001, "write with data first");
+    axil_write(ADDR_TBL_DATA0 + 8'd4, 32'hCAFE_0002, 4'b1111, response, 0, 3, 2);
+    if (response != OKAY) fail("write with address first");
+    read_check(ADDR_TBL_DATA0 + 8'd4, '1, 32'hCAFE_0002, "write with address first");
+
+    // partial strobes change nothing
+    write_expect(ADDR_TBL_DATA0, 32'h0F0F_0F0F, SLVERR, "TBL_DATA0 with wstrb 0111", 4'b0111);
+    write_expect(ADDR_TBL_DATA0, 32'h0F0F_0F0F, SLVERR, "TBL_DATA0 with wstrb 1000", 4'b1000);
+    write_expect(ADDR_TBL_DATA0, 32'h0F0F_0F0F, SLVERR, "TBL_DATA0 with wstrb 0000", 4'b0000);
+    read_check(ADDR_TBL_DATA0, '1, written[0], "TBL_DATA0 after partial strobes");
+    write_expect(ADDR_CTRL, 32'h3, SLVERR, "CTRL with wstrb 0001", 4'b0001);
+    read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL after a partial strobe");
+    forget_shadow();
+  endtask
+
+  // beats of one record with a new tag
+  function automatic void retag(ref beat_t beats [$], input logic [15:0] tag);
+    foreach (beats[i]) beats[i].user = tag;
+  endfunction
+
+  task automatic run_tables();
+    jspf_simple_builder builder;
+    jspf_simple_builder second;
+    beat_t       traffic [$];
+    beat_t       trial_literal [$];
+    beat_t       trial_trap [$];
+    beat_t       proof [$];
+    int          plan [$];
+    int          mark;
+    logic [7:0]  trap_hash;
+    logic [4:0]  trap_confirm;
+    int          trap_bucket;
+    logic [63:0] trap_bytes;
+    logic [63:0] trap_row;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] read_value;
+    logic [1:0]  response;
+    logic [1:0]  read_response;
+    longint      total;
+    longint      expected_before;
+
+    check_registers();
+
+    // first table set and its streams
+    builder = new(64'(seed) + 64'd505, 0);
+    builder.replay_choices = '{0, 17, 64, 100};
+    for (int r = 0; r < 4; r++) builder.add_even_record(300, 16'h3000 + 16'(r), 15, 64, 50);
+    foreach (builder.beats[i]) traffic.push_back(builder.beats[i]);
+
+    // record that ends on a literal with a long replay
+    mark = builder.beats.size();
+    plan.delete();
+    for (int i = 0; i < 119; i++) plan.push_back(PLAN_BACKGROUND);
+    plan.push_back(PLAN_LITERAL);
+    builder.start_choices = '{builder.state_always_accept()};
+    builder.replay_choices = '{64};
+    builder.add_planned_record(plan, 16'h3100);
+    for (int i = mark; i < builder.beats.size(); i++) trial_literal.push_back(builder.beats[i]);
+
+    // clean record whose last byte becomes a candidate only with a new hash row
+    mark = builder.beats.size();
+    plan.delete();
+    for (int i = 0; i < 96; i++) plan.push_back(PLAN_CLEAN);
+    builder.add_planned_record(plan, 16'h3200);
+    for (int i = mark; i < builder.beats.size(); i++) trial_trap.push_back(builder.beats[i]);
+    trap_hash = filter_hash(builder.previous(1), builder.previous(2), builder.previous(3), builder.previous(4));
+    trap_confirm = confirm_hash(builder.previous(1), builder.previous(2), builder.previous(3), builder.previous(4));
+    trap_bucket = -1;
+    for (int b = 1; b < 8; b++) if (trap_bucket < 0 && !builder.lit_used[{b[2:0], trap_confirm}]) trap_bucket = b;
+    if (trap_bucket < 0) fail("no free literal row for the drain trial");
+    trap_bytes = '0;
+    for (int i = 0; i < 8; i++) trap_bytes[8 * i +: 8] = builder.previous(i + 1);
+    builder.tables.lit_rows[{trap_bucket[2:0], trap_confirm}] =
+      lit_row(trap_bytes, 8, 16'h7777, builder.state_always_accept(), 0);
+    trap_row = builder.tables.hash_rows[trap_hash];
+    trap_row[8 * trap_bucket] = 1'b0;
+    proof = trial_trap;
+    retag(proof, 16'h3300);
+
+    // load before any traffic
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+
+    // commits while running are refused and change nothing
+    total = accepted_beats + traffic.size();
+    send_beats(traffic);
+    wait_sent(accepted_beats + 120, 20000, "tables traffic");
+    for (int table_select = TABLE_HASH; table_select <= TABLE_ACCEPT; table_select++) begin
+      commit_rows(table_select, bench_random.below(256), bench_random.below(256),
+                  {bench_random.word64(), bench_random.word64()}, SLVERR, "commit while enabled", response);
+      read_check(ADDR_TBL_ADDR, 32'hFF, 32'(shadow_address), "TBL_ADDR after a refused commit");
+    end
+    write_expect(ADDR_BIST_START, 32'h1, SLVERR, "BIST start while enabled");
+    wait_sent(total, 40000, "tables traffic");
+
+    // commit right after the last beat of a record with a running job
+    total = accepted_beats + trial_literal.size();
+    pause_after_beats = total - 1;
+    send_beats(trial_literal);
+    wait_sent(total - 1, 20000, "drain trial");
+    core_steps(20);
+    set_ctrl(1'b0, 1'b1);
+    read_check(ADDR_STATUS, 32'h3, 32'h2, "STATUS with a record open");
+    commit_rows(TABLE_HASH, trap_hash, 0, {64'h0, trap_row}, SLVERR, "commit with a record open", response);
+    write_expect(ADDR_BIST_START, 32'h1, SLVERR, "BIST start with a record open");
+    pause_after_beats = -1;
+    wait_sent(total, 20000, "drain trial last beat");
+    axil_write(ADDR_TBL_COMMIT, 32'h1, 4'b1111, response);
+    if (response != SLVERR) fail("commit right after the last beat, with a job in the engine, was not refused");
+    wait_drained(20000, "drain trial");
+    check_no_missing("drain trial");
+
+    // same with a clean last beat: a commit taken too early would turn it into a match
+    set_ctrl(1'b1, 1'b1);
+    total = accepted_beats + trial_trap.size();
+    pause_after_beats = total - 1;
+    send_beats(trial_trap);
+    wait_sent(total - 1, 20000, "drain trial 2");
+    set_ctrl(1'b0, 1'b1);
+    set_table_registers(TABLE_HASH, trap_hash, 0, {64'h0, trap_row}, 2);
+    pause_after_beats = -1;
+    wait_sent(total, 20000, "drain trial 2 last beat");
+    commit_rows(TABLE_HASH, trap_hash, 0, {64'h0, trap_row}, ANY_RESPONSE, "commit right after a clean beat", response);
+    note($sformatf("commit right after a clean last beat answered %b", response));
+    wait_drained(20000, "drain trial 2");
+    check_no_missing("drain trial 2");
+    if (response != OKAY) commit_rows(TABLE_HASH, trap_hash, 0, {64'h0, trap_row}, OKAY, "commit once drained", response);
+
+    // unknown tables and partial strobes write nothing
+    for (int table_select = 5; table_select < 8; table_select++) begin
+      commit_rows(table_select, 0, 255, '1, SLVERR, "commit to an unknown table", response);
+      read_check(ADDR_TBL_ADDR, 32'hFF, 32'h0, "TBL_ADDR after an unknown table");
+    end
+    commit_rows(TABLE_HASH, 0, 255, '1, SLVERR, "commit with wstrb 0111", response, 4'b0111);
+    commit_rows(TABLE_LIT, 0, 255, '0, SLVERR, "commit with wstrb 1110", response, 4'b1110);
+    read_check(ADDR_TBL_ADDR, 32'hFF, 32'h0, "TBL_ADDR after a partial strobe");
+
+    // the new hash row is in use: the clean record now matches
+    expected_before = model.records_expected;
+    set_ctrl(1'b1, 1'b1);
+    total = accepted_beats + proof.size();
+    send_beats(proof);
+    wait_sent(total, 20000, "proof record");
+    if (model.records_expected == expected_before) fail("drain trial record gives no match with the new hash row");
+
+    // a read and a write to one register in the same cycle
+    set_ctrl(1'b0, 1'b1);
+    wait_drained(20000, "tables reload");
+    check_no_missing("first table set");
+    write_expect(ADDR_TBL_DATA0 + 8'd8, 32'h1111_1111, OKAY, "TBL_DATA2");
+    for (int trial = 0; trial < 3; trial++) begin
+      old_value = 32'h1111_1111 * (trial + 1);
+      value = 32'h1111_1111 * (trial + 2);
+      fork
+        axil_write(ADDR_TBL_DATA0 + 8'd8, value, 4'b1111, response, 0, trial == 2 ? 1 : 0, 0);
+        axil_read(ADDR_TBL_DATA0 + 8'd8, read_value, read_response, trial == 1 ? 1 : 0, 0);
+      join
+      if (response != OKAY || read_response != OKAY) fail("read beside a write was refused");
+      if (read_taken_cycle <= write_taken_cycle && read_value !== old_value)
+        fail($sformatf("read taken with or before a write returned %h, expected the old %h", read_value, old_value));
+      if (read_taken_cycle > write_done_cycle && read_value !== value)
+        fail($sformatf("read taken after a write answered returned %h, expected %h", read_value, value));
+      if (read_value !== old_value && read_value !== value) fail($sformatf("read beside a write returned %h", read_value));
+    end
+    forget_shadow();
+
+    // reload every table with new contents
+    second = new(64'(seed) + 64'd606, 1);
+    second.replay_choices = '{0, 64, 100};
+    second.start_choices = '{130, 131, 132, 134};
+    for (int r = 0; r < 5; r++) second.add_even_record(300, 16'h3400 + 16'(r), 15, 64, 50);
+    load_tables(second.tables);
+    read_check(ADDR_TBL_ADDR, 32'hFF, 32'(shadow_address), "TBL_ADDR after a fill");
+    set_ctrl(1'b1, 1'b1);
+    total = accepted_beats + second.beats.size();
+    send_beats(second.beats);
+    wait_sent(total, 40000, "second table set");
+    drain_and_check("tables");
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic run_resets();
+    jspf_simple_builder builder;
+    beat_t       part_a [$];
+    beat_t       part_b [$];
+    longint      total;
+    longint      limit;
+    logic [31:0] value;
+    logic [1:0]  response;
+    builder = new(64'(seed) + 64'd707, 0);
+    builder.replay_choices = '{0, 64};
+    for (int r = 0; r < 10; r++) builder.add_even_record(400, 16'h7000 + 16'(r), 15, 64, 60);
+    foreach (builder.beats[i]) part_a.push_back(builder.beats[i]);
+    builder.beats.delete();
+    for (int r = 0; r < 4; r++) builder.add_even_record(400, 16'h7100 + 16'(r), 15, 64, 60);
+    foreach (builder.beats[i]) part_b.push_back(builder.beats[i]);
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    out_mode = OUT_RANDOM;
+    out_percent = 70;
+    total = accepted_beats + part_a.size();
+    send_beats(part_a);
+
+    // core reset alone, inside a record
+    limit = cycle + 20000;
+    while (!(accepted_beats >= 150 && !next_beat_first)) begin
+      @(negedge core_clk);
+      if (cycle > limit) fail("no point inside a record for the core reset");
+    end
+    start_reset_core();
+    note("core reset asserted inside a record");
+    ctl_steps(3);
+    read_check(ADDR_STATUS, 32'h4, 32'h4, "STATUS.CORE_RESET during core reset");
+    commit_rows(TABLE_DFA, 7, 0, model.tables.dfa_rows[7], SLVERR, "commit during core reset", response);
+    write_expect(ADDR_BIST_START, 32'h1, SLVERR, "BIST start during core reset");
+    while (cycle - core_fall_cycle < 40) @(negedge core_clk);
+    if (!driver_holding) fail("no beat offered when the core reset ends");
+    end_reset_core();
+    note("core reset released with a beat offered");
+
+    // control reset alone, with a read waiting for its data
+    limit = cycle + 20000;
+    while (accepted_beats < 300) begin
+      @(negedge core_clk);
+      if (cycle > limit) fail("traffic did not resume after the core reset");
+    end
+    fork
+      begin
+        logic [31:0] data;
+        logic [1:0]  read_response;
+        axil_read(ADDR_STATUS, data, read_response, 0, 10000);
+      end
+    join_none
+    limit = cycle + 400;
+    while (s_axil_rvalid !== 1'b1) begin
+      ctl_step();
+      if (cycle > limit) fail("no read data for the control reset trial");
+    end
+    ctl_step();
+    ctl_rst_n = 1'b0;
+    ctl_fall_cycle = ctl_cycle;
+    ctl_abort = 1'b1;
+    forget_shadow();
+    note("control reset asserted with a read in progress");
+    ctl_steps(10);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    ctl_rst_n = 1'b1;
+    ctl_abort = 1'b0;
+
+    // first cycle after the release: a read, then a write
+    read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL after control reset");
+    read_check(ADDR_TBL_COMMIT, '1, 32'h0, "read after control reset");
+
+    // CTRL is 0: ingress stops at the next record end, the core drains
+    limit = cycle + 20000;
+    while (!(driver_holding && holding_first)) begin
+      @(negedge core_clk);
+      if (cycle > limit) fail("record did not end after the control reset");
+    end
+    expect_held(200, "first beat of a record after the control reset");
+    wait_drained(30000, "after control reset");
+    check_no_missing("after control reset");
+    check_counters("after control reset");
+    set_ctrl(1'b1, 1'b1);
+    wait_sent(total, 60000, "resets traffic");
+
+    // a commit waiting on the core when the core reset comes
+    set_ctrl(1'b0, 1'b1);
+    wait_drained(30000, "before the commit trial");
+    check_no_missing("before the commit trial");
+    set_table_registers(TABLE_DFA, 7, 248, model.tables.dfa_rows[7], 4);
+    fork
+      axil_write(ADDR_TBL_COMMIT, 32'h1, 4'b1111, response);
+      begin
+        wait (write_taken);
+        core_steps(12);
+        start_reset_core();
+        core_steps(30);
+        end_reset_core();
+      end
+    join
+    if (response != SLVERR) fail($sformatf("commit cut by a core reset answered %b", response));
+    read_check(ADDR_TBL_ADDR, 32'hFF, 32'h7, "TBL_ADDR after a commit cut by core reset");
+    ctl_steps(4);
+    read_check(ADDR_STATUS, 32'h3F, 32'h01, "STATUS after core reset");
+    commit_rows(TABLE_DFA, 7, 248, model.tables.dfa_rows[7], OKAY, "commit after core reset", response);
+    check_counters("after the second core reset");
+
+    // tables, class and accept maps survive: no reload
+    set_ctrl(1'b1, 1'b1);
+    total = accepted_beats + part_b.size();
+    send_beats(part_b);
+    wait_sent(total, 40000, "traffic after core reset");
+    drain_and_check("resets");
+  endtask
+
+  // ---------------------------------------------------------------- bist
+  task automatic run_bist();
+    jspf_simple_builder builder;
+    beat_t       part_a [$];
+    beat_t       part_b [$];
+    beat_t       part_c [$];
+    longint      total;
+    longint      limit;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0]  response;
+    builder = new(64'(seed) + 64'd808, 0);
+    builder.replay_choices = '{0, 64};
+    for (int r = 0; r < 6; r++) builder.add_even_record(300, 16'h8000 + 16'(r), 15, 64, 50);
+    foreach (builder.beats[i]) part_a.push_back(builder.beats[i]);
+    builder.beats.delete();
+    builder.add_even_record(200, 16'h8100, 15, 64, 50);
+    foreach (builder.beats[i]) part_b.push_back(builder.beats[i]);
+    builder.beats.delete();
+    for (int r = 0; r < 4; r++) builder.add_even_record(300, 16'h8200 + 16'(r), 15, 64, 50);
+    foreach (builder.beats[i]) part_c.push_back(builder.beats[i]);
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+
+    // refused while busy
+    total = accepted_beats + part_a.size();
+    send_beats(part_a);
+    wait_sent(accepted_beats + 60, 20000, "bist traffic");
+    write_expect(ADDR_BIST_START, 32'h1, SLVERR, "BIST start while busy");
+    read_check(ADDR_STATUS, 32'h38, 32'h0, "STATUS after a refused BIST start");
+    read_check(ADDR_CTRL, 32'h3, 32'h3, "CTRL after a refused BIST start");
+    wait_sent(total, 40000, "bist traffic");
+
+    // refused inside an open record until it ends
+    total = accepted_beats + part_b.size();
+    pause_after_beats = accepted_beats + 20;
+    send_beats(part_b);
+    wait_sent(pause_after_beats, 20000, "open record");
+    set_ctrl(1'b0, 1'b1);
+    read_check(ADDR_STATUS, 32'h3, 32'h2, "STATUS inside an open record");
+    write_expect(ADDR_BIST_START, 32'h1, SLVERR, "BIST start inside an open record");
+    ctl_steps(20);
+    write_expect(ADDR_BIST_START, 32'h1, SLVERR, "BIST start inside an open record");
+    pause_after_beats = -1;
+    wait_sent(total, 20000, "open record end");
+    send_beats(part_c);
+    expect_held(100, "record start with ENABLE clear");
+    wait_drained(30000, "before BIST");
+    check_no_missing("before BIST");
+    check_counters("before BIST");
+
+    // accepted once drained
+    write_expect(ADDR_BIST_START, 32'h1, OKAY, "BIST start when drained");
+    model.tables.clear();
+    read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL.TABLES_VALID after BIST start");
+    read_status(status);
+    if (!status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE]) fail($sformatf("BIST not running: STATUS %h", status));
+    if (status[STATUS_BIST_BUSY]) begin
+      write_expect(ADDR_BIST_START, 32'h1, ANY_RESPONSE, "BIST start while BIST runs");
+      commit_rows(TABLE_CLASS, 0, 15, '0, ANY_RESPONSE, "commit while BIST runs", response);
+      read_status(status);
+      if (response == OKAY && status[STATUS_BIST_BUSY]) fail("commit accepted while BIST runs");
+    end
+    limit = cycle + 300000;
+    forever begin
+      read_status(status);
+      if (status[STATUS_BIST_DONE]) break;
+      if (!status[STATUS_BIST_BUSY]) fail($sformatf("BIST neither busy nor done: STATUS %h", status));
+      if (cycle > limit) fail("BIST did not finish");
+      ctl_steps(32);
+    end
+    note($sformatf("BIST done, STATUS %h", status));
+    if (!status[STATUS_BIST_PASS] || status[STATUS_BIST_BUSY]) fail($sformatf("BIST result: STATUS %h", status));
+    read_check(ADDR_BIST_RESULT, 32'h1FFF, 32'h0, "BIST_RESULT");
+
+    // traffic held until tables are loaded and valid
+    set_ctrl(1'b1, 1'b0);
+    expect_held(200, "traffic after BIST with TABLES_VALID clear");
+    set_ctrl(1'b0, 1'b0);
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b0);
+    expect_held(100, "traffic after reload with TABLES_VALID clear");
+    total = accepted_beats + part_c.size();
+    set_ctrl(1'b1, 1'b1);
+    wait_sent(total, 40000, "traffic after BIST");
+    drain_and_check("bist");
+
+    // a core reset clears the BIST result
+    start_reset_core();
+    core_steps(20);
+    end_reset_core();
+    ctl_steps(4);
+    read_check(ADDR_STATUS, 32'h3F, 32'h01, "STATUS after core reset");
+    read_check(ADDR_BIST_RESULT, 32'h1FFF, 32'h0, "BIST_RESULT after core reset");
+  endtask
+
+  // ---------------------------------------------------------------- history
+  // Output stalled while jobs with replay 0 and 64 queue; clean beats keep
+  // coming and must not overwrite the history the jobs replay.
+  task automatic run_history();
+    jspf_simple_builder builder;
+    int     plan [$];
+    longint total;
+    longint last_beats;
+    longint quiet;
+    builder = new(64'(seed) + 64'd909, 0);
+    builder.replay_choices = '{0, 64};
+    builder.start_choices = '{1, 1, 0, 2, 4};
+    builder.marker_percent = 3;
+    builder.parity_percent = 6;
+    for (int i = 0; i < 900; i++) plan.push_back((i >= 72 && i % 16 == 8) ? PLAN_LITERAL : PLAN_BACKGROUND);
+    builder.add_planned_record(plan, 16'h9000);
+    builder.marker_percent = 10;
+    builder.parity_percent = 10;
+    for (int r = 0; r < 4; r++) begin
+      plan.delete();
+      for (int i = 0; i < 1600; i++) plan.push_back(PLAN_BACKGROUND);
+      builder.add_planned_record(plan, 16'h9100 + 16'(r));
+    end
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    out_mode = OUT_STALL;
+    total = accepted_beats + builder.beats.size();
+    send_beats(builder.beats);
+    last_beats = accepted_beats;
+    quiet = 0;
+    while (quiet < 600 && accepted_beats < total) begin
+      @(negedge core_clk);
+      if (accepted_beats != last_beats) quiet = 0;
+      else quiet++;
+      last_beats = accepted_beats;
+    end
+    note($sformatf("history: %0d of %0d beats taken with the output stalled, %0d records waiting",
+                   accepted_beats, total, model.records_expected));
+    core_steps(500);
+    out_mode = OUT_ALWAYS;
+    wait_sent(total, 60000, "history stream");
+    drain_and_check("history");
+  endtask
+
+  // ---------------------------------------------------------------- random
+  task automatic random_control_operation();
+    logic [31:0] value;
+    logic [1:0]  response;
+    int          word;
+    case (bench_random.below(8))
+      0: begin
+        read_status(value);
+        if (value[STATUS_CORE_RESET] || value[STATUS_BIST_BUSY]) fail($sformatf("STATUS %h while running", value));
+      end
+      1: read_check(ADDR_ID, '1, ID_VALUE, "ID while running");
+      2: begin
+        read_expect(ADDR_CNT_BEATS, value, OKAY, "CNT_BEATS while running");
+        if (64'(value) > model.beats) fail($sformatf("CNT_BEATS %0d above the %0d beats sent", value, model.beats));
+      end
+      3: begin
+        word = bench_random.below(4);
+        value = bench_random.next();
+        axil_write(ADDR_TBL_DATA0 + 8'(4 * word), value, 4'b1111, response, bench_random.below(3),
+                   bench_random.below(3), bench_random.below(3));
+        if (response != OKAY) fail("TBL_DATA write while running");
+        shadow_data[word] = value;
+        shadow_data_known[word] = 1'b1;
+      end
+      4: commit_rows(bench_random.below(5), bench_random.below(256), bench_random.below(256),
+                     {bench_random.word64(), bench_random.word64()}, SLVERR, "commit while running", response);
+      5: write_expect(ADDR_BIST_START, 32'h1, SLVERR, "BIST start while running");
+      6: read_check(ADDR_CONFIG, 32'h3, 32'(contexts), "CONFIG while running");
+      default: ctl_steps(bench_random.between(1, 40));
+    endcase
+  endtask
+
+  task automatic run_random();
+    jspf_random_builder builder;
+    longint total;
+    longint next_change;
+    int     records;
+    int     mark;
+    for (int phase = 0; phase < 2; phase++) begin
+      builder = new(64'(seed) * 64'd7919 + 64'(phase) * 64'd104729 + 64'd11);
+      records = 0;
+      while (builder.beats.size() < 1100) begin
+        int length;
+        int pick;
+        int gap_mode;
+        pick = builder.random.below(10);
+        length = (pick < 6) ? builder.random.between(1, 64) : (pick < 9) ? builder.random.between(65, 300)
+                                                                         : builder.random.between(301, 700);
+        mark = builder.beats.size();
+        builder.add_random_record(length, 16'h4000 + 16'(phase * 4096 + records));
+        gap_mode = builder.random.below(10);
+        for (int i = mark; i < builder.beats.size(); i++) begin
+          builder.beats[i].gap = (gap_mode < 5) ? 0 : (gap_mode < 8) ? builder.random.below(3)
+                                                                      : builder.random.below(21);
+        end
+        records++;
+      end
+      if (phase == 1 && seed % 3 == 0) begin
+        mark = builder.beats.size();
+        builder.add_random_record(40, 16'h4FFE);
+        builder.beats[mark + 4].keep = 4'b0110;
+        mark = builder.beats.size();
+        builder.add_random_record(23, 16'h4FFF);
+        builder.beats[builder.beats.size() - 1].keep = 4'b0100;
+        builder.add_random_record(100, 16'h4FFD);
+        note("records with illegal tkeep added");
+      end
+      if (phase == 1) begin
+        set_ctrl(1'b0, 1'b1);
+        wait_drained(60000, "random phase end");
+        check_no_missing("random phase 0");
+      end
+      load_tables(builder.tables);
+      set_ctrl(1'b1, 1'b1);
+      total = accepted_beats + builder.beats.size();
+      send_beats(builder.beats);
+      next_change = cycle;
+      while (accepted_beats < total) begin
+        if (cycle >= next_change) begin
+          case (bench_random.below(5))
+            0: out_mode = OUT_ALWAYS;
+            1: begin out_mode = OUT_STALL; next_change = cycle + bench_random.between(50, 400); end
+            default: begin out_mode = OUT_RANDOM; out_percent = bench_random.between(15, 95); end
+          endcase
+          if (out_mode != OUT_STALL) next_change = cycle + bench_random.between(100, 800);
+        end
+        random_control_operation();
+        if (cycle > watchdog_limit - 1000) fail("random traffic did not finish");
+      end
+      out_mode = OUT_RANDOM;
+      out_percent = 60;
+      note($sformatf("random phase %0d: %0d records, %0d candidates, %0d confirmed so far", phase, records,
+                     model.candidates, model.confirmed));
+    end
+    drain_and_check("random");
+  endtask
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    bench_random = new(64'(seed) * 64'd1000003 + 64'd17);
+
+    // both resets from time 0
+    core_rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    core_steps(12);
+    core_rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    checks_on = 1'b1;
+    read_check(ADDR_ID, '1, ID_VALUE, "ID");
+    read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL after reset");
+    begin
+      logic [31:0] value;
+      read_expect(ADDR_CONFIG, value, OKAY, "CONFIG");
+      contexts = int'(value[1:0]);
+      if (contexts < 1 || contexts > 3) fail($sformatf("CONFIG gives %0d DFA contexts", contexts));
+    end
+    note($sformatf("run %s seed %0d, %0d DFA contexts, core period %0.3f ns", test_name, seed, contexts, period_ns));
+
+    case (test_name)
+      "workload": run_workload(0);
+      "partial":  run_workload(3);
+      "idle":     run_idle();
+      "out_stall": run_out_stall();
+      "bursts":   run_bursts();
+      "tables":   run_tables();
+      "resets":   run_resets();
+      "bist":     run_bist();
+      "history":  run_history();
+      "random":   run_random();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d beats, %0d match records, %0d commits", test_name, accepted_beats, records_received, commits_done);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,354 @@
+// ============================================================================
+//  jspf_model.sv
+//  Reference model of filter, confirm and DFA
+// ============================================================================
+
+package jspf_model_pkg;
+
+  // table selects
+  localparam int TABLE_HASH   = 0;
+  localparam int TABLE_LIT    = 1;
+  localparam int TABLE_DFA    = 2;
+  localparam int TABLE_CLASS  = 3;
+  localparam int TABLE_ACCEPT = 4;
+
+  typedef logic [127:0] row_t;
+
+  // hash functions
+  function automatic logic [7:0] rotl8(input logic [7:0] value, input int amount);
+    logic [15:0] doubled;
+    doubled = {value, value};
+    return doubled[15 - amount -: 8];
+  endfunction
+
+  function automatic logic [7:0] filter_hash(input logic [7:0] x0, input logic [7:0] x1,
+                                             input logic [7:0] x2, input logic [7:0] x3);
+    return x0 ^ rotl8(x1, 1) ^ rotl8(x2, 3) ^ rotl8(x3, 5);
+  endfunction
+
+  function automatic logic [4:0] confirm_hash(input logic [7:0] x0, input logic [7:0] x1,
+                                              input logic [7:0] x2, input logic [7:0] x3);
+    logic [7:0] folded;
+    folded = rotl8(x0, 4) ^ x1 ^ rotl8(x2, 6) ^ rotl8(x3, 2);
+    return folded[4:0] ^ {2'b00, folded[7:5]};
+  endfunction
+
+  // literal row fields
+  function automatic int lit_length(input row_t row);
+    return int'(row[67:64]);
+  endfunction
+
+  function automatic int lit_rule(input row_t row);
+    return int'(row[83:68]);
+  endfunction
+
+  function automatic int lit_start(input row_t row);
+    return int'(row[91:84]);
+  endfunction
+
+  function automatic int lit_replay(input row_t row);
+    return int'(row[98:92]);
+  endfunction
+
+  function automatic row_t lit_row(input logic [63:0] bytes, input int length, input int rule,
+                                   input int start, input int replay);
+    row_t row;
+    row = '0;
+    row[63:0]  = bytes;
+    row[67:64] = length[3:0];
+    row[83:68] = rule[15:0];
+    row[91:84] = start[7:0];
+    row[98:92] = replay[6:0];
+    return row;
+  endfunction
+
+  // ==========================================================================
+  //  Table contents as the engine holds them
+  // ==========================================================================
+  class jspf_tables;
+    logic [63:0] hash_rows   [256];
+    row_t        lit_rows    [256];
+    row_t        dfa_rows    [256];
+    logic [63:0] class_rows  [16];
+    row_t        accept_rows [2];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (hash_rows[i]) hash_rows[i] = '0;
+      foreach (lit_rows[i]) lit_rows[i] = '0;
+      foreach (dfa_rows[i]) dfa_rows[i] = '0;
+      foreach (class_rows[i]) class_rows[i] = '0;
+      foreach (accept_rows[i]) accept_rows[i] = '0;
+    endfunction
+
+    function void copy_from(jspf_tables source);
+      hash_rows   = source.hash_rows;
+      lit_rows    = source.lit_rows;
+      dfa_rows    = source.dfa_rows;
+      class_rows  = source.class_rows;
+      accept_rows = source.accept_rows;
+    endfunction
+
+    function int row_count(input int table_select);
+      case (table_select)
+        TABLE_CLASS:  return 16;
+        TABLE_ACCEPT: return 2;
+        default:      return 256;
+      endcase
+    endfunction
+
+    function row_t get_row(input int table_select, input int address);
+      case (table_select)
+        TABLE_HASH:   return {64'h0, hash_rows[address & 255]};
+        TABLE_LIT:    return lit_rows[address & 255];
+        TABLE_DFA:    return dfa_rows[address & 255];
+        TABLE_CLASS:  return {64'h0, class_rows[address & 15]};
+        TABLE_ACCEPT: return accept_rows[address & 1];
+        default:      return '0;
+      endcase
+    endfunction
+
+    // one accepted commit: rows address..address+count, wrapping at 256
+    function void commit(input int table_select, input int address, input int count, input row_t data);
+      int row;
+      for (int index = 0; index <= count; index++) begin
+        row = (address + index) & 255;
+        case (table_select)
+          TABLE_HASH:   hash_rows[row] = data[63:0];
+          TABLE_LIT:    lit_rows[row] = data;
+          TABLE_DFA:    dfa_rows[row] = data;
+          TABLE_CLASS:  class_rows[row & 15] = data[63:0];
+          TABLE_ACCEPT: accept_rows[row & 1] = data;
+          default:      ;
+        endcase
+      end
+    endfunction
+
+    function int class_of(input logic [7:0] value);
+      return int'(class_rows[value[7:4]][4 * value[3:0] +: 4]);
+    endfunction
+
+    function int next_state(input int state, input int byte_class);
+      return int'(dfa_rows[state & 255][8 * byte_class +: 8]);
+    endfunction
+
+    function bit accepting(input int state);
+      return accept_rows[(state >> 7) & 1][state & 127];
+    endfunction
+  endclass
+
+  // ==========================================================================
+  //  Expected match records of the accepted beats
+  // ==========================================================================
+  class jspf_model;
+    jspf_tables  tables;
+
+    // open record
+    logic [7:0]  ring [128];
+    logic [63:0] mask_ring [8];
+    int          offset;
+    bit          record_open;
+    logic [15:0] record_tag;
+
+    // expected multiset
+    int unsigned expected [logic [63:0]];
+    int unsigned optional [logic [63:0]];
+    bit          ignored_tag [logic [15:0]];
+    logic [63:0] last_records [$];
+
+    // counts since core reset
+    longint unsigned beats;
+    longint unsigned candidates;
+    longint unsigned confirmed;
+    longint unsigned records_expected;
+    bit              counts_defined;
+    bit              losing;
+    string           protocol_error;
+
+    function new();
+      tables = new();
+      losing = 0;
+      protocol_error = "";
+      reset_counts();
+      close_record();
+    endfunction
+
+    function void reset_counts();
+      beats = 0;
+      candidates = 0;
+      confirmed = 0;
+      records_expected = 0;
+      counts_defined = 1;
+    endfunction
+
+    function void close_record();
+      offset = 0;
+      record_open = 0;
+      record_tag = '0;
+      foreach (ring[i]) ring[i] = 8'h00;
+      foreach (mask_ring[i]) mask_ring[i] = '0;
+    endfunction
+
+    function logic [7:0] byte_at(input int position);
+      if (position < 0) return 8'h00;
+      return ring[position & 127];
+    endfunction
+
+    // DFA job of one confirmed literal
+    function void run_job(input int end_offset, input row_t entry, input logic [15:0] tag);
+      int state;
+      int distance;
+      int literal_start;
+      int replay_start;
+      int rule;
+      logic [63:0] record;
+      state = lit_start(entry);
+      distance = lit_replay(entry);
+      if (distance > 64) distance = 64;
+      literal_start = end_offset - lit_length(entry) + 1;
+      replay_start = literal_start - distance;
+      if (replay_start < 0) replay_start = 0;
+      for (int position = replay_start; position <= end_offset; position++) begin
+        state = tables.next_state(state, tables.class_of(byte_at(position)));
+      end
+      if (tables.accepting(state)) begin
+        rule = lit_rule(entry);
+        record = {tag, rule[15:0], end_offset[31:0]};
+        if (losing) begin
+          if (optional.exists(record)) optional[record]++;
+          else optional[record] = 1;
+        end
+        else begin
+          if (expected.exists(record)) expected[record]++;
+          else expected[record] = 1;
+          records_expected++;
+        end
+        last_records.push_back(record);
+      end
+    endfunction
+
+    // filter and confirm at one kept byte
+    function void push_byte(input logic [7:0] value, input logic [15:0] tag);
+      int          end_offset;
+      logic [7:0]  hash;
+      logic [4:0]  confirm;
+      bit          blocked;
+      row_t        entry;
+      int          length;
+      bit          equal;
+      end_offset = offset;
+      ring[end_offset & 127] = value;
+      hash = filter_hash(byte_at(end_offset), byte_at(end_offset - 1), byte_at(end_offset - 2),
+                         byte_at(end_offset - 3));
+      confirm = confirm_hash(byte_at(end_offset), byte_at(end_offset - 1), byte_at(end_offset - 2),
+                             byte_at(end_offset - 3));
+      mask_ring[end_offset & 7] = tables.hash_rows[hash];
+      for (int bucket = 0; bucket < 8; bucket++) begin
+        blocked = 0;
+        for (int k = 0; k < 8; k++) begin
+          if (end_offset - k >= 0) blocked |= mask_ring[(end_offset - k) & 7][8 * bucket + k];
+        end
+        if (!blocked) begin
+          candidates++;
+          entry = tables.lit_rows[{bucket[2:0], confirm}];
+          length = lit_length(entry);
+          if (length >= 1 && length <= 8 && end_offset >= length - 1) begin
+            equal = 1;
+            for (int i = 0; i < length; i++) begin
+              if (byte_at(end_offset - i) != entry[8 * i +: 8]) equal = 0;
+            end
+            if (equal) begin
+              confirmed++;
+              run_job(end_offset, entry, tag);
+            end
+          end
+        end
+      end
+      offset++;
+    endfunction
+
+    // one accepted input beat
+    function void accept_beat(input logic [31:0] data, input logic [3:0] keep, input bit last,
+                              input logic [15:0] user);
+      bit legal;
+      last_records.delete();
+      beats++;
+      if (!record_open) begin
+        close_record();
+        record_open = 1;
+        record_tag = user;
+      end
+      if (user != record_tag && protocol_error == "")
+        protocol_error = $sformatf("tuser changed inside a record (%h to %h)", record_tag, user);
+      legal = last ? (keep == 4'b0001 || keep == 4'b0011 || keep == 4'b0111 || keep == 4'b1111)
+                   : (keep == 4'b1111);
+      if (!legal) begin
+        ignored_tag[user] = 1;
+        counts_defined = 0;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (keep[lane]) push_byte(data[8 * lane +: 8], user);
+      end
+      if (last) record_open = 0;
+    endfunction
+
+    // one record seen on the output; empty string when it was expected
+    function string take(input logic [63:0] record);
+      if (ignored_tag.exists(record[63:48])) return "";
+      if (expected.exists(record)) begin
+        if (expected[record] == 1) expected.delete(record);
+        else expected[record]--;
+        return "";
+      end
+      if (optional.exists(record)) begin
+        if (optional[record] == 1) optional.delete(record);
+        else optional[record]--;
+        return "";
+      end
+      return $sformatf("unexpected or duplicate match record %h (tag %h rule %h offset %0d)",
+                       record, record[63:48], record[47:32], record[31:0]);
+    endfunction
+
+    function int unsigned missing_count();
+      int unsigned total;
+      total = 0;
+      foreach (expected[record]) total += expected[record];
+      return total;
+    endfunction
+
+    function string missing_list(input int limit);
+      string text;
+      int shown;
+      text = "";
+      shown = 0;
+      foreach (expected[record]) begin
+        if (shown < limit) text = {text, $sformatf(" %h", record)};
+        shown++;
+      end
+      return text;
+    endfunction
+
+    // core reset: work in flight may still leave until the synchronizer acts
+    function void core_reset_asserted();
+      foreach (expected[record]) begin
+        if (optional.exists(record)) optional[record] += expected[record];
+        else optional[record] = expected[record];
+      end
+      expected.delete();
+      losing = 1;
+    endfunction
+
+    // core reset released: nothing from before can leave any more
+    function void core_reset_released();
+      optional.delete();
+      expected.delete();
+      losing = 0;
+      reset_counts();
+      close_record();
+    endfunction
+  endclass
+
+endpackage
