@@ -47,3 +47,42 @@ set scan_enable_fanout 24
 # ---------------------------------------------------------------- placement
 set place_density    0.62
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+
+# ---------------------------------------------------------------- clock tree
+set shift_sdc_file        [file join [file dirname $sdc_file] ${design_name}_shift.sdc]
+set clock_estimate_layer  M5
+set clock_root_buffer     BUFx16f_ASAP7_75t_R
+set clock_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew        30
+set clock_max_slew        60
+set root_row_offset       2
+set root_pair_gap         0.216
+set macro_clock_buffer    BUFx8_ASAP7_75t_R
+set macro_gate_preference 20.0
+set macro_clock_lead      25
+set clock_balance_buffer  BUFx4_ASAP7_75t_R
+set clock_balance_step    15
+set clock_balance_limit   16
+
+# ---------------------------------------------------------------- timing repair
+set setup_margin          10
+set hold_margin           10
+set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ---------------------------------------------------------------- routing
+set route_adjustments     {M2-M7 0.25}
+set route_setup_floor     -20
+set fill_cells            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                           DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ---------------------------------------------------------------- routed repair
+set eco_setup_margin      0
+set eco_hold_margin       5
+set eco_rounds            3
+
+# ---------------------------------------------------------------- final
+set gap_fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set m8_resistance         8.4e-3
+set m8_capacitance        1.47e-1
+set m9_resistance         8.9e-3
+set m9_capacitance        1.47e-1

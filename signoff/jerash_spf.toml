@@ -2,7 +2,7 @@
 # jerash_spf.toml  Sign-off configuration of the search engine
 # ==============================================================================
 
-include = "signoff/jerash_spf.limits.toml"
+include = ["signoff/jerash_spf.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
 
 # ctl_clk is a synchronous divide-by-two of the chip clock, edge-aligned with core_clk

@@ -71,6 +71,81 @@ check-floorplan-bad:
 .PHONY: bumps check-floorplan-bad
 
 # ---------------------------------------------------------------- later stages
-cts route final:
-	@echo "$@: not written yet" >&2
-	@exit 1
+# Each stage reruns when the content of its inputs changes: the stamp holds a
+# hash of the previous database, the scripts and the constraints.
+LAYOUT_LATE  := $(LAYOUT_COMMON) flow/corners.tcl flow/modes.tcl flow/report.tcl $(LAYOUT_SDC) $(SDC_PARTS) \
+                constraints/$(TOP)_shift.sdc
+FINAL_DIR    := $(BUILD)/final
+LAYOUT_STAMP  = $(BUILD)/stamps/layout_$(1).sha256
+
+# late_stage NAME INPUT_DB SCRIPT OUTPUT_DB SUMMARY_PATTERN
+define late_stage
+$(call LAYOUT_STAMP,$(1)): $(2) FORCE
+	$$(call content_stamp,$(2) $(3) $(LAYOUT_LATE),$(LAYPNR) -version;)
+
+$(4): $(call LAYOUT_STAMP,$(1))
+	$$(call run_stage,$(3),$(basename $(notdir $(4))))
+	@grep -E '$(5)' $(LAYOUT_DIR)/$(basename $(notdir $(4))).out
+
+$(1): $(4)
+endef
+
+$(eval $(call late_stage,cts,$(LAYOUT_DIR)/2_4_place.odb,flow/cts.tcl,$(LAYOUT_DIR)/3_cts.odb,^cts: (setup|[0-9]+ cells|mean)))
+$(eval $(call late_stage,route,$(LAYOUT_DIR)/3_cts.odb,flow/route.tcl,$(LAYOUT_DIR)/5_route.odb,^(groute|route): (setup|[0-9]+ (cells|routing))))
+$(eval $(call late_stage,eco,$(LAYOUT_DIR)/5_route.odb,flow/eco.tcl,$(LAYOUT_DIR)/5_2_eco.odb,^eco: ))
+$(eval $(call late_stage,final,$(LAYOUT_DIR)/5_2_eco.odb,flow/final.tcl,$(LAYOUT_DIR)/6_final.odb,^final: |period_min))
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
+
+# ---------------------------------------------------------------- hand-off views
+# Sign-off reads the DEF and the GDS from build/final.
+$(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+final: $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v
+
+# ---------------------------------------------------------------- GDS
+# KLayout streams the DEF with the platform's layer map and merges the cells'
+# GDS; the merge exits non-zero on a cell without layout. The technology file
+# is written at run time with the LEF paths counted from the DEF's folder. The
+# fakeram macros have no GDS and stay empty.
+KLAYOUT      := klayout
+KLAYOUT_TECH := $(LAYOUT_DIR)/klayout.lyt
+LAYOUT_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach master,fakeram_256x64 fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+CELL_GDS      = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(LAYOUT_DIR)
+
+$(FINAL_DIR)/$(TOP).gds: $(LAYOUT_DIR)/6_final.def $(KLAYOUT_TECH)
+	@mkdir -p $(@D)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$< \
+	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd layer_map= -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/6_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_gds.log; rm -f $@; exit 1; }
+
+gds: $(FINAL_DIR)/$(TOP).gds
+
+# ---------------------------------------------------------------- picture
+# Layout picture for the README, about 800 pixels wide.
+PICTURE       ?= $(FINAL_DIR)/$(TOP)_layout.png
+PICTURE_WIDTH := 800
+
+$(PICTURE): $(LAYOUT_DIR)/6_final.def $(KLAYOUT_TECH) flow/picture.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd tech=$(KLAYOUT_TECH) \
+	  -rd def_file=$< -rd png=$@ -rd width=$(PICTURE_WIDTH) \
+	  -r flow/picture.py
+
+picture: $(PICTURE)
+
+.PHONY: cts route eco final gds picture

@@ -1,0 +1,335 @@
+# ==============================================================================
+# cts.tcl  Root gates, clock trees, macro clocks and timing repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+read_db $results_dir/2_4_place.odb
+source [file join [file dirname [info script]] corners.tcl]
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- clock wires
+# Clock wires are estimated as M5 (19 ohm/um), where the platform's figure
+# (51 ohm/um) would build the tree for wires 2.7 times too resistive.
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# ---------------------------------------------------------------- root gates
+# Each unit's root gate and its enable register sit just inside the clock
+# entry, so that the gate sees the clock at the pin and the enable is launched
+# by the same edge. They are stacked in rows north of their clock pin.
+proc port_x {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+set core [$block getCoreArea]
+set row_dbu [expr {round($row_height * $dbu)}]
+set root_cells {}
+set root_pairs {}
+foreach clock_port {core_clk ctl_clk} {
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set gates {}
+  foreach iterm [$clock_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match *.u_root_gate.u_gate.u_cell $name]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  set pin_x [port_x $clock_port]
+  set gap [expr {round($root_pair_gap * $dbu)}]
+  set slot 0
+  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+    set unit [string range [$gate getName] 0 end-[string length .u_gate.u_cell]]
+    set enable [get_cells -quiet "$unit.enable*"]
+    if {[llength $enable] != 1} {
+      error "cts: [llength $enable] enable registers beside [$gate getName]"
+    }
+    set enable [$block findInst [get_full_name $enable]]
+    set gate_width [[$gate getMaster] getWidth]
+    set y [expr {[$core yMin] + $root_row_offset * $row_dbu + ($slot / 2) * $row_dbu}]
+    if {$slot % 2 == 0} {
+      set x [expr {$pin_x - $gate_width - $gap}]
+      set enable_x [expr {$x - [[$enable getMaster] getWidth]}]
+    } else {
+      set x [expr {$pin_x + $gap}]
+      set enable_x [expr {$x + $gate_width}]
+    }
+    $gate setLocation $x $y
+    $enable setLocation $enable_x $y
+    lappend root_cells $gate $enable
+    lappend root_pairs [list $gate $enable]
+    incr slot
+  }
+  puts "cts: $slot root gates of $clock_port beside its pin"
+}
+
+# ---------------------------------------------------------------- port buffers
+# Every switching port gets a buffer of its own between it and the logic.
+buffer_ports -inputs -outputs
+detailed_placement
+foreach inst $root_cells {
+  $inst setPlacementStatus LOCKED
+}
+
+# ---------------------------------------------------------------- macro clock pins
+# The tree builder would put every SRAM on a tree of its own, far ahead of the
+# registers. Their clock pins come off now and go onto the register tree after.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $inst [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Enable registers leave the tree too: each is clocked from its gate's own
+# clock pin after the tree is built, not balanced with the unit's registers.
+# One that an input port feeds stays on the tree, since port budgets count
+# from the registers' mean arrival and sign-off holds port registers near it.
+proc port_fed {inst} {
+  set data [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
+  foreach start [get_fanin -to $data -startpoints_only] {
+    if {[get_property $start direction] eq "input" && ![string match */* [get_full_name $start]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set early_pairs {}
+foreach pair $root_pairs {
+  set enable [lindex $pair 1]
+  if {[port_fed $enable]} {
+    puts "cts: [$enable getName] stays on the tree, an input port feeds it"
+    continue
+  }
+  [$enable findITerm CLK] disconnect
+  lappend early_pairs $pair
+}
+
+# ---------------------------------------------------------------- clock trees
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts
+
+# ---------------------------------------------------------------- enable registers
+foreach pair $early_pairs {
+  lassign $pair gate enable
+  [$enable findITerm CLK] connect [[$gate findITerm CLK] getNet]
+}
+
+# ---------------------------------------------------------------- macro clocks
+# Each macro gets a clock buffer of its own beside its pins; a macro pin on a
+# leaf net would load it like fifty registers. The buffer is fed from the net
+# of the unit's tree nearest to the macro, or from a level above it, whichever
+# lands the macro's clock closest to the settings' lead ahead of the
+# registers' mean arrival, so that its inputs gain hold margin against their
+# drivers.
+proc tree_nets {root_net} {
+  set found {}
+  set front [list $root_net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend found $net
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$iterm isOutputSignal] || [$master isBlock]} {
+    return 0
+  }
+  return [expr {[$master isSequential] || [string match ICG* [$master getName]]}]
+}
+
+# net that drives the buffer or inverter on this net, else the net itself
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [$driver getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+      return $net
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# mean of the early and late rising arrival at a pin, slow corner
+proc clock_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no core_clk arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set macro_groups {}
+foreach entry $macro_clocks {
+  lassign $entry inst pin net_name
+  dict lappend macro_groups [list $inst $net_name] $pin
+}
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers {}
+set index 0
+dict for {key pins} $macro_groups {
+  lassign $key inst net_name
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+
+  # nearest sink of the unit's tree, clock gates first
+  set best ""
+  set best_distance 0
+  foreach net [tree_nets [$block findNet $net_name]] {
+    foreach iterm [$net getITerms] {
+      if {![is_sink $iterm]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set distance [expr {$distance + round($macro_gate_preference * $dbu)}]
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree sink for [$inst getName]"
+  }
+
+  set name "macro_clock_buffer_$index"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer "[$inst getName]/[lindex $pins 0]"]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# feed level: climb the tree while the macro's clock is later than the aim
+set ::clock_tree_built 1
+set macro_aim [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
+foreach entry $macro_buffers {
+  lassign $entry buffer macro_pin
+  set input [$buffer findITerm A]
+  set feed  [$input getNet]
+  set arrival [clock_arrival $macro_pin]
+  while {$arrival > $macro_aim} {
+    set parent [parent_net $feed]
+    if {$parent eq $feed} {
+      break
+    }
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    set earlier [clock_arrival $macro_pin]
+    if {$earlier >= $arrival || $macro_aim - $earlier > $arrival - $macro_aim} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $parent
+    set arrival $earlier
+  }
+  puts [format "cts: %s from %s, clock at %.1f ps, aim %.1f ps" $macro_pin [$feed getName] [clock_arrival $macro_pin] $macro_aim]
+}
+
+# ---------------------------------------------------------------- constraints on the tree
+# Port budgets now count from the registers' mean clock arrival.
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- equal insertion delay
+# ctl_clk has far fewer registers and a shallower tree. Buffers behind its pin
+# bring its mean register arrival up to that of core_clk, since the two
+# clocks are timed together.
+set ctl_port_x [expr {double([port_x ctl_clk]) / $dbu}]
+set ctl_port_y [expr {double([$core yMin]) / $dbu + $row_height}]
+for {set stage 0} {$stage < $clock_balance_limit} {incr stage} {
+  set core_mean [mean_clock_arrival core_clk slow]
+  set ctl_mean  [mean_clock_arrival ctl_clk slow]
+  set lag [expr {$core_mean - $ctl_mean}]
+  puts [format "cts: mean arrival core_clk %.1f ps, ctl_clk %.1f ps" $core_mean $ctl_mean]
+  if {$lag < $clock_balance_step / 2.0} {
+    break
+  }
+  insert_buffer -buffer_cell $clock_balance_buffer -net [[[$block findBTerm ctl_clk] getNet] getName] \
+    -location [list $ctl_port_x $ctl_port_y] -buffer_name ctl_clk_delay_$stage -net_name ctl_clk_delay_$stage
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# ---------------------------------------------------------------- timing repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# The platform's dont-use list bars the hold cells (*xp*); hold repair may use them.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report.tcl]
+report_stage cts
+
+# ---------------------------------------------------------------- save
+write_db  $results_dir/3_cts.odb
+write_def $results_dir/3_cts.def
