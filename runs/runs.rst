@@ -1,0 +1,28 @@
+=================
+Jerash-SPF runs
+=================
+
+1 Run table
+===========
+
+The table below lists every run that reached a stage worth recording. Slack
+is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup
+uncertainty, and rests on the typical-only SRAM views, so every figure here is
+an estimate until sign-off extraction. Cell counts leave out taps and fill.
+
+===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
+Run   Stage reached              Netlist      WNS (ps)  TNS (ps)  Hold     Overflow  DRC   Cells        Area um2
+===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
+R001  synthesis                  first full   -34.7     n/a       n/a      n/a       n/a   33,153       6,154
+R002  detailed placement         R001         -43       -62       n/a      n/a       n/a   36,662       7,528
+R003  final, sign-off timing     06:28        +43.4     0         +6.3     0         0     41,946       7,895
+===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
+
+2 Records
+=========
+
+Each run that decided something has a short record.
+
+* :doc:`r001_first_synthesis` sets DFA_CONTEXTS.
+* :doc:`r002_first_placement` sets the scan chain count and the next timing fixes.
+* :doc:`r003_first_route` takes the design to GDS and through the sign-off timing checks.
