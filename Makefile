@@ -49,7 +49,7 @@ endef
 FORCE:
 
 # ---------------------------------------------------------------- stages
-.PHONY: all synth sim equiv equiv-synth signoff ci floorplan place cts route final check-floorplan
+.PHONY: all synth sim equiv equiv-synth signoff ci floorplan place cts route final gds picture check-floorplan
 all: synth
 
 include tools/tools.mk
@@ -81,15 +81,16 @@ equiv-synth: $(BUILD)/equiv/synth/pass
 equiv: $(BUILD)/equiv/place/pass
 
 # ---------------------------------------------------------------- sign-off
-signoff: final
+signoff: final gds picture
 	signoff run $(CONFIG)
+	$(MAKE) checks-final figures
 
 # ---------------------------------------------------------------- CI
 # The sources' checks, synthesis and the layout through global placement,
 # equivalence of the placed netlist, the early sign-off on the placed
 # database and the floorplan and scan targets. Any failure stops it.
 ci: tools-check
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/ci/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv

@@ -1,17 +1,86 @@
 # ==============================================================================
-# picture.py  Layout picture for the documents
+# picture.py  Layout picture of the placed units and macros
 # ==============================================================================
-# klayout -zz -rd tech=LYT -rd def_file=FILE -rd png=FILE -rd width=PIXELS -r flow/picture.py
-# The DEF is read with the LEF views, so that the macros, which have no GDS,
-# show their outlines and pins.
+# klayout -zz -rd lef_dir=DIR -rd def_file=FILE -rd png=FILE -rd width=PIXELS -r flow/picture.py
+
+import glob
+import re
 
 import pya
 
-technology = pya.Technology()
-technology.load(tech)
-layout = pya.Layout()
-layout.read(def_file, technology.load_layout_options)
+# ---------------------------------------------------------------- sizes
+# Cell and macro sizes from the platform's LEF views, in um
+sizes = {}
+for path in glob.glob(f"{lef_dir}/*.lef"):
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
 
+# ---------------------------------------------------------------- placement
+# Each placed instance as a box, grouped by the unit its name starts with
+groups = [
+    ("u_front.u_ingress",       0x2f6fd0),
+    ("u_front.u_filter",        0x3fa7e0),
+    ("u_front.u_vector_buffer", 0x30a060),
+    ("u_front.u_expander",      0x7bc043),
+    ("u_front.u_cand_queue",    0x1f8a4c),
+    ("u_front.u_confirm",       0xe0a020),
+    ("u_back.u_history",        0xa05ad0),
+    ("u_back.u_dispatch",       0xd05a8a),
+    ("u_back.g_context",        0xd03030),
+    ("u_back.u_maps",           0xf08060),
+    ("u_back.u_match_out",      0x8a3a1a),
+    ("u_ctl_regs",              0x606060),
+    ("u_bist",                  0x909090),
+    ("",                        0xc8c8c8),
+]
+placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("jerash_spf")
+macro_layer = layout.layer(1, 0)
+outline_layer = layout.layer(2, 0)
+group_layers = [layout.layer(10 + index, 0) for index in range(len(groups))]
+
+units_per_um = 1000
+in_components = False
+with open(def_file) as def_text:
+    for line in def_text:
+        if line.startswith("DIEAREA"):
+            numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+            top.shapes(outline_layer).insert(pya.Box(numbers[0], numbers[1], numbers[2], numbers[3]))
+        elif line.startswith("UNITS DISTANCE MICRONS"):
+            units_per_um = int(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = placed.match(line)
+            if not match:
+                continue
+            name, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+            if master.startswith(("FILLER", "DECAP", "TAPCELL")) or master not in sizes:
+                continue
+            cell_width, cell_height = sizes[master]
+            scale = 1000 / units_per_um
+            box = pya.Box(int(x * scale), int(y * scale), int(x * scale + cell_width * 1000), int(y * scale + cell_height * 1000))
+            if master.startswith("fake"):
+                top.shapes(macro_layer).insert(box)
+                continue
+            plain = name.replace("\\", "")
+            for index, (prefix, colour) in enumerate(groups):
+                if plain.startswith(prefix):
+                    top.shapes(group_layers[index]).insert(box)
+                    break
+
+# ---------------------------------------------------------------- drawing
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -19,31 +88,28 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
-
-# signal layers M2 to M7 in colours of their own, and the die outline; the M8
-# and M9 mesh would cover all
-colours = [("M2", 20, 0x3060c0), ("M3", 30, 0xc03030), ("M4", 40, 0x30a030),
-           ("M5", 50, 0xd08020), ("M6", 60, 0x20a0b0), ("M7", 70, 0xa030a0)]
 view.clear_layers()
-for name, number, colour in colours:
-    properties = pya.LayerPropertiesNode()
-    properties.source = f"{number}/0@1"
-    properties.name = name
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    properties.transparent = False
-    view.insert_layer(view.end_layers(), properties)
-outline = pya.LayerPropertiesNode()
-outline.source = "235/0@1"
-outline.frame_color = 0x000000
-outline.dither_pattern = 1
-view.insert_layer(view.end_layers(), outline)
 
-die = layout.top_cell().dbbox()
+
+def add_layer(layer_index, colour, dither, frame):
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{layout.get_info(layer_index).layer}/0@1"
+    properties.fill_color = colour
+    properties.frame_color = frame
+    properties.dither_pattern = dither
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
+
+
+for index, (prefix, colour) in enumerate(groups):
+    add_layer(group_layers[index], colour, 0, colour)
+add_layer(macro_layer, 0x404040, 5, 0x000000)
+add_layer(outline_layer, 0xffffff, 1, 0x000000)
+
+die = top.dbbox()
 pixels_wide = int(width)
 pixels_high = int(round(pixels_wide * die.height() / die.width()))
 view.resize(pixels_wide, pixels_high)
-view.zoom_box(die)
+view.zoom_box(die.enlarged(1.0, 1.0))
 view.save_image(png, pixels_wide, pixels_high)
 print(f"picture: {png} {pixels_wide} x {pixels_high}")

@@ -140,9 +140,9 @@ gds: $(FINAL_DIR)/$(TOP).gds
 PICTURE       ?= $(FINAL_DIR)/$(TOP)_layout.png
 PICTURE_WIDTH := 800
 
-$(PICTURE): $(LAYOUT_DIR)/6_final.def $(KLAYOUT_TECH) flow/picture.py
+$(PICTURE): $(LAYOUT_DIR)/6_final.def flow/picture.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd tech=$(KLAYOUT_TECH) \
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd lef_dir=$(PLATFORM_DIR)/lef \
 	  -rd def_file=$< -rd png=$@ -rd width=$(PICTURE_WIDTH) \
 	  -r flow/picture.py
 
