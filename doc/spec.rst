@@ -220,8 +220,9 @@ pins, which sit on the same edge of the macro.
 2.8 Match output
 ----------------
 
-The contexts' records enter a 4-entry match FIFO, the lower-numbered context
-first when two finish in one cycle. The head moves to the m_axis output
+The contexts' records enter a 4-entry match FIFO. When two contexts offer a
+record in one cycle, the one granted less recently goes first (round robin),
+so neither context can be starved. The head moves to the m_axis output
 register, which holds its record until m_axis_tready is 1. When the FIFO is
 full, a context holds its record and pauses, and the backpressure reaches
 ingress through the dispatch queue, the lanes and the credits.

@@ -93,6 +93,7 @@ module jspf_ctl_regs
   logic        ar_full_next;
 
   logic        handshake_idle;
+  logic        engine_busy;
   logic        write_start;
   logic        write_finish;
   logic [1:0]  write_resp;
@@ -175,12 +176,12 @@ module jspf_ctl_regs
             write_finish = 1'b1;
           end
           ADDR_TBL_COMMIT: begin
-            write_finish = core_rst;
+            write_finish = core_rst | engine_busy | (tbl_select > 3'd4);
             write_resp   = RESP_SLVERR;
           end
           ADDR_BIST_START: begin
-            write_finish = core_rst | !w_data[0];
-            write_resp   = core_rst ? RESP_SLVERR : RESP_OKAY;
+            write_finish = core_rst | engine_busy | !w_data[0];
+            write_resp   = (core_rst | (engine_busy & w_data[0])) ? RESP_SLVERR : RESP_OKAY;
           end
           default: begin
             write_finish = 1'b1;
@@ -264,6 +265,17 @@ module jspf_ctl_regs
     end
   end
 
+  // Refusal state at acceptance
+  // A commit or BIST start is judged on the engine's state in the cycle that
+  // completes its address and data, not when the core later takes it, so a
+  // request that meets an undrained engine is refused even if it drains
+  // before the core sees the request.
+  always_ff @(posedge gated_clk) begin
+    if (!(aw_full & w_full)) begin
+      engine_busy <= core_rst | ctl_enable | !drained | bist_busy;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (aw_fire) begin
       aw_addr <= s_axil_awaddr;
@@ -313,8 +325,8 @@ module jspf_ctl_regs
           ADDR_TBL_DATA1:  tbl_data[63:32]  <= w_data;
           ADDR_TBL_DATA2:  tbl_data[95:64]  <= w_data;
           ADDR_TBL_DATA3:  tbl_data[127:96] <= w_data;
-          ADDR_TBL_COMMIT: commit_req       <= !core_rst;
-          ADDR_BIST_START: bist_req         <= w_data[0] & !core_rst;
+          ADDR_TBL_COMMIT: commit_req       <= !core_rst & !engine_busy & (tbl_select <= 3'd4);
+          ADDR_BIST_START: bist_req         <= w_data[0] & !core_rst & !engine_busy;
           default: begin
           end
         endcase

@@ -64,3 +64,12 @@ reason = "test_mode replaces each synchronizer output with the raw pin, which th
 scheme = "static"
 from   = ["test_mode"]
 reason = "test_mode is set before a test and held for its whole length"
+
+# ---------------------------------------------------------------- extra bench
+# Drain timing, status bits, a filter as tight as the tables allow, a dense
+# filter, output arbitration under stalls, and a commit against a record
+# still in the output register
+[[extra_bench]]
+top      = "jspf_extra_tb"
+files    = ["tb/jspf_model.sv", "tb/jspf_stimulus.sv", "tb/jspf_extra_tb.sv"]
+plusargs = ["+test=drain", "+test=drained_status", "+test=tight_filter", "+test=dense_filter", "+test=arbitration", "+test=drain_race"]
