@@ -81,9 +81,11 @@ equiv-synth: $(BUILD)/equiv/synth/pass
 equiv: $(BUILD)/equiv/place/pass
 
 # ---------------------------------------------------------------- sign-off
+# The own checks run whatever the verdict, which is the recipe's status.
 signoff: final gds picture
-	signoff run $(CONFIG)
-	$(MAKE) checks-final figures
+	status=0; signoff run $(CONFIG) || status=$$?; \
+	$(MAKE) checks-final figures; \
+	exit $$status
 
 # ---------------------------------------------------------------- CI
 # The sources' checks, synthesis and the layout through global placement,
