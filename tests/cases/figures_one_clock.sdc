@@ -1,0 +1,5 @@
+# ==============================================================================
+# figures_one_clock.sdc  Constraints with core_clk alone
+# ==============================================================================
+
+create_clock -name core_clk -period 1000 [get_ports core_clk]
