@@ -107,3 +107,27 @@ S5    high      BIST could run inside an open       Clearing ENABLE stops ingres
                 the record still needed.            BIST are refused while a record is
                                                     open.
 ====  ========  ==================================  ==================================  ==================
+
+3 Changes found in verification
+===============================
+
+The cases below were found by the benches and the power figures after the
+RTL was written. They change the design as the table says. The clock-gating
+change alters the clock structure of section 4 of the specification and has
+not yet had a review by engineers outside its design.
+
+====  ========  ==================================  ==================================  ==================
+ID    Severity  Failing case                        Fix or reason for none              Covered by
+====  ========  ==================================  ==================================  ==================
+V1    medium    A commit accepted while the last    The control unit records the        ``drain_race``
+                record sat in the output register   refusal conditions in the cycle     (extra bench)
+                was judged three core edges later,  that completes the request.
+                found the engine drained and wrote
+                its rows.
+V2    high      At 25% input duty some filter and   Stage and storage gates behind      partial-load power
+                confirm stage is busy every cycle,  their own root gates, opened only   figure, ``partial``
+                so their single root gates stayed   on the edge at which they load.     and every bench run
+                open and partial load drew 43.9%
+                of full-load cell power (limit
+                40%).
+====  ========  ==================================  ==================================  ==================

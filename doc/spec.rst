@@ -312,9 +312,16 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock, with 5%
 OCV on cells and nets and 10% on the typical-only macro views. Setup is closed
 at SS (0.63 V, 100 C) and hold at SS and FF.
 
-Each unit has exactly one root clock gate (ICGx2_ASAP7_75t_R behind a
-wrapper) just inside the clock entry, and every flop of the unit is clocked
-from it. Synthesis infers leaf gates on register enables. Root gates see the
+Each unit has a root clock gate (ICGx2_ASAP7_75t_R behind a wrapper) just
+inside the clock entry, and every flop of the unit is clocked from a root
+gate. In the filter, the beat-vector buffer, the expander, the candidate queue
+and the confirm lanes the valid bits and pointers sit behind a control gate,
+and each pipeline stage's registers or each storage array behind a gate of its
+own that opens only on the edge at which that stage loads. With one beat in
+four some stage is busy in every cycle, so a single gate per unit would stay
+open at partial load. The filter and the confirm unit have five gates each,
+the buffer, expander and queue two each, 27 root gates in all. Synthesis
+infers leaf gates on register enables. Root gates see the
 clock a full insertion delay before the flops they stop, so each root enable
 is a register clocked by the root clock and placed beside its gate. Its input
 is
@@ -337,10 +344,11 @@ D_ins after the root, and ends at the root, so it has
 with D_ins planned at 200 ps and 70 ps for the flops, both figures to be
 replaced by the measured insertion delay after clock tree synthesis.
 
-The ungated flops are the ingress skid, the AXI4-Lite handshake registers,
-the root enable registers and the reset synchronizers. They come to about 200
-of some 11,000 planned flops, an estimate, against the 5% that the 95% target
-allows.
+The ungated flops are the ingress skid with its credit, guard and tready
+registers, the counters' event registers, the AXI4-Lite handshake registers,
+the root enable registers and the reset synchronizers. The first routed
+layout had 96 ungated flops of 12,924 (99.3% gated), against the 5% that the
+95% target allows.
 
 5 Resets
 ========

@@ -37,7 +37,7 @@ foreach clock_port {core_clk ctl_clk} {
   set gates {}
   foreach iterm [$clock_net getITerms] {
     set name [[$iterm getInst] getName]
-    if {[string match *.u_root_gate.u_gate.u_cell $name]} {
+    if {[string match *root_gate.u_gate.u_cell $name]} {
       lappend gates [$iterm getInst]
     }
   }

@@ -38,20 +38,42 @@ module jspf_cand_queue (
   localparam int DEPTH = 16;
 
   // ---------------------------------------------------------------------------
-  // Root clock gate
+  // Root clock gates
   // ---------------------------------------------------------------------------
 
+  // Pointers and count behind the control gate, the entries behind a gate
+  // that opens only on the edges at which a candidate may land.
+
+  // Every gate's instance name ends in root_gate, by which the layout places
+  // root gates and their enable registers at the clock entry.
+  logic       common_next;
+  logic [4:0] count;
+  logic [4:0] count_next;
+
+  assign common_next = rst | tw_valid_next | bist_run_next;
+
   logic enable;
-  logic enable_next;
   logic gated_clk;
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .enable_next (enable_next),
+    .enable_next (common_next | in_valid_next | out_valid_next),
     .enable      (enable),
     .gated_clk   (gated_clk)
+  );
+
+  logic storage_enable;
+  logic storage_clk;
+
+  jspf_root_gate u_storage_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | in_valid_next),
+    .enable      (storage_enable),
+    .gated_clk   (storage_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -67,8 +89,6 @@ module jspf_cand_queue (
 
   logic [3:0] write_index;
   logic [3:0] read_index;
-  logic [4:0] count;
-  logic [4:0] count_next;
 
   // Pushes are sized by in_free and pops by out_available, both taken from
   // the registered count, so a push and a pop in one cycle never collide.
@@ -86,7 +106,7 @@ module jspf_cand_queue (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge storage_clk) begin
     for (int n = 0; n < 2; n++) begin
       if (in_count > 2'(n)) begin
         entry_bucket[write_index + 4'(n)]   <= in_bucket[n];
@@ -115,22 +135,23 @@ module jspf_cand_queue (
   end
 
   always_comb begin
-    if (!enable) begin
-      in_free       = 5'd0;
-      out_available = 2'd0;
-    end else begin
-      in_free       = 5'(DEPTH) - count;
+    in_free       = 5'd0;
+    out_available = 2'd0;
+    if (enable & storage_enable) begin
+      in_free = 5'(DEPTH) - count;
+    end
+    if (enable) begin
       out_available = (count >= 5'd2) ? 2'd2 : count[1:0];
     end
   end
 
-  // registered terms only, may lead the heads by a cycle
-  assign out_valid_next = (count != 5'd0) | in_valid_next;
+  // Nonzero count after the edge, taken without the count adder because it
+  // feeds root enables. Pops never exceed the count, and a closed gate
+  // pushes and pops nothing, so this is exact.
+  assign out_valid_next = (in_count != 2'd0) | (count > {3'd0, out_count});
 
   assign oldest_valid    = count != 5'd0;
   assign oldest_position = entry_position[read_index];
-
-  assign enable_next = rst | tw_valid_next | bist_run_next | in_valid_next | (count != 5'd0);
 
   assign empty = count == 5'd0;
 

@@ -53,11 +53,27 @@ module jspf_confirm #(
   localparam int JOB_COUNT_BITS = $clog2(JOB_DEPTH + 1);
 
   // ---------------------------------------------------------------------------
-  // Root clock gate
+  // Root clock gates
   // ---------------------------------------------------------------------------
 
+  // A candidate every few cycles keeps some stage busy, so the valid bits,
+  // job pointers and guard hold sit behind the control gate and each stage's
+  // registers behind a gate that opens only on the edge at which it loads.
+  // The job entries open on any compare, because the confirm result comes
+  // from the macro too late for a root enable.
+
+  // Every gate's instance name ends in root_gate, by which the layout places
+  // root gates and their enable registers at the clock entry.
+  logic [1:0] stage1_valid;
+  logic [1:0] stage2_valid;
+  logic [1:0] stage3_valid;
+  logic [1:0] issue;
+  logic       common_next;
+  logic       enable_next;
+
+  assign common_next = rst | tw_valid_next | bist_run_next;
+
   logic enable;
-  logic enable_next;
   logic gated_clk;
 
   jspf_root_gate u_root_gate (
@@ -69,18 +85,67 @@ module jspf_confirm #(
     .gated_clk   (gated_clk)
   );
 
+  logic stage1_enable;
+  logic stage1_clk;
+
+  jspf_root_gate u_stage1_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | in_valid_next),
+    .enable      (stage1_enable),
+    .gated_clk   (stage1_clk)
+  );
+
+  // stage 2 registers and literal macros
+  logic stage2_enable;
+  logic stage2_clk;
+
+  jspf_root_gate u_stage2_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | (issue != 2'd0)),
+    .enable      (stage2_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  logic stage3_enable;
+  logic stage3_clk;
+
+  jspf_root_gate u_stage3_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | (stage1_valid != 2'b00)),
+    .enable      (stage3_enable),
+    .gated_clk   (stage3_clk)
+  );
+
+  logic job_enable;
+  logic job_clk;
+
+  jspf_root_gate u_job_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | (stage2_valid != 2'b00)),
+    .enable      (job_enable),
+    .gated_clk   (job_clk)
+  );
+
+  // later stages take no handshake
+  logic unused_stage_enables;
+
+  assign unused_stage_enables = ^{stage2_enable, stage3_enable, job_enable};
+
   // ---------------------------------------------------------------------------
   // Issue, reserving a job entry for every candidate in flight
   // ---------------------------------------------------------------------------
 
-  logic [1:0]  stage1_valid;
-  logic [1:0]  stage2_valid;
-  logic [1:0]  stage3_valid;
-
   logic [JOB_COUNT_BITS-1:0] job_count;
   logic [JOB_COUNT_BITS+1:0] reserved;
   logic [JOB_COUNT_BITS+1:0] issue_room;
-  logic [1:0]                issue;
 
   always_comb begin
     reserved = {2'b00, job_count};
@@ -91,7 +156,7 @@ module jspf_confirm #(
     end
     issue_room = (JOB_COUNT_BITS+2)'(JOB_DEPTH) - reserved;
 
-    if (!enable) begin
+    if (!(enable & stage1_enable)) begin
       issue = 2'd0;
     end else if (issue_room >= (JOB_COUNT_BITS+2)'(2)) begin
       issue = in_available;
@@ -123,7 +188,7 @@ module jspf_confirm #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage1_clk) begin
     for (int l = 0; l < 2; l++) begin
       if (issue > 2'(l)) begin
         stage1_bucket[l]   <= in_bucket[l];
@@ -146,7 +211,7 @@ module jspf_confirm #(
   assign literal_write = tw_valid & (tw_table == 3'd1);
 
   jspf_sram_256x128 u_lit0 (
-    .clk         (gated_clk),
+    .clk         (stage2_clk),
     .scan_en     (scan_en),
     .rd_en       (stage1_valid[0]),
     .rd_addr     ({stage1_bucket[0], stage1_hash[0]}),
@@ -162,7 +227,7 @@ module jspf_confirm #(
   );
 
   jspf_sram_256x128 u_lit1 (
-    .clk         (gated_clk),
+    .clk         (stage2_clk),
     .scan_en     (scan_en),
     .rd_en       (stage1_valid[1]),
     .rd_addr     ({stage1_bucket[1], stage1_hash[1]}),
@@ -198,7 +263,7 @@ module jspf_confirm #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage2_clk) begin
     for (int l = 0; l < 2; l++) begin
       if (stage1_valid[l]) begin
         stage2_bytes[l]        <= stage1_bytes[l];
@@ -274,7 +339,7 @@ module jspf_confirm #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage3_clk) begin
     for (int l = 0; l < 2; l++) begin
       if (confirmed[l]) begin
         stage3_position[l]     <= stage2_position[l];
@@ -365,7 +430,7 @@ module jspf_confirm #(
     job_read_select <= read_select_next;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge job_clk) begin
     for (int e = 0; e < JOB_DEPTH; e++) begin
       for (int l = 0; l < 2; l++) begin
         if (stage3_valid[l] && lane_select[l][e]) begin
@@ -485,9 +550,9 @@ module jspf_confirm #(
     end
   end
 
-  // Registered terms only: every state that can be non-idle after the next
-  // edge follows from one of them.
-  assign enable_next = rst | tw_valid_next | bist_run_next | in_valid_next
+  // The queue's valid_next is exact, so the issue itself must open the gate
+  // for the edge that moves the issued candidate on.
+  assign enable_next = common_next | in_valid_next | (issue != 2'd0)
                      | (stage1_valid != 2'b00) | (stage2_valid != 2'b00) | (stage3_valid != 2'b00)
                      | (job_count != '0) | (handoff_age > 2'd1);
 

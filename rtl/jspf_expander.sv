@@ -39,20 +39,43 @@ module jspf_expander (
 );
 
   // ---------------------------------------------------------------------------
-  // Root clock gate
+  // Root clock gates
   // ---------------------------------------------------------------------------
 
+  // The slot fields that only change when a vector is loaded or moved sit
+  // behind a data gate. The valid bits and candidate bits stay on the
+  // control gate, which follows the slots' next state.
+
+  // Every gate's instance name ends in root_gate, by which the layout places
+  // root gates and their enable registers at the clock entry.
+  logic common_next;
+  logic current_valid_next;
+  logic next_valid_next;
+
+  assign common_next = rst | tw_valid_next | bist_run_next;
+
   logic enable;
-  logic enable_next;
   logic gated_clk;
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .enable_next (enable_next),
+    .enable_next (common_next | in_valid_next | current_valid_next | next_valid_next),
     .enable      (enable),
     .gated_clk   (gated_clk)
+  );
+
+  logic data_enable;
+  logic data_clk;
+
+  jspf_root_gate u_data_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | in_valid_next | next_valid_next),
+    .enable      (data_enable),
+    .gated_clk   (data_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -162,8 +185,8 @@ module jspf_expander (
 
   assign current_keeps = current_valid & (current_count > {4'd0, take_current});
   assign next_keeps    = next_valid & (next_count > {5'd0, take_next});
-  assign load_head     = in_valid & enable & ~(current_keeps & next_keeps);
-  assign in_ready      = enable & ~(current_keeps & next_keeps);
+  assign load_head     = in_valid & in_ready;
+  assign in_ready      = enable & data_enable & ~(current_keeps & next_keeps);
 
   // ---------------------------------------------------------------------------
   // Candidate fields
@@ -221,9 +244,6 @@ module jspf_expander (
   assign head_rest              = clear_lowest(in_candidates);
   assign head_count             = in_bit_count;
 
-  logic current_valid_next;
-  logic next_valid_next;
-
   always_comb begin
     if (current_keeps) begin
       current_valid_next = 1'b1;
@@ -264,20 +284,26 @@ module jspf_expander (
       current_candidates <= take_next ? next_rest : next_candidates;
       current_rest       <= take_next ? next_rest_after_one : next_rest;
       current_count      <= next_count - {5'd0, take_next};
-      current_hashes     <= next_hashes;
-      current_window     <= next_window;
-      current_position   <= next_position;
-      current_offset     <= next_offset;
-      current_tag        <= next_tag;
     end else if (load_head) begin
       current_candidates <= in_candidates;
       current_rest       <= head_rest;
       current_count      <= head_count;
-      current_hashes     <= in_hashes;
-      current_window     <= in_window;
-      current_position   <= in_position;
-      current_offset     <= in_offset;
-      current_tag        <= in_tag;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (~current_keeps & next_keeps) begin
+      current_hashes   <= next_hashes;
+      current_window   <= next_window;
+      current_position <= next_position;
+      current_offset   <= next_offset;
+      current_tag      <= next_tag;
+    end else if (~current_keeps & load_head) begin
+      current_hashes   <= in_hashes;
+      current_window   <= in_window;
+      current_position <= in_position;
+      current_offset   <= in_offset;
+      current_tag      <= in_tag;
     end
   end
 
@@ -286,6 +312,11 @@ module jspf_expander (
       next_candidates <= in_candidates;
       next_rest       <= head_rest;
       next_count      <= head_count;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (load_head & (current_keeps | next_keeps)) begin
       next_hashes     <= in_hashes;
       next_window     <= in_window;
       next_position   <= in_position;
@@ -294,14 +325,12 @@ module jspf_expander (
     end
   end
 
-  // Root enables take registered terms only, so valid_next here may run
-  // one cycle ahead of the slots.
-  assign out_valid_next = current_valid | next_valid | in_valid_next;
+  // A candidate leaves only from a valid current slot, and a closed gate
+  // holds the slots, so the current slot's next state is exact.
+  assign out_valid_next = current_valid_next;
 
   assign oldest_valid    = current_valid;
   assign oldest_position = current_position;
-
-  assign enable_next = rst | tw_valid_next | bist_run_next | in_valid_next | current_valid | next_valid;
 
   assign empty = ~current_valid & ~next_valid & ~credit_return;
 

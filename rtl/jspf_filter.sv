@@ -65,23 +65,90 @@ module jspf_filter (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Root clock gate
+  // Root clock gates
   // ---------------------------------------------------------------------------
 
-  logic enable;
-  logic enable_next;
-  logic gated_clk;
+  // At one beat in four every stage is busy in some cycle, so one gate for
+  // the whole pipeline never closes. The valid bits sit behind a control
+  // gate, and each stage's registers behind a gate that opens only on the
+  // edge at which that stage loads.
+
+  // Every gate's instance name ends in root_gate, by which the layout places
+  // root gates and their enable registers at the clock entry.
+  logic stage1_valid;
+  logic stage2_valid;
+  logic stage3_valid;
+  logic common_next;
+
+  assign common_next = rst | tw_valid_next | bist_run_next;
+
+  logic control_enable;
+  logic control_clk;
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .enable_next (enable_next),
-    .enable      (enable),
-    .gated_clk   (gated_clk)
+    .enable_next (common_next | beat_valid_next | stage1_valid | stage2_valid | stage3_valid),
+    .enable      (control_enable),
+    .gated_clk   (control_clk)
   );
 
-  assign beat_ready = enable;
+  logic stage1_enable;
+  logic stage1_clk;
+
+  jspf_root_gate u_stage1_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | beat_valid_next),
+    .enable      (stage1_enable),
+    .gated_clk   (stage1_clk)
+  );
+
+  // stage 2 registers and hash macros
+  logic stage2_clk;
+  logic stage2_enable;
+
+  jspf_root_gate u_stage2_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | beat_valid),
+    .enable      (stage2_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  logic stage3_clk;
+  logic stage3_enable;
+
+  jspf_root_gate u_stage3_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | stage1_valid),
+    .enable      (stage3_enable),
+    .gated_clk   (stage3_clk)
+  );
+
+  logic stage4_clk;
+  logic stage4_enable;
+
+  jspf_root_gate u_stage4_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | stage2_valid),
+    .enable      (stage4_enable),
+    .gated_clk   (stage4_clk)
+  );
+
+  assign beat_ready = control_enable & stage1_enable;
+
+  // later stages take no handshake
+  logic unused_stage_enables;
+
+  assign unused_stage_enables = ^{stage2_enable, stage3_enable, stage4_enable};
 
   // ---------------------------------------------------------------------------
   // Stage 1: window and hash addresses
@@ -112,7 +179,6 @@ module jspf_filter (
     end
   end
 
-  logic        stage1_valid;
   logic [7:0]  stage1_hash [4];
   logic [19:0] stage1_hashes;
   logic [87:0] stage1_window;
@@ -122,7 +188,7 @@ module jspf_filter (
   logic [31:0] stage1_offset;
   logic [15:0] stage1_tag;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
     end else begin
@@ -130,7 +196,7 @@ module jspf_filter (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage1_clk) begin
     if (beat_valid) begin
       tail_q          <= window_in[55:0];
       stage1_hashes   <= {confirm_in[3], confirm_in[2], confirm_in[1], confirm_in[0]};
@@ -156,7 +222,7 @@ module jspf_filter (
   assign hash_write = tw_valid & (tw_table == 3'd0);
 
   jspf_sram_256x64 u_hash0 (
-    .clk         (gated_clk),
+    .clk         (stage2_clk),
     .scan_en     (scan_en),
     .rd_en       (stage1_valid),
     .rd_addr     (stage1_hash[0]),
@@ -172,7 +238,7 @@ module jspf_filter (
   );
 
   jspf_sram_256x64 u_hash1 (
-    .clk         (gated_clk),
+    .clk         (stage2_clk),
     .scan_en     (scan_en),
     .rd_en       (stage1_valid),
     .rd_addr     (stage1_hash[1]),
@@ -188,7 +254,7 @@ module jspf_filter (
   );
 
   jspf_sram_256x64 u_hash2 (
-    .clk         (gated_clk),
+    .clk         (stage2_clk),
     .scan_en     (scan_en),
     .rd_en       (stage1_valid),
     .rd_addr     (stage1_hash[2]),
@@ -204,7 +270,7 @@ module jspf_filter (
   );
 
   jspf_sram_256x64 u_hash3 (
-    .clk         (gated_clk),
+    .clk         (stage2_clk),
     .scan_en     (scan_en),
     .rd_en       (stage1_valid),
     .rd_addr     (stage1_hash[3]),
@@ -225,7 +291,6 @@ module jspf_filter (
   // Stage 2: macro read in flight
   // ---------------------------------------------------------------------------
 
-  logic        stage2_valid;
   logic [19:0] stage2_hashes;
   logic [87:0] stage2_window;
   logic [3:0]  stage2_keep;
@@ -234,7 +299,7 @@ module jspf_filter (
   logic [31:0] stage2_offset;
   logic [15:0] stage2_tag;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       stage2_valid <= 1'b0;
     end else begin
@@ -242,7 +307,7 @@ module jspf_filter (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage2_clk) begin
     if (stage1_valid) begin
       stage2_hashes   <= stage1_hashes;
       stage2_window   <= stage1_window;
@@ -258,7 +323,6 @@ module jspf_filter (
   // Stage 3: registered masks and shift-or
   // ---------------------------------------------------------------------------
 
-  logic        stage3_valid;
   logic [63:0] stage3_mask [4];
   logic [19:0] stage3_hashes;
   logic [87:0] stage3_window;
@@ -268,7 +332,7 @@ module jspf_filter (
   logic [31:0] stage3_offset;
   logic [15:0] stage3_tag;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       stage3_valid <= 1'b0;
     end else begin
@@ -276,7 +340,7 @@ module jspf_filter (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage3_clk) begin
     if (stage2_valid) begin
       stage3_hashes   <= stage2_hashes;
       stage3_window   <= stage2_window;
@@ -326,7 +390,7 @@ module jspf_filter (
 
   assign any_candidate = |candidates;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage4_clk) begin
     if (stage3_valid) begin
       shift_state_q <= shift_state_next;
     end
@@ -340,7 +404,7 @@ module jspf_filter (
   logic        stage4_return;
   logic [15:0] stage4_position;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       stage4_vector <= 1'b0;
       stage4_return <= 1'b0;
@@ -350,13 +414,13 @@ module jspf_filter (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage4_clk) begin
     if (stage3_valid) begin
       stage4_position <= stage3_position;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge stage4_clk) begin
     if (stage3_valid & any_candidate) begin
       vector_candidates <= candidates;
       vector_hashes     <= stage3_hashes;
@@ -392,9 +456,6 @@ module jspf_filter (
       oldest_valid = 1'b0;
     end
   end
-
-  assign enable_next = rst | tw_valid_next | bist_run_next | beat_valid_next
-                     | stage1_valid | stage2_valid | stage3_valid;
 
   assign empty = ~(stage1_valid | stage2_valid | stage3_valid | stage4_vector | stage4_return);
 

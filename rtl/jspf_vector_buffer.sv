@@ -41,20 +41,42 @@ module jspf_vector_buffer #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // ---------------------------------------------------------------------------
-  // Root clock gate
+  // Root clock gates
   // ---------------------------------------------------------------------------
 
+  // Pointers and count behind the control gate. The entries have a gate of
+  // their own that opens only on the edges at which a vector may land.
+
+  // Every gate's instance name ends in root_gate, by which the layout places
+  // root gates and their enable registers at the clock entry.
+  logic                  common_next;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+
+  assign common_next = rst | tw_valid_next | bist_run_next;
+
   logic enable;
-  logic enable_next;
   logic gated_clk;
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .enable_next (enable_next),
+    .enable_next (common_next | in_valid_next | out_valid_next),
     .enable      (enable),
     .gated_clk   (gated_clk)
+  );
+
+  logic storage_enable;
+  logic storage_clk;
+
+  jspf_root_gate u_storage_root_gate (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .enable_next (common_next | in_valid_next),
+    .enable      (storage_enable),
+    .gated_clk   (storage_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -73,14 +95,12 @@ module jspf_vector_buffer #(
   // decoder, and no read passes the end of the storage.
   logic [INDEX_BITS-1:0] write_index;
   logic [DEPTH-1:0]      read_select;
-  logic [COUNT_BITS-1:0] count;
-  logic [COUNT_BITS-1:0] count_next;
 
   logic push;
   logic pop;
 
   // Credits guarantee a free entry for every vector, so a write never waits.
-  assign push = in_valid & enable;
+  assign push = in_valid & enable & storage_enable;
   assign pop  = out_valid & out_ready;
 
   // Both neighbours of the count come from the register, so the late pop
@@ -134,7 +154,7 @@ module jspf_vector_buffer #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge storage_clk) begin
     if (push) begin
       entry_candidates[write_index] <= in_candidates;
       entry_bit_count[write_index]  <= bit_count(in_candidates);
@@ -151,8 +171,10 @@ module jspf_vector_buffer #(
   // ---------------------------------------------------------------------------
 
   assign out_valid      = (count != '0) & enable;
-  // registered terms only, may lead the head by a cycle
-  assign out_valid_next = (count != '0) | in_valid;
+  // Nonzero count after the edge, taken without the count adder because it
+  // feeds root enables. A closed gate pushes and pops nothing, so this is
+  // exact and the expander opens only when it can load.
+  assign out_valid_next = push | (count > COUNT_BITS'(1)) | ((count != '0) & ~pop);
 
   always_comb begin
     out_candidates = '0;
@@ -175,8 +197,6 @@ module jspf_vector_buffer #(
 
   assign oldest_valid    = count != '0;
   assign oldest_position = out_position;
-
-  assign enable_next = rst | tw_valid_next | bist_run_next | in_valid_next | in_valid | (count != '0);
 
   assign empty = count == '0;
 
