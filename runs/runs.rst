@@ -16,6 +16,7 @@ Run   Stage reached              Netlist      WNS (ps)  TNS (ps)  Hold     Overf
 R001  synthesis                  first full   -34.7     n/a       n/a      n/a       n/a   33,153       6,154
 R002  detailed placement         R001         -43       -62       n/a      n/a       n/a   36,662       7,528
 R003  final, sign-off timing     06:28        +43.4     0         +6.3     0         0     41,946       7,895
+R004  whole sign-off, PASS       77f63f9      +49.8     0         +8.3     0         0     44,342       8,171
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -26,3 +27,4 @@ Each run that decided something has a short record.
 * :doc:`r001_first_synthesis` sets DFA_CONTEXTS.
 * :doc:`r002_first_placement` sets the scan chain count and the next timing fixes.
 * :doc:`r003_first_route` takes the design to GDS and through the sign-off timing checks.
+* :doc:`r004_first_signoff` is the first whole sign-off, which passed.
