@@ -68,3 +68,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min    = 4.0
+
+# Outline fixed at RTL freeze: die 156.762 x 200.880 um from 53% utilization
+# of the frozen netlist, aspect 1.29
+[[goal]]
+figure = "die_area_um2"
+max    = 31491

@@ -73,9 +73,3 @@ reason = "test_mode is set before a test and held for its whole length"
 top      = "jspf_extra_tb"
 files    = ["tb/jspf_model.sv", "tb/jspf_stimulus.sv", "tb/jspf_extra_tb.sv"]
 plusargs = ["+test=drain", "+test=drained_status", "+test=tight_filter", "+test=dense_filter", "+test=arbitration", "+test=drain_race"]
-
-# ---------------------------------------------------------------- outline
-# Fixed at RTL freeze (commit 9452fd1): die 156.762 x 200.880 um
-[[goal]]
-figure = "die_area_um2"
-max    = 31491
