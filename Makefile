@@ -63,6 +63,7 @@ include tools/layout.mk
 endif
 
 include checks/checks.mk
+include checks/root_gate.mk
 -include checks/figures.mk
 
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v

@@ -78,7 +78,7 @@ $(foreach level,rtl synth place final,$(eval $(call check_level_rules,$(level)))
 $(foreach level,place final,$(eval $(call check_scan_rules,$(level))))
 
 .PHONY: checks-rtl checks-synth checks-place checks-final checks-bad
-checks-rtl:   check-reset-x-rtl check-idle-enable-rtl check-bist-rtl
+checks-rtl:   check-reset-x-rtl check-idle-enable-rtl check-bist-rtl check-root-gate-rtl
 checks-synth: check-reset-x-synth check-idle-enable-synth check-bist-synth
 checks-place: check-reset-x-place check-idle-enable-place check-bist-place check-scan-place
 checks-final: check-reset-x-final check-idle-enable-final check-bist-final check-scan-final
@@ -121,4 +121,4 @@ check-scan-bad: $(CHECK_CELLS)
 	$(call check_sim,scan_shift_tb,$(CHECK_CELLS) tests/cases/scan_skipped_flop.v $(CHECK_BAD)/scan_shift_tb.sv,,$(CHECK_BAD)/scan_shift.log) || status=$$?; \
 	checks/verdict.sh fail "chain 1 " $(CHECK_BAD)/scan_shift.log $$status
 
-checks-bad: check-reset-x-bad check-idle-enable-bad check-bist-bad check-scan-bad
+checks-bad: check-reset-x-bad check-idle-enable-bad check-bist-bad check-scan-bad check-root-gate-bad

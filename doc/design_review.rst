@@ -113,8 +113,8 @@ S5    high      BIST could run inside an open       Clearing ENABLE stops ingres
 
 The cases below were found by the benches and the power figures after the
 RTL was written. They change the design as the table says. The clock-gating
-change alters the clock structure of section 4 of the specification and has
-not yet had a review by engineers outside its design.
+change alters the clock structure of section 4 of the specification, and
+section 4 below gives its review.
 
 ====  ========  ==================================  ==================================  ==================
 ID    Severity  Failing case                        Fix or reason for none              Covered by
@@ -131,3 +131,76 @@ V2    high      At 25% input duty some filter and   Stage and storage gates behi
                 of full-load cell power (limit
                 40%).
 ====  ========  ==================================  ==================================  ==================
+
+4 Review of the stage root gates
+================================
+
+The stage and storage root gates of V2 were reviewed by an engineer who did
+not design them, from the RTL, the enable registers, the constraints and the
+clock-tree script, with static timing on R005's routed layout at SS and FF and
+a new RTL check (``make check-root-gate-rtl``, checks/root_gate_tb.sv). The
+check covers the override in shift, the gates at idle and in BIST, idle entry
+and exit against the bench's model, and a reset of either domain alone. It
+passed on 60 seeds, and each of its five bad inputs (tests/cases/root_gate_*)
+makes it fail for the intended reason (``make check-root-gate-bad``).
+
+The review points and their outcome are given below.
+
+==========================  ================================================
+Point                       Outcome
+==========================  ================================================
+Enable timing at SS         Met at all 27 gates: ENA setup 288.0 ps and hold
+                            140.1 ps at worst, enable register D setup
+                            85.9 ps (R005, func, SS).
+Glitch-free gating          Met. Every gate is a latch-based ICG cell whose
+                            enable comes from its register through buffers
+                            and inverters only, and no gated clock reaches a
+                            data pin.
+Override in shift           Met. All 834 gates take scan_en on SE in the
+                            routed netlist, and each root gate passes every
+                            shift edge in the check.
+Gates during BIST           Met. Every macro sees all its BIST operations.
+Idle entry and exit         Met. No gate passes an edge in 600 quiet cycles,
+                            and traffic with gaps of 0 to 24 cycles matches
+                            the model.
+Reset of one domain         Met at the specified 4 cycles.
+==========================  ================================================
+
+The findings are given below.
+
+====  ========  ==================================  ==================================  ==================
+ID    Severity  Failing case                        Fix or reason for none              Covered by
+====  ========  ==================================  ==================================  ==================
+G1    low       Section 4 of the specification      Section 4 now gives the measured    documentation only
+                budgeted 700 ps for an enable path  lead (285 ps) and flop time
+                from a planned 200 ps lead and      (180 ps), a 505 ps budget, and the
+                70 ps of flop time. A 627 ps        control unit's enable register on
+                enable cone, within that budget,    the ctl_clk tree.
+                misses setup by about 114 ps.
+G2    low       Placement-order scan chains joined  Chains are stitched again after     hold buffer figure,
+                20 of the 27 enable registers to    the clock tree along the leaf       runs/ R006
+                flops of other units, and hold      nets, with lock-up latches where
+                cells on those shift paths also     the clock moves later (R006).
+                delayed functional enable paths
+                (worst ENA setup 288.0 ps).
+G3    none      BIST and table commits open 15      Kept. No flop behind them changes,  ``check-root-gate``
+                gates that hold no macro.           so the cost is power during BIST
+                                                    and loads only.
+G4    none      The control unit's enable register  Kept. Its enable still changes      sign-off timing
+                is clocked on the ctl_clk tree, not while the clock is high (ENA setup
+                at its gate.                        1,522.3 ps, hold 353.5 ps).
+G5    low       The valid_next terms are supersets  Section 4 now says so.              documentation only
+                of the next valid, where the
+                specification said equal.
+G6    none      Late macros get a copy of their     The copy shares the gate's enable   sign-off timing
+                unit's gate, whose clock is no      and test enable. Its enable timing  (gating checks)
+                longer the enable register's (R006  is checked as a clock-gating check
+                onwards). Not in the reviewed       by sign-off.
+                layout.
+====  ========  ==================================  ==================================  ==================
+
+What was not checked: the check runs on the RTL only, since its monitor binds
+to the root-gate module that the flat netlists lack; glitch-freedom rests on
+the cell structure and the timing tool's gating checks, not on an analog
+simulation; the BIST-mode constraints and the TT corner were not timed for
+the review; reset pulses shorter than 4 cycles were not tried.

@@ -322,27 +322,30 @@ four some stage is busy in every cycle, so a single gate per unit would stay
 open at partial load. The filter and the confirm unit have five gates each,
 the buffer, expander and queue two each, 27 root gates in all. Synthesis
 infers leaf gates on register enables. Root gates see the
-clock a full insertion delay before the flops they stop, so each root enable
-is a register clocked by the root clock and placed beside its gate. Its input
-is
+clock ahead of the flops they stop, so each root enable is a register placed
+beside its gate and clocked from the gate's own clock pin. The control unit's
+enable register is the exception. An input port feeds it, so it stays on the
+ctl_clk tree, from whose mean arrival the port budgets count. Its input is
 
 ::
 
   enable_next = reset | table write pending | BIST active
               | upstream valid_next | own busy_next
 
-where valid_next is the value the producer's valid takes after the next edge,
-so the gate opens on the edge at which the data lands. A consumer's ready is
-qualified by its own enable register. The path into an enable register
-starts at a unit's flops, which the clock reaches one insertion delay
-D_ins after the root, and ends at the root, so it has
+where valid_next is 1 whenever the producer's valid can be 1 after the next
+edge, so the gate opens on the edge at which the data lands. A consumer's
+ready is qualified by its own enable register. The path into an enable
+register starts at a unit's flops and ends at the root gate's clock pin, which
+the clock reaches a lead L earlier, so it has
 
 ::
 
-  T - D_ins - uncertainty - t_cq - t_setup  =  1,000 - 200 - 30 - 70 = 700 ps
+  T - L - uncertainty - t_cq - t_setup  =  1,000 - 285 - 30 - 180 = 505 ps
 
-with D_ins planned at 200 ps and 70 ps for the flops, both figures to be
-replaced by the measured insertion delay after clock tree synthesis.
+On the routed layout of R005 at SS the root gates see core_clk 71 to 278 ps
+after the pin and the registers 343 ps on average. The enable path with the
+least slack (86 ps) has a lead of 283 ps, and a scan flop takes about 180 ps
+for clock to output and setup.
 
 The ungated flops are the ingress skid with its credit, guard and tready
 registers, the counters' event registers, the AXI4-Lite handshake registers,
