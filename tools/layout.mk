@@ -73,7 +73,8 @@ check-floorplan-bad:
 # ---------------------------------------------------------------- later stages
 # Each stage reruns when the content of its inputs changes: the stamp holds a
 # hash of the previous database, the scripts and the constraints.
-LAYOUT_LATE  := $(LAYOUT_COMMON) flow/corners.tcl flow/modes.tcl flow/report.tcl $(LAYOUT_SDC) $(SDC_PARTS) \
+LAYOUT_LATE  := $(LAYOUT_COMMON) flow/corners.tcl flow/modes.tcl flow/report.tcl flow/scan_restitch.tcl flow/scan_lockup.tcl \
+                $(LAYOUT_SDC) $(SDC_PARTS) \
                 constraints/$(TOP)_shift.sdc
 FINAL_DIR    := $(BUILD)/final
 LAYOUT_STAMP  = $(BUILD)/stamps/layout_$(1).sha256
