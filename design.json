@@ -67,13 +67,14 @@
       "+test=partial",
       "+test=idle",
       "+test=out_stall",
-      "+test=bursts",
+      "+test=history",
+      "+test=filters",
       "+test=tables",
       "+test=resets",
-      "+test=bist",
-      "+test=history",
+      "+test=bist +test_mode=1",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,21 +14,21 @@ module jerash_spf_tb;
   // ------------------------------------------------------------------------
   //  Register map
   // ------------------------------------------------------------------------
-  localparam logic [7:0] ADDR_ID          = 8'h00;
-  localparam logic [7:0] ADDR_CTRL        = 8'h04;
-  localparam logic [7:0] ADDR_STATUS      = 8'h08;
-  localparam logic [7:0] ADDR_CONFIG      = 8'h0C;
-  localparam logic [7:0] ADDR_TBL_SELECT  = 8'h10;
-  localparam logic [7:0] ADDR_TBL_ADDR    = 8'h14;
-  localparam logic [7:0] ADDR_TBL_COUNT   = 8'h18;
-  localparam logic [7:0] ADDR_TBL_DATA0   = 8'h20;
-  localparam logic [7:0] ADDR_TBL_COMMIT  = 8'h30;
-  localparam logic [7:0] ADDR_BIST_START  = 8'h34;
-  localparam logic [7:0] ADDR_BIST_RESULT = 8'h38;
-  localparam logic [7:0] ADDR_CNT_BEATS   = 8'h40;
-  localparam logic [7:0] ADDR_CNT_CAND    = 8'h44;
-  localparam logic [7:0] ADDR_CNT_CONF    = 8'h48;
-  localparam logic [7:0] ADDR_CNT_MATCHES = 8'h4C;
+  localparam logic [7:0] ADDR_ID             = 8'h00;
+  localparam logic [7:0] ADDR_CTRL           = 8'h04;
+  localparam logic [7:0] ADDR_STATUS         = 8'h08;
+  localparam logic [7:0] ADDR_CONFIG         = 8'h0C;
+  localparam logic [7:0] ADDR_TBL_SELECT     = 8'h10;
+  localparam logic [7:0] ADDR_TBL_ADDR       = 8'h14;
+  localparam logic [7:0] ADDR_TBL_COUNT      = 8'h18;
+  localparam logic [7:0] ADDR_TBL_DATA0      = 8'h20;
+  localparam logic [7:0] ADDR_TBL_COMMIT     = 8'h30;
+  localparam logic [7:0] ADDR_BIST_START     = 8'h34;
+  localparam logic [7:0] ADDR_BIST_RESULT    = 8'h38;
+  localparam logic [7:0] ADDR_CNT_BEATS      = 8'h40;
+  localparam logic [7:0] ADDR_CNT_CANDIDATES = 8'h44;
+  localparam logic [7:0] ADDR_CNT_CONFIRMED  = 8'h48;
+  localparam logic [7:0] ADDR_CNT_MATCHES    = 8'h4C;
 
   localparam logic [31:0] ID_VALUE = 32'h4A53_5046;
 
@@ -47,9 +47,11 @@ module jerash_spf_tb;
   localparam int OUT_ALWAYS = 0;
   localparam int OUT_STALL  = 1;
   localparam int OUT_RANDOM = 2;
+  localparam int OUT_PERIOD = 3;
+  localparam int OUT_MANUAL = 4;
 
   // ------------------------------------------------------------------------
-  //  Clocks: ctl_clk rises with every second core_clk rising edge
+  //  Clocks, ctl_clk rising with every second core_clk edge
   // ------------------------------------------------------------------------
   real    period_ns = 1.0;
   logic   core_clk = 1'b0;
@@ -76,8 +78,8 @@ module jerash_spf_tb;
   logic        ctl_rst_n = 1'b0;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
 
   logic [31:0] s_axis_tdata = '0;
   logic [3:0]  s_axis_tkeep = '0;
@@ -160,9 +162,12 @@ module jerash_spf_tb;
   longint     core_fall_cycle = 0;
   longint     ctl_fall_cycle = 0;
 
+  bit failed = 1'b0;
+
   // failure ends the run at once
   function automatic void fail(input string message);
-    $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    if (!failed) $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    failed = 1'b1;
     $finish;
   endfunction
 
@@ -208,6 +213,7 @@ module jerash_spf_tb;
   beat_t  beat_queue [$];
   beat_t  current_beat;
   bit     driver_holding = 1'b0;
+  bit     driver_manual = 1'b0;
   int     gap_left = 0;
   longint pause_after_beats = -1;
   longint accepted_beats = 0;
@@ -220,43 +226,58 @@ module jerash_spf_tb;
   int     stalls_in_mark [int];
   longint record_cycle [logic [63:0]];
 
+  // acceptance order of expected records
+  longint record_sequence [logic [63:0]];
+  longint next_sequence = 0;
+
+  // beat taken at the coming core edge
+  function automatic void take_beat(input beat_t beat);
+    model.accept_beat(beat.data, beat.keep, beat.last, beat.user);
+    foreach (model.last_records[i]) begin
+      if (!record_cycle.exists(model.last_records[i])) record_cycle[model.last_records[i]] = cycle + 1;
+      if (!record_sequence.exists(model.last_records[i])) begin
+        record_sequence[model.last_records[i]] = next_sequence;
+        next_sequence++;
+      end
+    end
+    accepted_beats++;
+    accepted_bytes += $countones(beat.keep);
+    if (first_accept_cycle < 0) first_accept_cycle = cycle + 1;
+    last_accept_cycle = cycle + 1;
+    last_accept_mark_beats[beat.mark] = accepted_beats;
+    next_beat_first = beat.last;
+  endfunction
+
   always @(negedge core_clk) begin
-    if (!driver_holding && beat_queue.size() > 0 &&
-        !(pause_after_beats >= 0 && accepted_beats >= pause_after_beats)) begin
-      current_beat = beat_queue.pop_front();
-      gap_left = current_beat.gap;
-      driver_holding = 1'b1;
-      holding_first = next_beat_first;
-    end
-    if (driver_holding && gap_left > 0) begin
-      gap_left--;
-      s_axis_tvalid = 1'b0;
-    end
-    else if (driver_holding) begin
-      s_axis_tvalid = 1'b1;
-      s_axis_tdata = current_beat.data;
-      s_axis_tkeep = current_beat.keep;
-      s_axis_tlast = current_beat.last;
-      s_axis_tuser = current_beat.user;
-      if (s_axis_tready === 1'b1) begin
-        model.accept_beat(current_beat.data, current_beat.keep, current_beat.last, current_beat.user);
-        foreach (model.last_records[i]) begin
-          if (!record_cycle.exists(model.last_records[i])) record_cycle[model.last_records[i]] = cycle + 1;
+    if (!driver_manual) begin
+      if (!driver_holding && beat_queue.size() > 0 &&
+          !(pause_after_beats >= 0 && accepted_beats >= pause_after_beats)) begin
+        current_beat = beat_queue.pop_front();
+        gap_left = current_beat.gap;
+        driver_holding = 1'b1;
+        holding_first = next_beat_first;
+      end
+      if (driver_holding && gap_left > 0) begin
+        gap_left--;
+        s_axis_tvalid = 1'b0;
+      end
+      else if (driver_holding) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = current_beat.data;
+        s_axis_tkeep = current_beat.keep;
+        s_axis_tlast = current_beat.last;
+        s_axis_tuser = current_beat.user;
+        if (s_axis_tready === 1'b1) begin
+          take_beat(current_beat);
+          driver_holding = 1'b0;
         end
-        accepted_beats++;
-        accepted_bytes += $countones(current_beat.keep);
-        if (first_accept_cycle < 0) first_accept_cycle = cycle + 1;
-        last_accept_cycle = cycle + 1;
-        last_accept_mark_beats[current_beat.mark] = accepted_beats;
-        next_beat_first = current_beat.last;
-        driver_holding = 1'b0;
+        else if (current_beat.mark != 0) begin
+          if (stalls_in_mark.exists(current_beat.mark)) stalls_in_mark[current_beat.mark]++;
+          else stalls_in_mark[current_beat.mark] = 1;
+        end
       end
-      else if (current_beat.mark != 0) begin
-        if (stalls_in_mark.exists(current_beat.mark)) stalls_in_mark[current_beat.mark]++;
-        else stalls_in_mark[current_beat.mark] = 1;
-      end
+      else s_axis_tvalid = 1'b0;
     end
-    else s_axis_tvalid = 1'b0;
   end
 
   task automatic send_beats(input beat_t beats [$]);
@@ -288,6 +309,8 @@ module jerash_spf_tb;
   // ------------------------------------------------------------------------
   int          out_mode = OUT_ALWAYS;
   int          out_percent = 100;
+  int          out_period = 1;
+  longint      out_ready_cycle = -1;
   int          out_burst_left = 0;
   bit          out_burst_ready = 1'b1;
   bit          out_pending = 1'b0;
@@ -295,12 +318,22 @@ module jerash_spf_tb;
   longint      records_received = 0;
   longint      latency_max = 0;
   bit          latency_on = 1'b0;
+  bit          overtakes_on = 1'b0;
+  longint      transfer_cycle = -1;
+  bit          received [logic [63:0]];
   string       take_message;
+
+  // overtakes: younger records transferred before an older one
+  longint      transferred_sequences [$];
+  int          overtake_max = 0;
+  logic [63:0] overtake_worst = '0;
 
   function automatic bit next_out_ready();
     case (out_mode)
       OUT_ALWAYS: return 1'b1;
       OUT_STALL:  return 1'b0;
+      OUT_PERIOD: return (cycle % out_period) == 0;
+      OUT_MANUAL: return cycle == out_ready_cycle;
       default: begin
         if (out_burst_left == 0) begin
           out_burst_ready = bench_random.percent(out_percent);
@@ -310,6 +343,20 @@ module jerash_spf_tb;
         return out_burst_ready;
       end
     endcase
+  endfunction
+
+  function automatic void count_overtakes(input logic [63:0] record);
+    int overtakes;
+    longint sequence_number;
+    if (!record_sequence.exists(record)) return;
+    sequence_number = record_sequence[record];
+    overtakes = 0;
+    foreach (transferred_sequences[i]) if (transferred_sequences[i] > sequence_number) overtakes++;
+    if (overtakes > overtake_max) begin
+      overtake_max = overtakes;
+      overtake_worst = record;
+    end
+    transferred_sequences.push_back(sequence_number);
   endfunction
 
   always @(negedge core_clk) begin
@@ -326,6 +373,9 @@ module jerash_spf_tb;
         if (take_message != "") fail(take_message);
         if (latency_on && record_cycle.exists(record) && cycle + 1 - record_cycle[record] > latency_max)
           latency_max = cycle + 1 - record_cycle[record];
+        if (overtakes_on) count_overtakes(record);
+        received[record] = 1'b1;
+        transfer_cycle = cycle + 1;
         records_received++;
         out_pending = 1'b0;
       end
@@ -335,6 +385,21 @@ module jerash_spf_tb;
       end
     end
   end
+
+  // ------------------------------------------------------------------------
+  //  Handshake rules at the design's outputs
+  // ------------------------------------------------------------------------
+  assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n)
+                   m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata))
+    else fail("m_axis_tvalid dropped or m_axis_tdata changed before tready");
+
+  assert property (@(posedge ctl_clk) disable iff (!checks_on || !ctl_rst_n)
+                   s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid && $stable(s_axil_bresp))
+    else fail("s_axil_bvalid dropped or s_axil_bresp changed before bready");
+
+  assert property (@(posedge ctl_clk) disable iff (!checks_on || !ctl_rst_n)
+                   s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp))
+    else fail("s_axil_rvalid dropped or read data changed before rready");
 
   // ------------------------------------------------------------------------
   //  AXI4-Lite master, stepping once per ctl_clk cycle
@@ -355,125 +420,175 @@ module jerash_spf_tb;
     end
   end
 
+  // Each channel is driven by one process, and the tasks below hand it a
+  // request. Tasks that wait are copied into every caller by the simulator,
+  // so a channel body at each call site would make the build very long.
+  bit          write_request = 1'b0;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  int          write_delays [3];
+  logic [1:0]  write_response;
+  bit          read_request = 1'b0;
+  logic [7:0]  read_address;
+  int          read_delays [2];
+  logic [31:0] read_data;
+  logic [1:0]  read_response;
+
   task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] response, input int aw_delay = 0, input int w_delay = 0,
                             input int b_delay = 0);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_delays = '{aw_delay, w_delay, b_delay};
+    write_request = 1'b1;
+    wait (!write_request);
+    response = write_response;
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                           input int ar_delay = 0, input int r_delay = 0);
+    read_address = address;
+    read_delays = '{ar_delay, r_delay};
+    read_request = 1'b1;
+    wait (!read_request);
+    data = read_data;
+    response = read_response;
+  endtask
+
+  // write channel
+  initial forever begin
     bit aw_done;
     bit w_done;
     int step;
     logic [1:0] held_response;
     bit held;
+    wait (write_request);
     aw_done = 0;
     w_done = 0;
     step = 0;
     held = 0;
     held_response = '0;
-    response = 2'b11;
+    write_response = 2'b11;
     write_busy = 1'b1;
     write_taken = 1'b0;
-    while (!(aw_done && w_done)) begin
+    while (!(aw_done && w_done) && !ctl_abort) begin
       ctl_step();
       if (ctl_abort) begin
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
-        return;
       end
-      s_axil_bready = 1'b0;
-      s_axil_awaddr = address;
-      s_axil_wdata = data;
-      s_axil_wstrb = strobe;
-      s_axil_awvalid = !aw_done && step >= aw_delay;
-      s_axil_wvalid = !w_done && step >= w_delay;
-      if (s_axil_bvalid === 1'b1) fail($sformatf("write response before the write to %h was taken", address));
-      if (s_axil_awvalid && s_axil_awready === 1'b1) aw_done = 1;
-      if (s_axil_wvalid && s_axil_wready === 1'b1) w_done = 1;
-      step++;
-      if (step > axil_timeout) fail($sformatf("write to %h not taken", address));
-    end
-    write_taken = 1'b1;
-    write_taken_cycle = ctl_cycle + 1;
-    step = 0;
-    forever begin
-      ctl_step();
-      if (ctl_abort) begin
-        s_axil_awvalid = 1'b0;
-        s_axil_wvalid = 1'b0;
+      else begin
         s_axil_bready = 1'b0;
-        return;
+        s_axil_awaddr = write_address;
+        s_axil_wdata = write_data;
+        s_axil_wstrb = write_strobe;
+        s_axil_awvalid = !aw_done && step >= write_delays[0];
+        s_axil_wvalid = !w_done && step >= write_delays[1];
+        if (s_axil_bvalid === 1'b1) fail($sformatf("write response before the write to %h was taken", write_address));
+        if (s_axil_awvalid && s_axil_awready === 1'b1) aw_done = 1;
+        if (s_axil_wvalid && s_axil_wready === 1'b1) w_done = 1;
+        step++;
+        if (step > axil_timeout) fail($sformatf("write to %h not taken", write_address));
       end
-      s_axil_awvalid = 1'b0;
-      s_axil_wvalid = 1'b0;
-      if (held && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== held_response))
-        fail("write response withdrawn or changed before bready");
-      s_axil_bready = step >= b_delay;
-      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
-        response = s_axil_bresp;
-        write_done_cycle = ctl_cycle + 1;
-        break;
-      end
-      held = (s_axil_bvalid === 1'b1);
-      held_response = s_axil_bresp;
-      step++;
-      if (step > axil_timeout) fail($sformatf("no write response from %h", address));
     end
-    ctl_step();
-    s_axil_bready = 1'b0;
-    write_busy = 1'b0;
-    write_taken = 1'b0;
-  endtask
+    if (!ctl_abort) begin
+      write_taken = 1'b1;
+      write_taken_cycle = ctl_cycle + 1;
+      step = 0;
+      forever begin
+        ctl_step();
+        if (ctl_abort) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          s_axil_bready = 1'b0;
+          break;
+        end
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        if (held && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== held_response))
+          fail("write response withdrawn or changed before bready");
+        s_axil_bready = step >= write_delays[2];
+        if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+          write_response = s_axil_bresp;
+          write_done_cycle = ctl_cycle + 1;
+          break;
+        end
+        held = (s_axil_bvalid === 1'b1);
+        held_response = s_axil_bresp;
+        step++;
+        if (step > axil_timeout) fail($sformatf("no write response from %h", write_address));
+      end
+    end
+    if (!ctl_abort) begin
+      ctl_step();
+      s_axil_bready = 1'b0;
+      write_busy = 1'b0;
+      write_taken = 1'b0;
+    end
+    write_request = 1'b0;
+  end
 
-  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
-                           input int ar_delay = 0, input int r_delay = 0);
+  // read channel
+  initial forever begin
     int step;
     bit held;
     logic [33:0] held_value;
+    bit taken;
+    wait (read_request);
     step = 0;
     held = 0;
     held_value = '0;
-    data = '0;
-    response = 2'b11;
+    taken = 0;
+    read_data = '0;
+    read_response = 2'b11;
     read_busy = 1'b1;
-    forever begin
+    while (!taken && !ctl_abort) begin
       ctl_step();
-      if (ctl_abort) begin
-        s_axil_arvalid = 1'b0;
-        return;
-      end
-      s_axil_rready = 1'b0;
-      s_axil_araddr = address;
-      s_axil_arvalid = step >= ar_delay;
-      if (s_axil_rvalid === 1'b1) fail($sformatf("read data before the read of %h was taken", address));
-      step++;
-      if (step > axil_timeout) fail($sformatf("read of %h not taken", address));
-      if (s_axil_arvalid && s_axil_arready === 1'b1) break;
-    end
-    read_taken_cycle = ctl_cycle + 1;
-    step = 0;
-    forever begin
-      ctl_step();
-      if (ctl_abort) begin
-        s_axil_arvalid = 1'b0;
+      if (ctl_abort) s_axil_arvalid = 1'b0;
+      else begin
         s_axil_rready = 1'b0;
-        return;
+        s_axil_araddr = read_address;
+        s_axil_arvalid = step >= read_delays[0];
+        if (s_axil_rvalid === 1'b1) fail($sformatf("read data before the read of %h was taken", read_address));
+        step++;
+        if (step > axil_timeout) fail($sformatf("read of %h not taken", read_address));
+        taken = s_axil_arvalid && s_axil_arready === 1'b1;
       end
-      s_axil_arvalid = 1'b0;
-      if (held && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== held_value))
-        fail("read data withdrawn or changed before rready");
-      s_axil_rready = step >= r_delay;
-      if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
-        data = s_axil_rdata;
-        response = s_axil_rresp;
-        break;
-      end
-      held = (s_axil_rvalid === 1'b1);
-      held_value = {s_axil_rresp, s_axil_rdata};
-      step++;
-      if (step > axil_timeout) fail($sformatf("no read data from %h", address));
     end
-    ctl_step();
-    s_axil_rready = 1'b0;
-    read_busy = 1'b0;
-  endtask
+    if (!ctl_abort) begin
+      read_taken_cycle = ctl_cycle + 1;
+      step = 0;
+      forever begin
+        ctl_step();
+        if (ctl_abort) begin
+          s_axil_arvalid = 1'b0;
+          s_axil_rready = 1'b0;
+          break;
+        end
+        s_axil_arvalid = 1'b0;
+        if (held && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== held_value))
+          fail("read data withdrawn or changed before rready");
+        s_axil_rready = step >= read_delays[1];
+        if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
+          read_data = s_axil_rdata;
+          read_response = s_axil_rresp;
+          break;
+        end
+        held = (s_axil_rvalid === 1'b1);
+        held_value = {s_axil_rresp, s_axil_rdata};
+        step++;
+        if (step > axil_timeout) fail($sformatf("no read data from %h", read_address));
+      end
+    end
+    if (!ctl_abort) begin
+      ctl_step();
+      s_axil_rready = 1'b0;
+      read_busy = 1'b0;
+    end
+    read_request = 1'b0;
+  end
 
   task automatic write_expect(input logic [7:0] address, input logic [31:0] data, input int expected,
                               input string what, input logic [3:0] strobe = 4'b1111);
@@ -507,6 +622,7 @@ module jerash_spf_tb;
     write_expect(ADDR_CTRL, {30'h0, tables_valid, enable}, OKAY, "CTRL");
   endtask
 
+  // A drained engine holds no match, so the first DRAINED finds none missing.
   task automatic wait_drained(input longint timeout_cycles, input string what);
     logic [31:0] status;
     longint limit;
@@ -515,8 +631,31 @@ module jerash_spf_tb;
       read_status(status);
       if (status[STATUS_DRAINED]) break;
       if (cycle > limit) fail($sformatf("%s: engine not drained (STATUS %h)", what, status));
-      ctl_steps(4);
+      ctl_steps(2);
     end
+    if (status[STATUS_RECORD_OPEN]) fail($sformatf("%s: DRAINED with a record open (STATUS %h)", what, status));
+    check_no_missing({what, ", at the first DRAINED"});
+  endtask
+
+  // response of a write whose AW and W were driven by hand
+  task automatic wait_write_response(input logic [7:0] address, output logic [1:0] response);
+    int step;
+    step = 0;
+    forever begin
+      ctl_step();
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_bready = 1'b1;
+      if (s_axil_bvalid === 1'b1) begin
+        response = s_axil_bresp;
+        break;
+      end
+      step++;
+      if (step > axil_timeout) fail($sformatf("no write response from %h", address));
+    end
+    ctl_step();
+    s_axil_bready = 1'b0;
+    write_busy = 1'b0;
   endtask
 
   // ------------------------------------------------------------------------
@@ -586,11 +725,15 @@ module jerash_spf_tb;
                      address, count, response, 2'(expected)));
   endtask
 
+  // Once every row has been written, only rows that differ are committed.
+  bit tables_known = 1'b0;
+
   task automatic load_table(jspf_tables target, input int table_select);
     int rows;
     int start;
     logic [1:0] response;
     row_t value;
+    bit same;
     rows = target.row_count(table_select);
     start = 0;
     while (start < rows) begin
@@ -598,7 +741,11 @@ module jerash_spf_tb;
       value = target.get_row(table_select, start);
       length = 1;
       while (start + length < rows && target.get_row(table_select, start + length) == value) length++;
-      commit_rows(table_select, start, length - 1, value, OKAY, "table load", response);
+      same = tables_known;
+      for (int row = start; row < start + length; row++) begin
+        if (model.tables.get_row(table_select, row) != value) same = 1'b0;
+      end
+      if (!same) commit_rows(table_select, start, length - 1, value, OKAY, "table load", response);
       start += length;
     end
   endtask
@@ -607,6 +754,7 @@ module jerash_spf_tb;
     int first_commit;
     first_commit = commits_done;
     for (int table_select = TABLE_HASH; table_select <= TABLE_ACCEPT; table_select++) load_table(target, table_select);
+    tables_known = 1'b1;
     for (int table_select = TABLE_HASH; table_select <= TABLE_ACCEPT; table_select++) begin
       for (int row = 0; row < target.row_count(table_select); row++) begin
         if (model.tables.get_row(table_select, row) != target.get_row(table_select, row))
@@ -630,8 +778,8 @@ module jerash_spf_tb;
     logic [31:0] value;
     read_check(ADDR_CNT_BEATS, '1, 32'(model.beats), {what, ": CNT_BEATS"});
     if (model.counts_defined) begin
-      read_check(ADDR_CNT_CAND, '1, 32'(model.candidates), {what, ": CNT_CANDIDATES"});
-      read_check(ADDR_CNT_CONF, '1, 32'(model.confirmed), {what, ": CNT_CONFIRMED"});
+      read_check(ADDR_CNT_CANDIDATES, '1, 32'(model.candidates), {what, ": CNT_CANDIDATES"});
+      read_check(ADDR_CNT_CONFIRMED, '1, 32'(model.confirmed), {what, ": CNT_CONFIRMED"});
     end
     else note("CNT_CANDIDATES and CNT_CONFIRMED not checked: a record had an illegal tkeep");
     read_check(ADDR_CNT_MATCHES, '1, 32'(records_received), {what, ": CNT_MATCHES"});
@@ -666,8 +814,8 @@ module jerash_spf_tb;
   endfunction
 
   // ---------------------------------------------------------------- workload
-  // Full load: candidates just under one per 4 bytes, confirmed literals just
-  // under one per 320 / DFA_CONTEXTS bytes, replay 64 so every context is busy.
+  // Candidates run just under one per 4 bytes and confirmed literals just under
+  // one per 320 / DFA_CONTEXTS bytes, with replay 64, so every context is busy.
   task automatic run_workload(input int gap);
     jspf_simple_builder builder;
     int     spacing;
@@ -853,7 +1001,7 @@ module jerash_spf_tb;
     end
     builder.add_planned_record(plan, 16'h6002, 2);
 
-    // over the bound: backpressure allowed
+    // over the bound, backpressure allowed
     plan.delete();
     for (int beat = 0; beat < 200; beat++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -884,8 +1032,8 @@ module jerash_spf_tb;
     logic [7:0]  read_only [8];
     logic [7:0]  unmapped [6];
     logic [1:0]  response;
-    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_CONFIG, ADDR_BIST_RESULT, ADDR_CNT_BEATS, ADDR_CNT_CAND,
-                  ADDR_CNT_CONF, ADDR_CNT_MATCHES};
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_CONFIG, ADDR_BIST_RESULT, ADDR_CNT_BEATS, ADDR_CNT_CANDIDATES,
+                  ADDR_CNT_CONFIRMED, ADDR_CNT_MATCHES};
     unmapped = '{8'h1C, 8'h3C, 8'h50, 8'h7C, 8'hA0, 8'hFC};
 
     read_check(ADDR_STATUS, 32'h3F, 32'h01, "STATUS after reset");
@@ -976,7 +1124,9 @@ module jerash_spf_tb;
     plan.push_back(PLAN_LITERAL);
     builder.start_choices = '{builder.state_always_accept()};
     builder.replay_choices = '{64};
+    trap_bucket = builder.literals_made;
     builder.add_planned_record(plan, 16'h3100);
+    if (builder.literals_made != trap_bucket + 1) fail("drain trial record holds no literal");
     for (int i = mark; i < builder.beats.size(); i++) trial_literal.push_back(builder.beats[i]);
 
     // clean record whose last byte becomes a candidate only with a new hash row
@@ -1032,7 +1182,8 @@ module jerash_spf_tb;
     wait_drained(20000, "drain trial");
     check_no_missing("drain trial");
 
-    // same with a clean last beat: a commit taken too early would turn it into a match
+    // A commit taken while the clean last beat is still in the filter would
+    // turn it into a match, so either answer is checked against the records.
     set_ctrl(1'b1, 1'b1);
     total = accepted_beats + trial_trap.size();
     pause_after_beats = total - 1;
@@ -1057,7 +1208,7 @@ module jerash_spf_tb;
     commit_rows(TABLE_LIT, 0, 255, '0, SLVERR, "commit with wstrb 1110", response, 4'b1110);
     read_check(ADDR_TBL_ADDR, 32'hFF, 32'h0, "TBL_ADDR after a partial strobe");
 
-    // the new hash row is in use: the clean record now matches
+    // clean record matches with the new hash row
     expected_before = model.records_expected;
     set_ctrl(1'b1, 1'b1);
     total = accepted_beats + proof.size();
@@ -1179,7 +1330,7 @@ module jerash_spf_tb;
     read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL after control reset");
     read_check(ADDR_TBL_COMMIT, '1, 32'h0, "read after control reset");
 
-    // CTRL is 0: ingress stops at the next record end, the core drains
+    // ingress stops at the record end, the core drains
     limit = cycle + 20000;
     while (!(driver_holding && holding_first)) begin
       @(negedge core_clk);
@@ -1214,7 +1365,7 @@ module jerash_spf_tb;
     commit_rows(TABLE_DFA, 7, 248, model.tables.dfa_rows[7], OKAY, "commit after core reset", response);
     check_counters("after the second core reset");
 
-    // tables, class and accept maps survive: no reload
+    // tables survive the core reset without a reload
     set_ctrl(1'b1, 1'b1);
     total = accepted_beats + part_b.size();
     send_beats(part_b);
@@ -1273,9 +1424,15 @@ module jerash_spf_tb;
     check_no_missing("before BIST");
     check_counters("before BIST");
 
+    // bit 0 clear starts nothing
+    write_expect(ADDR_BIST_START, 32'h0, OKAY, "BIST_START write of 0");
+    read_check(ADDR_STATUS, 32'h38, 32'h0, "STATUS after a BIST_START write of 0");
+    read_check(ADDR_CTRL, 32'h3, 32'h2, "CTRL after a BIST_START write of 0");
+
     // accepted once drained
     write_expect(ADDR_BIST_START, 32'h1, OKAY, "BIST start when drained");
     model.tables.clear();
+    tables_known = 1'b0;
     read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL.TABLES_VALID after BIST start");
     read_status(status);
     if (!status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE]) fail($sformatf("BIST not running: STATUS %h", status));
@@ -1284,6 +1441,11 @@ module jerash_spf_tb;
       commit_rows(TABLE_CLASS, 0, 15, '0, ANY_RESPONSE, "commit while BIST runs", response);
       read_status(status);
       if (response == OKAY && status[STATUS_BIST_BUSY]) fail("commit accepted while BIST runs");
+      axil_write(ADDR_CTRL, 32'h3, 4'b1111, response);
+      read_status(status);
+      if (response == OKAY && status[STATUS_BIST_BUSY]) fail("CTRL write accepted while BIST runs");
+      if (response == OKAY) set_ctrl(1'b0, 1'b0);
+      else read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL after a write refused while BIST runs");
     end
     limit = cycle + 300000;
     forever begin
@@ -1296,6 +1458,22 @@ module jerash_spf_tb;
     note($sformatf("BIST done, STATUS %h", status));
     if (!status[STATUS_BIST_PASS] || status[STATUS_BIST_BUSY]) fail($sformatf("BIST result: STATUS %h", status));
     read_check(ADDR_BIST_RESULT, 32'h1FFF, 32'h0, "BIST_RESULT");
+
+    // the next accepted start clears the result
+    write_expect(ADDR_BIST_START, 32'h1, OKAY, "second BIST start");
+    read_status(status);
+    if (status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY] && status[STATUS_BIST_PASS])
+      note("second BIST already done at the first status read");
+    else if (!status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE] || status[STATUS_BIST_PASS])
+      fail($sformatf("STATUS %h after the second BIST start, expected busy without done or pass", status));
+    limit = cycle + 300000;
+    forever begin
+      read_status(status);
+      if (status[STATUS_BIST_DONE]) break;
+      if (cycle > limit) fail("second BIST did not finish");
+      ctl_steps(32);
+    end
+    if (!status[STATUS_BIST_PASS]) fail($sformatf("second BIST result: STATUS %h", status));
 
     // traffic held until tables are loaded and valid
     set_ctrl(1'b1, 1'b0);
@@ -1319,8 +1497,8 @@ module jerash_spf_tb;
   endtask
 
   // ---------------------------------------------------------------- history
-  // Output stalled while jobs with replay 0 and 64 queue; clean beats keep
-  // coming and must not overwrite the history the jobs replay.
+  // The output stalls while jobs with replay 0 and 64 queue. Clean beats keep
+  // coming and must not overwrite the history that the jobs replay.
   task automatic run_history();
     jspf_simple_builder builder;
     int     plan [$];
@@ -1403,7 +1581,7 @@ module jerash_spf_tb;
     for (int phase = 0; phase < 2; phase++) begin
       builder = new(64'(seed) * 64'd7919 + 64'(phase) * 64'd104729 + 64'd11);
       records = 0;
-      while (builder.beats.size() < 1100) begin
+      while (builder.beats.size() < 1600) begin
         int length;
         int pick;
         int gap_mode;
@@ -1459,11 +1637,844 @@ module jerash_spf_tb;
     drain_and_check("random");
   endtask
 
+  // ------------------------------------------------------------------------
+  //  Literal tables: planted records and timed accesses
+  // ------------------------------------------------------------------------
+  task automatic check_planted(jspf_literal_builder builder, input string what);
+    int missing;
+    missing = 0;
+    foreach (builder.planted[i]) begin
+      if (!received.exists(builder.planted[i])) begin
+        if (missing < 4) note($sformatf("%s: planted record %h not received", what, builder.planted[i]));
+        missing++;
+      end
+    end
+    if (missing != 0)
+      fail($sformatf("%s: %0d of %0d planted literal records not received", what, missing, builder.planted.size()));
+    note($sformatf("%s: all %0d planted literal records received", what, builder.planted.size()));
+  endtask
+
+  task automatic send_record_beats(jspf_literal_builder builder, input longint timeout_cycles, input string what);
+    longint total;
+    total = accepted_beats + builder.beats.size();
+    send_beats(builder.beats);
+    builder.beats.delete();
+    wait_sent(total, timeout_cycles, what);
+  endtask
+
+  // The write is taken 2 * delay core edges after the last beat is accepted.
+  task automatic timed_write_after_beat(input logic [7:0] address, input logic [31:0] data, input beat_t beat,
+                                        input int delay, output logic [1:0] response, output longint beat_edge,
+                                        output longint write_edge);
+    longint start;
+    longint write_cycle;
+    longint beat_cycle;
+    bit     aw_done;
+    bit     beat_done;
+    int     steps;
+
+    // both ports driven by hand from a ctl_clk point
+    wait (!driver_holding && beat_queue.size() == 0);
+    driver_manual = 1'b1;
+    ctl_step();
+    start = cycle;
+    write_cycle = start + 2 * delay;
+    beat_cycle = start + 3;
+    aw_done = 0;
+    beat_done = 0;
+    beat_edge = -1;
+    write_edge = -1;
+    write_busy = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'b1111;
+    steps = 0;
+    while (!(aw_done && beat_done)) begin
+      if (cycle == write_cycle) begin
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+      end
+      if (ctl_clk && s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_wready === 1'b1) begin
+        aw_done = 1;
+        write_edge = cycle + 2;
+      end
+      else if (ctl_clk && s_axil_awvalid && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1))
+        fail("timed write: AW and W taken at different edges");
+      if (!beat_done && cycle >= beat_cycle) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = beat.data;
+        s_axis_tkeep = beat.keep;
+        s_axis_tlast = beat.last;
+        s_axis_tuser = beat.user;
+        if (s_axis_tready === 1'b1) begin
+          take_beat(beat);
+          beat_done = 1;
+          beat_edge = cycle + 1;
+        end
+      end
+      @(negedge core_clk);
+      if (beat_done) s_axis_tvalid = 1'b0;
+      if (aw_done && ctl_clk) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      steps++;
+      if (steps > 400) fail("timed write: write or beat not taken");
+    end
+    s_axis_tvalid = 1'b0;
+    driver_manual = 1'b0;
+    wait_write_response(address, response);
+  endtask
+
+  // ---------------------------------------------------------------- drain
+  // A commit or BIST start taken while the last beat of the stream is still
+  // inside the engine is refused and changes nothing.
+  task automatic run_drain();
+    jspf_literal_builder builder;
+    int          minimum [8];
+    int          trap_bucket;
+    beat_t       record_beats [$];
+    beat_t       last_beat;
+    logic [1:0]  response;
+    longint      beat_edge;
+    longint      write_edge;
+    longint      total;
+    logic [31:0] status;
+    logic [7:0]  trap_hash;
+    logic [4:0]  trap_confirm;
+    logic [63:0] trap_bytes;
+    logic [63:0] old_row;
+    logic [63:0] new_row;
+    logic [15:0] tag;
+    int          trial;
+
+    builder = new(64'(seed) + 64'd1201);
+    minimum = '{8, 8, 7, 6, 5, 4, 8, 8};
+    builder.build_tight(minimum, 3, 5, 3);
+    trap_bucket = 7;
+    builder.close_bucket(trap_bucket);
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    out_mode = OUT_RANDOM;
+    out_percent = 60;
+
+    // warm traffic
+    for (int r = 0; r < 6; r++) begin
+      builder.begin_record(16'hD000 + 16'(r));
+      for (int i = 0; i < 12; i++) begin
+        builder.push_random(builder.random.between(3, 30));
+        builder.plant(builder.random.below(builder.literal_bytes.size()));
+      end
+      builder.end_record();
+    end
+    send_record_beats(builder, 40000, "drain warm traffic");
+
+    // long job in the last beat, commits and BIST starts up to 40 edges later
+    trial = 0;
+    for (int delay = 0; delay <= 20; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        builder.begin_record(16'hD100 + 16'(trial));
+        builder.push_random(80 + builder.random.below(4));
+        builder.plant(builder.pick_length(8));
+        builder.end_record();
+        record_beats = builder.beats;
+        builder.beats.delete();
+        last_beat = record_beats.pop_back();
+        set_ctrl(1'b1, 1'b1);
+        total = accepted_beats + record_beats.size();
+        send_beats(record_beats);
+        wait_sent(total, 20000, "drain trial record");
+        set_ctrl(1'b0, 1'b1);
+        read_check(ADDR_STATUS, 32'h3, 32'h2, "STATUS inside the trial record");
+        if (kind == 0) begin
+          // an early commit would clear the accept flag of the job
+          set_table_registers(TABLE_ACCEPT, 0, 1, '0, 4);
+          timed_write_after_beat(ADDR_TBL_COMMIT, 32'h1, last_beat, delay, response, beat_edge, write_edge);
+          if (response != SLVERR)
+            fail($sformatf("commit taken %0d edges after the last beat (edge %0d), with its job in the engine, answered %b",
+                           write_edge - beat_edge, write_edge, response));
+          read_check(ADDR_TBL_ADDR, 32'hFF, 32'h0, "TBL_ADDR after a refused commit");
+        end
+        else begin
+          timed_write_after_beat(ADDR_BIST_START, 32'h1, last_beat, delay, response, beat_edge, write_edge);
+          if (response != SLVERR)
+            fail($sformatf("BIST start taken %0d edges after the last beat (edge %0d), with its job in the engine, answered %b",
+                           write_edge - beat_edge, write_edge, response));
+          read_check(ADDR_CTRL, 32'h3, 32'h2, "CTRL after a refused BIST start");
+          read_status(status);
+          if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE])
+            fail($sformatf("refused BIST start left STATUS %h", status));
+        end
+        if (write_edge - beat_edge != 2 * delay)
+          fail($sformatf("trial timing: write %0d edges after the beat, planned %0d", write_edge - beat_edge, 2 * delay));
+        wait_drained(20000, $sformatf("drain trial %0d", trial));
+        trial++;
+      end
+    end
+    note($sformatf("drain: %0d refused commits and BIST starts after a long last job", trial));
+
+    // clean last beat, which an early commit would make a candidate
+    for (int delay = 0; delay <= 1; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        builder.begin_record(16'hD200 + 16'(delay * 2 + kind));
+        builder.push_random(40 + builder.random.below(4));
+        builder.end_record();
+        record_beats = builder.beats;
+        builder.beats.delete();
+        last_beat = record_beats.pop_back();
+        trap_hash = filter_hash(builder.previous(1), builder.previous(2), builder.previous(3), builder.previous(4));
+        trap_confirm = confirm_hash(builder.previous(1), builder.previous(2), builder.previous(3), builder.previous(4));
+        trap_bytes = '0;
+        for (int i = 0; i < 8; i++) trap_bytes[8 * i +: 8] = builder.previous(i + 1);
+        old_row = model.tables.hash_rows[trap_hash];
+        new_row = old_row;
+        new_row[8 * trap_bucket] = 1'b0;
+
+        // literal row ready, hash row keeps the beat clean
+        set_ctrl(1'b0, 1'b1);
+        wait_drained(20000, "before the clean trial");
+        commit_rows(TABLE_LIT, {3'(trap_bucket), trap_confirm}, 0,
+                    lit_row(trap_bytes, 8, 16'h7700 + delay * 2 + kind, SINK_STATE, 0), OKAY, "trap literal", response);
+        set_ctrl(1'b1, 1'b1);
+        total = accepted_beats + record_beats.size();
+        send_beats(record_beats);
+        wait_sent(total, 20000, "clean trial record");
+        set_ctrl(1'b0, 1'b1);
+        if (kind == 0) begin
+          set_table_registers(TABLE_HASH, trap_hash, 0, {64'h0, new_row}, 2);
+          timed_write_after_beat(ADDR_TBL_COMMIT, 32'h1, last_beat, delay, response, beat_edge, write_edge);
+          if (response != SLVERR)
+            fail($sformatf("commit taken %0d edges after a clean last beat (edge %0d) answered %b",
+                           write_edge - beat_edge, write_edge, response));
+          read_check(ADDR_TBL_ADDR, 32'hFF, 32'(trap_hash), "TBL_ADDR after a refused commit");
+        end
+        else begin
+          timed_write_after_beat(ADDR_BIST_START, 32'h1, last_beat, delay, response, beat_edge, write_edge);
+          if (response != SLVERR)
+            fail($sformatf("BIST start taken %0d edges after a clean last beat (edge %0d) answered %b",
+                           write_edge - beat_edge, write_edge, response));
+          read_check(ADDR_CTRL, 32'h3, 32'h2, "CTRL after a refused BIST start");
+        end
+        wait_drained(20000, "clean trial");
+
+        // once drained, the same commit is taken and used
+        commit_rows(TABLE_HASH, trap_hash, 0, {64'h0, new_row}, OKAY, "commit once drained", response);
+        read_check(ADDR_TBL_ADDR, 32'hFF, 32'((trap_hash + 1) & 255), "TBL_ADDR after a commit");
+        set_ctrl(1'b1, 1'b1);
+        total = records_received;
+        tag = 16'hD300 + 16'(delay * 2 + kind);
+        foreach (record_beats[i]) begin
+          beat_t beat;
+          beat = record_beats[i];
+          beat.user = tag;
+          builder.beats.push_back(beat);
+        end
+        last_beat.user = tag;
+        builder.beats.push_back(last_beat);
+        send_beats(builder.beats);
+        builder.beats.delete();
+        set_ctrl(1'b0, 1'b1);
+        wait_drained(20000, "proof record");
+        if (records_received == total) fail("committed trap row gives no match");
+        commit_rows(TABLE_HASH, trap_hash, 0, {64'h0, old_row}, OKAY, "trap row restore", response);
+      end
+    end
+
+    // traffic again, every match checked
+    set_ctrl(1'b1, 1'b1);
+    for (int r = 0; r < 4; r++) begin
+      builder.begin_record(16'hD400 + 16'(r));
+      for (int i = 0; i < 10; i++) begin
+        builder.push_random(builder.random.between(0, 20));
+        builder.plant(builder.random.below(builder.literal_bytes.size()));
+      end
+      builder.end_record();
+    end
+    send_record_beats(builder, 40000, "drain final traffic");
+    drain_and_check("drain");
+    check_planted(builder, "drain");
+  endtask
+
+  // ---------------------------------------------------------------- drain race
+  // The last record waits in the m_axis register and leaves between two edges
+  // before and two edges after a commit is taken. DRAINED was 0 when the write
+  // was taken in the later cases.
+  task automatic run_drain_race();
+    jspf_literal_builder builder;
+    int          minimum [8];
+    logic [1:0]  response;
+    longint      write_edge;
+    int          step;
+    bit          done;
+
+    builder = new(64'(seed) + 64'd1301);
+    minimum = '{8, 8, 8, 8, 8, 8, 8, 8};
+    builder.build_tight(minimum, 2, 3, 0);
+    load_tables(builder.tables);
+    for (int lag = -2; lag <= 2; lag++) begin
+      set_ctrl(1'b1, 1'b1);
+      out_mode = OUT_MANUAL;
+      out_ready_cycle = -1;
+      builder.begin_record(16'hE000 + 16'(lag + 2));
+      builder.push_random(20);
+      builder.plant(0);
+      builder.push_random(8);
+      builder.end_record();
+      send_record_beats(builder, 20000, "race record");
+      set_ctrl(1'b0, 1'b1);
+      core_steps(300);
+      if (m_axis_tvalid !== 1'b1) fail("race: no record held at the output");
+      read_check(ADDR_STATUS, 32'h1, 32'h0, "STATUS with a record at the output");
+      set_table_registers(TABLE_ACCEPT, 0, 1, model.tables.get_row(TABLE_ACCEPT, 0), 4);
+
+      // write taken at write_edge, record leaves at write_edge + lag
+      ctl_step();
+      write_busy = 1'b1;
+      s_axil_awaddr = ADDR_TBL_COMMIT;
+      s_axil_wdata = 32'h1;
+      s_axil_wstrb = 4'b1111;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      write_edge = cycle + 4;
+      out_ready_cycle = write_edge + lag - 1;
+      done = 0;
+      step = 0;
+      while (!done) begin
+        @(negedge core_clk);
+        if (ctl_clk && s_axil_awready === 1'b1) begin
+          if (cycle + 2 != write_edge) fail("race: write timing");
+          ctl_step();
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          done = 1;
+        end
+        step++;
+        if (step > 40) fail("race: write not taken");
+      end
+      while (cycle + 1 < write_edge + lag + 2) @(negedge core_clk);
+      wait_write_response(ADDR_TBL_COMMIT, response);
+      if (transfer_cycle != write_edge + lag)
+        fail($sformatf("race: record left at edge %0d, planned %0d", transfer_cycle, write_edge + lag));
+      note($sformatf("race: record leaves %0d edges after the commit is taken: %s", lag,
+                     response == OKAY ? "OKAY" : "SLVERR"));
+      if (lag > 0 && response != SLVERR)
+        fail($sformatf("commit taken at edge %0d while the m_axis register held a record until edge %0d answered %b",
+                       write_edge, write_edge + lag, response));
+      if (lag < 0 && response != OKAY)
+        fail($sformatf("commit taken at edge %0d on an engine drained since edge %0d answered %b",
+                       write_edge, write_edge + lag, response));
+      if (response == OKAY) begin
+        shadow_address = (shadow_address + 2) & 255;
+        commits_done++;
+      end
+      out_mode = OUT_ALWAYS;
+      wait_drained(20000, "race");
+    end
+    drain_and_check("drain race");
+    check_planted(builder, "drain race");
+  endtask
+
+  // ---------------------------------------------------------------- drained status
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input int reads,
+                               input string what);
+    repeat (reads) begin
+      read_check(ADDR_STATUS, mask, value, what);
+      ctl_steps(bench_random.between(0, 30));
+    end
+  endtask
+
+  task automatic run_drained_status();
+    jspf_literal_builder builder;
+    int          minimum [8];
+    beat_t       record_beats [$];
+    longint      total;
+
+    builder = new(64'(seed) + 64'd1401);
+    minimum = '{4, 5, 6, 7, 8, 4, 6, 8};
+    builder.build_tight(minimum, 2, 4, 2);
+
+    // stopped and empty
+    expect_status(32'h7, 32'h1, 3, "STATUS when stopped");
+    load_tables(builder.tables);
+    set_ctrl(1'b0, 1'b1);
+    expect_status(32'h3, 32'h1, 2, "STATUS, ENABLE 0, TABLES_VALID 1");
+    set_ctrl(1'b1, 1'b0);
+    expect_status(32'h3, 32'h1, 2, "STATUS, ENABLE 1, TABLES_VALID 0");
+
+    // ingress open with no traffic
+    set_ctrl(1'b1, 1'b1);
+    expect_status(32'h7, 32'h0, 12, "STATUS with ingress open and no traffic");
+    core_steps(500);
+    expect_status(32'h7, 32'h0, 4, "STATUS with ingress open after a quiet time");
+
+    // traffic, then idle with ingress still open
+    builder.begin_record(16'hA000);
+    for (int i = 0; i < 20; i++) begin
+      builder.push_random(builder.random.between(0, 12));
+      builder.plant(builder.random.below(builder.literal_bytes.size()));
+    end
+    builder.end_record();
+    send_record_beats(builder, 20000, "status traffic");
+    core_steps(2000);
+    check_no_missing("status traffic");
+    expect_status(32'h3, 32'h0, 6, "STATUS with ingress open after traffic");
+
+    // record held open, with ENABLE 1 and 0
+    builder.begin_record(16'hA001);
+    builder.push_random(90);
+    builder.plant(0);
+    builder.end_record();
+    record_beats = builder.beats;
+    builder.beats.delete();
+    pause_after_beats = accepted_beats + 5;
+    total = accepted_beats + record_beats.size();
+    send_beats(record_beats);
+    wait_sent(pause_after_beats, 20000, "open record");
+    core_steps(300);
+    expect_status(32'h3, 32'h2, 4, "STATUS inside a record, ENABLE 1");
+    set_ctrl(1'b0, 1'b1);
+    expect_status(32'h3, 32'h2, 4, "STATUS inside a record, ENABLE 0");
+    set_ctrl(1'b1, 1'b0);
+    expect_status(32'h3, 32'h2, 2, "STATUS inside a record, TABLES_VALID 0");
+    set_ctrl(1'b1, 1'b1);
+    expect_status(32'h3, 32'h2, 2, "STATUS inside a record, ingress open");
+    pause_after_beats = -1;
+    wait_sent(total, 20000, "open record end");
+    core_steps(2000);
+    check_no_missing("open record");
+    expect_status(32'h3, 32'h0, 4, "STATUS between records, ingress open");
+
+    // an idle engine shows DRAINED at the first read after the response
+    set_ctrl(1'b0, 1'b1);
+    read_check(ADDR_STATUS, 32'h7, 32'h1, "first STATUS after clearing ENABLE on an idle engine");
+    set_ctrl(1'b1, 1'b1);
+    read_check(ADDR_STATUS, 32'h7, 32'h0, "first STATUS after setting ENABLE");
+    set_ctrl(1'b1, 1'b0);
+    read_check(ADDR_STATUS, 32'h7, 32'h1, "first STATUS after clearing TABLES_VALID on an idle engine");
+    set_ctrl(1'b1, 1'b1);
+    read_check(ADDR_STATUS, 32'h7, 32'h0, "first STATUS after setting TABLES_VALID");
+
+    // with work inside, DRAINED rises only once the engine is empty
+    out_mode = OUT_STALL;
+    builder.begin_record(16'hA002);
+    for (int i = 0; i < 6; i++) begin
+      builder.push_random(30);
+      builder.plant(builder.random.below(builder.literal_bytes.size()));
+    end
+    builder.end_record();
+    send_record_beats(builder, 20000, "stalled traffic");
+    core_steps(400);
+    expect_status(32'h3, 32'h0, 3, "STATUS with records held and ingress open");
+    set_ctrl(1'b0, 1'b1);
+    expect_status(32'h3, 32'h0, 3, "STATUS with records held and ENABLE 0");
+    out_mode = OUT_RANDOM;
+    out_percent = 30;
+    wait_drained(20000, "stalled traffic");
+    expect_status(32'h7, 32'h1, 3, "STATUS after draining");
+    check_counters("drained status");
+    check_planted(builder, "drained status");
+    out_mode = OUT_ALWAYS;
+  endtask
+
+  // ---------------------------------------------------------------- tight filter
+  task automatic run_tight_filter();
+    jspf_literal_builder builder;
+    int          minimum [8];
+    int          tag;
+    int          pick;
+    int          other;
+    logic [7:0]  value;
+    longint      total;
+    longint      confirmed_before;
+    longint      received_before;
+
+    confirmed_before = model.confirmed;
+    received_before = records_received;
+    for (int phase = 0; phase < 2; phase++) begin
+      builder = new(64'(seed) * 64'd31 + 64'(phase) + 64'd1501);
+      if (phase == 0) minimum = '{4, 5, 6, 7, 8, 4, 5, 6};
+      else minimum = '{8, 7, 6, 5, 4, 8, 7, 4};
+      builder.build_tight(minimum, 3, 6, 2);
+      set_ctrl(1'b0, 1'b1);
+      wait_drained(40000, "tight phase change");
+      load_tables(builder.tables);
+      note($sformatf("tight phase %0d: %0d literals", phase, builder.literal_bytes.size()));
+      tag = 16'hB000 + phase * 16'h800;
+
+      // each literal at every alignment, from record start, at record end
+      foreach (builder.literal_bytes[l]) begin
+        for (int prefix = 0; prefix < 8; prefix++) begin
+          builder.begin_record(16'(tag));
+          tag++;
+          builder.push_random(prefix);
+          builder.plant(l);
+          builder.push_random((prefix * 3 + l) % 6);
+          builder.end_record();
+        end
+      end
+
+      // long records, literals at random spacing, back to back and near misses
+      for (int r = 0; r < 6; r++) begin
+        builder.begin_record(16'(tag));
+        tag++;
+        for (int i = 0; i < 40; i++) begin
+          pick = builder.random.below(builder.literal_bytes.size());
+          case (builder.random.below(6))
+            1: begin
+              builder.plant(pick);
+              builder.plant(builder.random.below(builder.literal_bytes.size()));
+            end
+            2: begin
+              // one byte changed
+              other = builder.random.below(builder.literal_lengths[pick]);
+              for (int j = builder.literal_lengths[pick] - 1; j >= 0; j--) begin
+                value = builder.literal_bytes[pick][8 * j +: 8];
+                if (j == other) value = value ^ 8'(1 << builder.random.below(8));
+                builder.record_bytes.push_back(value);
+              end
+            end
+            3: begin
+              // literal without its first or last byte
+              for (int j = builder.literal_lengths[pick] - 1; j >= 1; j--)
+                builder.record_bytes.push_back(builder.literal_bytes[pick][8 * j +: 8]);
+              builder.push_random(1);
+              for (int j = builder.literal_lengths[pick] - 2; j >= 0; j--)
+                builder.record_bytes.push_back(builder.literal_bytes[pick][8 * j +: 8]);
+            end
+            default: builder.plant(pick);
+          endcase
+          builder.push_random(builder.random.between(0, 9));
+        end
+        builder.end_record();
+      end
+
+      // literals cut by a record end, with no match across records
+      for (int r = 0; r < 12; r++) begin
+        pick = builder.random.below(builder.literal_bytes.size());
+        other = builder.random.between(1, builder.literal_lengths[pick] - 1);
+        builder.begin_record(16'(tag));
+        tag++;
+        builder.push_random(builder.random.between(0, 6));
+        for (int j = builder.literal_lengths[pick] - 1; j >= other; j--)
+          builder.record_bytes.push_back(builder.literal_bytes[pick][8 * j +: 8]);
+        builder.end_record();
+        builder.begin_record(16'(tag));
+        tag++;
+        for (int j = other - 1; j >= 0; j--) builder.record_bytes.push_back(builder.literal_bytes[pick][8 * j +: 8]);
+        builder.push_random(builder.random.between(0, 6));
+        builder.plant(pick);
+        builder.end_record();
+      end
+
+      // bubbles on some beats
+      foreach (builder.beats[i]) builder.beats[i].gap = builder.random.percent(15) ? builder.random.between(1, 4) : 0;
+      set_ctrl(1'b1, 1'b1);
+      out_mode = (phase == 0) ? OUT_ALWAYS : OUT_RANDOM;
+      out_percent = 50;
+      send_record_beats(builder, 100000, "tight filter traffic");
+      drain_and_check($sformatf("tight filter phase %0d", phase));
+      check_planted(builder, $sformatf("tight filter phase %0d", phase));
+    end
+    if (model.confirmed - confirmed_before != records_received - received_before)
+      fail("tight filter: a confirmed literal gave no record");
+    note($sformatf("tight filter: %0d confirmed, every one a record", model.confirmed - confirmed_before));
+    out_mode = OUT_ALWAYS;
+  endtask
+
+  // ---------------------------------------------------------------- dense filter
+  // Mask bits at every end offset, so that each shift-or term decides
+  // candidates, and 1- and 2-byte literals that show them as records.
+  task automatic run_dense_filter();
+    jspf_literal_builder builder;
+    logic [7:0]  alphabet [4];
+    int          length;
+    int          percent;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      builder = new(64'(seed) * 64'd37 + 64'(phase) + 64'd1601);
+      percent = (phase == 0) ? 20 : (phase == 1) ? 12 : 30;
+      builder.build_dense(percent, alphabet);
+      set_ctrl(1'b0, 1'b1);
+      wait_drained(60000, "dense phase change");
+      load_tables(builder.tables);
+      for (int r = 0; r < 14; r++) begin
+        builder.begin_record(16'hC000 + 16'(phase * 256 + r));
+        length = builder.random.between(1, 260);
+        for (int i = 0; i < length; i++) begin
+          if (builder.random.percent(75)) builder.record_bytes.push_back(alphabet[builder.random.below(4)]);
+          else builder.push_random(1);
+        end
+        builder.end_record();
+      end
+      foreach (builder.beats[i]) builder.beats[i].gap = builder.random.percent(10) ? builder.random.between(1, 3) : 0;
+      set_ctrl(1'b1, 1'b1);
+      out_mode = (phase == 1) ? OUT_RANDOM : OUT_ALWAYS;
+      out_percent = 70;
+      send_record_beats(builder, 100000, "dense traffic");
+      note($sformatf("dense phase %0d: %0d candidates, %0d confirmed so far", phase, model.candidates, model.confirmed));
+    end
+    drain_and_check("dense filter");
+    out_mode = OUT_ALWAYS;
+  endtask
+
+  // ---------------------------------------------------------------- counters
+  // Every byte a candidate of bucket 0 and none confirmed, until
+  // CNT_CANDIDATES has carried into bit 16.
+  task automatic run_counters();
+    jspf_literal_builder builder;
+    beat_t  beat;
+    int     record;
+
+    builder = new(64'(seed) + 64'd1801);
+    builder.tables.clear();
+    builder.set_sink_dfa();
+    for (int h = 0; h < 256; h++) builder.tables.hash_rows[h] = {56'hFF_FFFF_FFFF_FFFF, 8'h00};
+    set_ctrl(1'b0, 1'b1);
+    wait_drained(20000, "counters start");
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    record = 0;
+    while (model.candidates < 64'h1_0000 + 64) begin
+      if (beat_queue.size() < 64) begin
+        for (int i = 0; i < 256; i++) begin
+          beat.data = builder.random.next();
+          beat.keep = 4'b1111;
+          beat.last = (i == 255);
+          beat.user = 16'hF800 + 16'(record);
+          beat.gap = 0;
+          beat.mark = 0;
+          beat_queue.push_back(beat);
+        end
+        record++;
+      end
+      core_steps(16);
+      if (cycle > watchdog_limit - 1000) fail("counter traffic did not finish");
+    end
+    while (beat_queue.size() != 0 || driver_holding) core_steps(1);
+    note($sformatf("counters: %0d beats, %0d candidates", model.beats, model.candidates));
+    drain_and_check("counters");
+  endtask
+
+  // ---------------------------------------------------------------- arbitration
+  // Both contexts finish jobs close together while the output takes a record
+  // now and then. Jobs leave dispatch in candidate order and records enter the
+  // match FIFO as their jobs finish, so a younger record passes an older one
+  // only by finishing first on another context. The older record's context
+  // runs at most the job ahead of it and its own, each within 80 cycles, while
+  // another context needs at least 8 cycles for a job of an 8-byte literal.
+  // Bound per other context: 2 * ceil(80 / 8), plus a tie and a pick in flight.
+  task automatic run_arbitration();
+    jspf_literal_builder builder;
+    int          minimum [8];
+    int          bound;
+    longint      total;
+    longint      limit;
+    int          mode_step;
+
+    bound = (contexts - 1) * (2 * ((80 + 7) / 8) + 2);
+    builder = new(64'(seed) + 64'd1701);
+    minimum = '{8, 8, 8, 8, 8, 8, 8, 8};
+    transferred_sequences.delete();
+    overtake_max = 0;
+    overtakes_on = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      builder.planted.delete();
+      builder.build_tight(minimum, 3, 4, phase);
+      set_ctrl(1'b0, 1'b1);
+      wait_drained(60000, "arbitration phase change");
+      load_tables(builder.tables);
+      for (int r = 0; r < 10; r++) begin
+        builder.begin_record(16'hF000 + 16'(phase * 256 + r));
+        while (builder.record_bytes.size() < 600) begin
+          builder.push_random(builder.random.between(10, 30));
+          builder.plant(builder.random.below(builder.literal_bytes.size()));
+        end
+        builder.end_record();
+      end
+      set_ctrl(1'b1, 1'b1);
+      total = accepted_beats + builder.beats.size();
+      send_beats(builder.beats);
+      builder.beats.delete();
+
+      // output at one record in 20 cycles, random duty, stalls and bursts
+      mode_step = 0;
+      limit = cycle + 200000;
+      while (accepted_beats < total) begin
+        case (mode_step % 4)
+          0: begin out_mode = OUT_PERIOD; out_period = 20; end
+          1: begin out_mode = OUT_RANDOM; out_percent = 25; end
+          2: begin out_mode = OUT_PERIOD; out_period = 13; end
+          default: out_mode = (mode_step % 8 == 3) ? OUT_STALL : OUT_ALWAYS;
+        endcase
+        core_steps((mode_step % 4 == 3) ? 150 : 2500);
+        mode_step++;
+        if (cycle > limit) fail("arbitration traffic did not finish");
+      end
+      out_mode = OUT_PERIOD;
+      out_period = 20;
+      drain_and_check($sformatf("arbitration phase %0d", phase));
+      check_planted(builder, $sformatf("arbitration phase %0d", phase));
+      note($sformatf("arbitration phase %0d: most younger records passing one: %0d (bound %0d)",
+                     phase, overtake_max, bound));
+    end
+    overtakes_on = 1'b0;
+    out_mode = OUT_ALWAYS;
+    note($sformatf("arbitration: most younger records passing one record: %0d (record %h), bound %0d",
+                   overtake_max, overtake_worst, bound));
+    if (overtake_max > bound)
+      fail($sformatf("record %h left after %0d younger records, more than %0d: a context is starved",
+                     overtake_worst, overtake_max, bound));
+  endtask
+
+  // ---------------------------------------------------------------- guard
+  // Jobs that wait only in the back, with the front empty and the output
+  // stalled, while more than 4 KB of clean beats arrive. Each job accepts only
+  // if its 64-byte replay still holds the marker placed 20 bytes ahead of its
+  // literal, and the replay spans every history bank.
+  task automatic run_guard();
+    jspf_simple_builder builder;
+    int     plan [$];
+    longint total;
+    longint last_beats;
+    longint quiet;
+    longint expected_before;
+    logic [7:0] marker;
+    builder = new(64'(seed) + 64'd919, 0);
+    builder.replay_choices = '{64};
+    builder.start_choices = '{builder.state_base};
+    builder.begin_record(16'h9800);
+    for (int job = 0; job < 12; job++) begin
+      repeat (40) builder.add_planned(PLAN_CLEAN);
+      while (!builder.try_byte(-1, KIND_MARKER, 0, marker)) builder.add_planned(PLAN_CLEAN);
+      builder.record_bytes.push_back(marker);
+      repeat (20) builder.add_planned(PLAN_CLEAN);
+      builder.add_planned(PLAN_LITERAL);
+    end
+    builder.end_record();
+    for (int r = 0; r < 4; r++) begin
+      plan.delete();
+      for (int i = 0; i < 1600; i++) plan.push_back(PLAN_CLEAN);
+      builder.add_planned_record(plan, 16'h9900 + 16'(r));
+    end
+    if (builder.plan_misses != 0 || builder.literals_made != 12)
+      fail($sformatf("guard plan made %0d of 12 literals", builder.literals_made));
+
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    out_mode = OUT_STALL;
+    expected_before = model.records_expected;
+    total = accepted_beats + builder.beats.size();
+    send_beats(builder.beats);
+    last_beats = accepted_beats;
+    quiet = 0;
+    while (quiet < 600 && accepted_beats < total) begin
+      @(negedge core_clk);
+      if (accepted_beats != last_beats) quiet = 0;
+      else quiet++;
+      last_beats = accepted_beats;
+    end
+    note($sformatf("guard: %0d of %0d beats taken with the output stalled, %0d records waiting",
+                   accepted_beats, total, model.records_expected - expected_before));
+    if (model.records_expected - expected_before != 12)
+      fail($sformatf("guard: %0d of 12 jobs accept", model.records_expected - expected_before));
+    core_steps(1000);
+    out_mode = OUT_ALWAYS;
+    wait_sent(total, 60000, "guard stream");
+    drain_and_check("guard");
+  endtask
+
+  // ------------------------------------------------------------------------
+  //  Run groups, one process each, which keeps every process short to build
+  // ------------------------------------------------------------------------
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
+
+  initial begin
+    wait (run_started);
+    case (test_name)
+      "workload": run_workload(0);
+      "partial":  run_workload(3);
+      "idle":     run_idle();
+      default:    ;
+    endcase
+    if (test_name inside {"workload", "partial", "idle"}) run_finished = 1'b1;
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "out_stall") begin
+      run_out_stall();
+      run_arbitration();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "history") begin
+      run_history();
+      run_guard();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "filters") begin
+      run_bursts();
+      run_tight_filter();
+      run_dense_filter();
+      run_counters();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "tables") begin
+      run_tables();
+      run_drain();
+      run_drain_race();
+      run_drained_status();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bist") begin
+      run_bist();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      run_random();
+      run_finished = 1'b1;
+    end
+  end
+
   initial begin
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     bench_random = new(64'(seed) * 64'd1000003 + 64'd17);
+
+    // test_mode, if asked, is set before the resets and held
+    begin
+      int mode;
+      if ($value$plusargs("test_mode=%d", mode)) test_mode = (mode != 0);
+    end
 
     // both resets from time 0
     core_rst_n = 1'b0;
@@ -1480,25 +2491,21 @@ module jerash_spf_tb;
       contexts = int'(value[1:0]);
       if (contexts < 1 || contexts > 3) fail($sformatf("CONFIG gives %0d DFA contexts", contexts));
     end
-    note($sformatf("run %s seed %0d, %0d DFA contexts, core period %0.3f ns", test_name, seed, contexts, period_ns));
+    note($sformatf("run %s seed %0d, %0d DFA contexts, core period %0.3f ns, test_mode %b", test_name, seed, contexts,
+                   period_ns, test_mode));
 
     case (test_name)
-      "workload": run_workload(0);
-      "partial":  run_workload(3);
-      "idle":     run_idle();
-      "out_stall": run_out_stall();
-      "bursts":   run_bursts();
-      "tables":   run_tables();
-      "resets":   run_resets();
-      "bist":     run_bist();
-      "history":  run_history();
-      "random":   run_random();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload", "partial", "idle", "out_stall", "history", "filters", "tables", "resets", "bist", "random": ;
+      default: fail($sformatf("unknown test %s", test_name));
     endcase
+    run_started = 1'b1;
+    wait (run_finished);
 
-    $display("FIGURE cycles %0d", cycle);
-    $display("%s: %0d beats, %0d match records, %0d commits", test_name, accepted_beats, records_received, commits_done);
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("%s: %0d beats, %0d match records, %0d commits", test_name, accepted_beats, records_received, commits_done);
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

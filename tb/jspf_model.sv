@@ -5,6 +5,9 @@
 
 package jspf_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // table selects
   localparam int TABLE_HASH   = 0;
   localparam int TABLE_LIT    = 1;
@@ -111,7 +114,7 @@ package jspf_model_pkg;
       endcase
     endfunction
 
-    // one accepted commit: rows address..address+count, wrapping at 256
+    // accepted commit, wrapping at 256
     function void commit(input int table_select, input int address, input int count, input row_t data);
       int row;
       for (int index = 0; index <= count; index++) begin
@@ -214,7 +217,7 @@ package jspf_model_pkg;
       for (int position = replay_start; position <= end_offset; position++) begin
         state = tables.next_state(state, tables.class_of(byte_at(position)));
       end
-      if (tables.accepting(state)) begin
+      if (tables.accepting(state) && !ignored_tag.exists(tag)) begin
         rule = lit_rule(entry);
         record = {tag, rule[15:0], end_offset[31:0]};
         if (losing) begin
@@ -274,6 +277,7 @@ package jspf_model_pkg;
     function void accept_beat(input logic [31:0] data, input logic [3:0] keep, input bit last,
                               input logic [15:0] user);
       bit legal;
+      logic [63:0] dropped [$];
       last_records.delete();
       beats++;
       if (!record_open) begin
@@ -288,6 +292,10 @@ package jspf_model_pkg;
       if (!legal) begin
         ignored_tag[user] = 1;
         counts_defined = 0;
+        foreach (expected[record]) begin
+          if (record[63:48] == user) dropped.push_back(record);
+        end
+        foreach (dropped[i]) expected.delete(dropped[i]);
       end
       for (int lane = 0; lane < 4; lane++) begin
         if (keep[lane]) push_byte(data[8 * lane +: 8], user);
@@ -295,7 +303,7 @@ package jspf_model_pkg;
       if (last) record_open = 0;
     endfunction
 
-    // one record seen on the output; empty string when it was expected
+    // output record, empty string when expected
     function string take(input logic [63:0] record);
       if (ignored_tag.exists(record[63:48])) return "";
       if (expected.exists(record)) begin
@@ -331,7 +339,7 @@ package jspf_model_pkg;
       return text;
     endfunction
 
-    // core reset: work in flight may still leave until the synchronizer acts
+    // Records already in flight may still leave until the synchronizer acts.
     function void core_reset_asserted();
       foreach (expected[record]) begin
         if (optional.exists(record)) optional[record] += expected[record];
@@ -341,7 +349,7 @@ package jspf_model_pkg;
       losing = 1;
     endfunction
 
-    // core reset released: nothing from before can leave any more
+    // nothing from before the reset leaves after it
     function void core_reset_released();
       optional.delete();
       expected.delete();

@@ -5,6 +5,9 @@
 
 package jspf_stimulus_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import jspf_model_pkg::*;
 
   typedef struct {
@@ -227,7 +230,7 @@ package jspf_stimulus_pkg;
       int parity_class;
       tables.clear();
 
-      // hash rows: only end offset 0 of each bucket decides
+      // hash rows decided at end offset 0 only
       background = 64'h0101_0101_0101_0101;
       for (int hash = 0; hash < 256; hash++) begin
         tables.hash_rows[hash] = background;
@@ -245,7 +248,7 @@ package jspf_stimulus_pkg;
       marker_class = 15;
       parity_class = 14;
 
-      // DFA: marker seen, parity of parity bytes, two markers seen
+      // DFA for marker seen, parity byte parity, two markers seen
       for (int state = 0; state < 256; state++) tables.dfa_rows[state] = dfa_row_all(state_base);
       row = dfa_row_all(state_base);
       row[8 * marker_class +: 8] = 8'(state_base + 1);
@@ -272,7 +275,7 @@ package jspf_stimulus_pkg;
       tables.accept_rows[(state_base + 3) >> 7][(state_base + 3) & 127] = 1'b1;
       tables.accept_rows[(state_base + 6) >> 7][(state_base + 6) & 127] = 1'b1;
 
-      // literal rows: bucket 0 holds rows of an illegal length
+      // bucket 0 literal rows of illegal length
       for (int index = 0; index < 256; index++) tables.lit_rows[index] = '0;
       for (int index = 0; index < 32; index++) begin
         tables.lit_rows[index] = lit_row(64'h0, 9 + (index % 7), 16'hDEAD, state_base + 1, 0);
@@ -409,8 +412,7 @@ package jspf_stimulus_pkg;
   endclass
 
   // ==========================================================================
-  //  Random tables: literal-derived masks over several end offsets, random
-  //  classes, DFA and accept map
+  //  Random tables with literal-derived masks
   // ==========================================================================
   class jspf_random_builder extends jspf_builder;
     int          bucket_kind [8];
@@ -471,7 +473,7 @@ package jspf_stimulus_pkg;
         for (int j = 0; j < 16; j++) tables.class_rows[r][4 * j +: 4] = 4'(random.below(random.percent(50) ? 4 : 16));
       end
 
-      // bucket roles: literal-derived, single end offset, or off
+      // bucket roles
       for (int b = 0; b < 8; b++) begin
         int pick;
         pick = random.below(10);
@@ -567,7 +569,7 @@ package jspf_stimulus_pkg;
       end
     endfunction
 
-    // random record: alphabet runs, random bytes and whole, cut or spoiled literals
+    // alphabet runs, random bytes and spoiled literals
     function void add_random_record(input int length, input logic [15:0] tag, input int mark = 0);
       int choice;
       int pick;
@@ -589,6 +591,144 @@ package jspf_stimulus_pkg;
         else record_bytes.push_back(8'(random.next()));
       end
       end_record();
+    endfunction
+  endclass
+
+  // ==========================================================================
+  //  Tables built from literals, with an accepting sink DFA
+  // ==========================================================================
+  localparam int SINK_STATE = 9;
+
+  class jspf_literal_builder extends jspf_builder;
+    logic [63:0] literal_bytes [$];
+    int          literal_lengths [$];
+    int          literal_buckets [$];
+    int          literal_rules [$];
+    logic [63:0] planted [$];
+
+    function new(input longint unsigned seed);
+      super.new(seed);
+    endfunction
+
+    // every state goes to the accepting sink
+    function void set_sink_dfa();
+      row_t row;
+      for (int c = 0; c < 16; c++) row[8 * c +: 8] = 8'(SINK_STATE);
+      for (int state = 0; state < 256; state++) tables.dfa_rows[state] = row;
+      foreach (tables.class_rows[i]) tables.class_rows[i] = '0;
+      tables.accept_rows[0] = '0;
+      tables.accept_rows[1] = '0;
+      tables.accept_rows[0][SINK_STATE] = 1'b1;
+    endfunction
+
+    // Masks as tight as the candidate rule allows: bucket b has literals of
+    // minimum[b] to 8 bytes and blocks every end offset past its shortest.
+    function void build_tight(input int minimum [8], input int count_low, input int count_high,
+                              input int replay_mode);
+      bit          used [256];
+      logic [63:0] bytes;
+      logic [4:0]  confirm;
+      logic [7:0]  hash;
+      int          length;
+      int          count;
+      int          replay;
+      tables.clear();
+      set_sink_dfa();
+      literal_bytes.delete();
+      literal_lengths.delete();
+      literal_buckets.delete();
+      literal_rules.delete();
+      foreach (used[i]) used[i] = 0;
+      for (int h = 0; h < 256; h++) tables.hash_rows[h] = '1;
+      for (int b = 0; b < 8; b++) begin
+        for (int k = minimum[b] - 3; k < 8; k++) begin
+          for (int h = 0; h < 256; h++) tables.hash_rows[h][8 * b + k] = 1'b0;
+        end
+        count = random.between(count_low, count_high);
+        for (int n = 0; n < count; n++) begin
+          length = (n == 0) ? minimum[b] : random.between(minimum[b], 8);
+          bytes = '0;
+          for (int i = 0; i < length; i++) bytes[8 * i +: 8] = 8'(random.next());
+          confirm = confirm_hash(bytes[7:0], bytes[15:8], bytes[23:16], bytes[31:24]);
+          if (!used[{b[2:0], confirm}]) begin
+            used[{b[2:0], confirm}] = 1;
+            case (replay_mode)
+              0:       replay = 0;
+              1:       replay = random.percent(50) ? 0 : 64;
+              3:       replay = 64;
+              default: replay = random.below(128);
+            endcase
+            tables.lit_rows[{b[2:0], confirm}] = lit_row(bytes, length, 16'h100 + literal_bytes.size(), SINK_STATE,
+                                                        replay);
+            for (int k = 0; k <= length - 4; k++) begin
+              hash = filter_hash(bytes[8 * k +: 8], bytes[8 * (k + 1) +: 8], bytes[8 * (k + 2) +: 8],
+                                 bytes[8 * (k + 3) +: 8]);
+              tables.hash_rows[hash][8 * b + k] = 1'b0;
+            end
+            literal_rules.push_back(16'h100 + literal_bytes.size());
+            literal_bytes.push_back(bytes);
+            literal_lengths.push_back(length);
+            literal_buckets.push_back(b);
+          end
+        end
+      end
+    endfunction
+
+    // A bucket that fires only where a later commit clears its hash rows
+    function void close_bucket(input int bucket);
+      for (int l = literal_bytes.size() - 1; l >= 0; l--) begin
+        if (literal_buckets[l] == bucket) begin
+          literal_bytes.delete(l);
+          literal_lengths.delete(l);
+          literal_buckets.delete(l);
+          literal_rules.delete(l);
+        end
+      end
+      for (int h = 0; h < 256; h++) tables.hash_rows[h][8 * bucket +: 8] = 8'h01;
+      for (int c = 0; c < 32; c++) tables.lit_rows[{3'(bucket), 5'(c)}] = '0;
+    endfunction
+
+    // Mask bits set at random at every end offset, and 1- and 2-byte
+    // literals of a 4-byte alphabet, so that candidates show as records
+    function void build_dense(input int percent, ref logic [7:0] alphabet [4]);
+      logic [63:0] bytes;
+      int          length;
+      tables.clear();
+      set_sink_dfa();
+      foreach (alphabet[i]) alphabet[i] = 8'(random.next());
+      for (int h = 0; h < 256; h++) begin
+        for (int bit_index = 0; bit_index < 64; bit_index++) tables.hash_rows[h][bit_index] = random.percent(percent);
+      end
+      for (int row = 0; row < 256; row++) begin
+        length = random.between(1, 2);
+        bytes = '0;
+        for (int i = 0; i < length; i++) bytes[8 * i +: 8] = alphabet[random.below(4)];
+        tables.lit_rows[row] = lit_row(bytes, length, 16'h2000 + row, SINK_STATE, random.below(10));
+      end
+    endfunction
+
+    // literal bytes in stream order, oldest first
+    function void push_literal(input int pick);
+      for (int i = literal_lengths[pick] - 1; i >= 0; i--) record_bytes.push_back(literal_bytes[pick][8 * i +: 8]);
+    endfunction
+
+    function void push_random(input int count);
+      repeat (count) record_bytes.push_back(8'(random.next()));
+    endfunction
+
+    // literal whose match record must arrive
+    function void plant(input int pick);
+      int end_offset;
+      push_literal(pick);
+      end_offset = record_bytes.size() - 1;
+      planted.push_back({record_tag, 16'(literal_rules[pick]), 32'(end_offset)});
+    endfunction
+
+    function int pick_length(input int length);
+      int pick;
+      do pick = random.below(literal_bytes.size());
+      while (literal_lengths[pick] != length);
+      return pick;
     endfunction
   endclass
 
