@@ -52,11 +52,17 @@ proc clock_source {pin} {
 }
 
 # ---------------------------------------------------------------- count
+# Spare flops for a later metal-only change have their clock tied low.
 set gated 0
 set flops 0
+set spares 0
 set ungated_file [file rootname $result_file].ungated
 set ungated [open $ungated_file w]
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spares
+    continue
+  }
   set source [clock_source $pin]
   incr flops
   switch -- [lindex $source 0] {
@@ -77,6 +83,7 @@ layout_figure $channel $layout_file
 figure $channel flops      $flops
 figure $channel gated      $gated
 figure $channel ungated    [expr {$flops - $gated}]
+figure $channel spare      $spares
 figure $channel gated_pct  [format %.2f [expr {100.0 * $share}]]
 close $channel
 
