@@ -21,7 +21,9 @@ CHECK_BIST_CASES   := $(sort $(wildcard tests/cases/bist_stuck_*.args))
 CHECK_NETLIST_synth := $(BUILD)/synth/$(TOP).v
 CHECK_NETLIST_place := $(BUILD)/layout/2_4_place.v
 CHECK_NETLIST_final ?= $(BUILD)/layout/6_final.v
-CHECK_CHAINS        := $(BUILD)/layout/scan_chains.txt
+# The chains are stitched again along the clock tree after it is built
+CHECK_CHAINS_place  := $(BUILD)/layout/scan_chains.txt
+CHECK_CHAINS_final  := $(BUILD)/layout/scan_chains_cts.txt
 
 # RTL runs with the clock-gate model, netlists with the kit's cells
 check_design = $(if $(filter rtl,$(1)),tb/models/kit_cells.v $(RTL_FILES),$(CHECK_CELLS) $(CHECK_NETLIST_$(1)))
@@ -68,9 +70,9 @@ define check_scan_rules
 .PHONY: check-scan-$(1)
 check-scan-$(1): $(CHECK_CELLS)
 	$$(call check_need,$(CHECK_NETLIST_$(1)))
-	$$(call check_need,$(CHECK_CHAINS))
+	$$(call check_need,$(CHECK_CHAINS_$(1)))
 	@mkdir -p $(CHECK_DIR)/$(1)
-	$(PYTHON) checks/scan_bench.py $(CHECK_NETLIST_$(1)) $(CHECK_CHAINS) $(TOP) $(CHECK_DIR)/$(1)/scan_shift_tb.sv
+	$(PYTHON) checks/scan_bench.py $(CHECK_NETLIST_$(1)) $(CHECK_CHAINS_$(1)) $(TOP) $(CHECK_DIR)/$(1)/scan_shift_tb.sv
 	$$(call check_run,scan_shift_tb,$(CHECK_MACROS) $(CHECK_CELLS) $(CHECK_NETLIST_$(1)) $(CHECK_DIR)/$(1)/scan_shift_tb.sv,,$(CHECK_DIR)/$(1)/scan_shift.log,scan_shift)
 endef
 

@@ -31,7 +31,6 @@ proc port_x {name} {
 set core [$block getCoreArea]
 set row_dbu [expr {round($row_height * $dbu)}]
 set root_cells {}
-set root_pairs {}
 foreach clock_port {core_clk ctl_clk} {
   set clock_net [[$block findBTerm $clock_port] getNet]
   set gates {}
@@ -63,7 +62,6 @@ foreach clock_port {core_clk ctl_clk} {
     $gate setLocation $x $y
     $enable setLocation $enable_x $y
     lappend root_cells $gate $enable
-    lappend root_pairs [list $gate $enable]
     incr slot
   }
   puts "cts: $slot root gates of $clock_port beside its pin"
@@ -99,42 +97,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
-# Enable registers leave the tree too: each is clocked from its gate's own
-# clock pin after the tree is built, not balanced with the unit's registers.
-# One that an input port feeds stays on the tree, since port budgets count
-# from the registers' mean arrival and sign-off holds port registers near it.
-proc port_fed {inst} {
-  set data [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
-  foreach start [get_fanin -to $data -startpoints_only] {
-    if {[get_property $start direction] eq "input" && ![string match */* [get_full_name $start]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set early_pairs {}
-foreach pair $root_pairs {
-  set enable [lindex $pair 1]
-  if {[port_fed $enable]} {
-    puts "cts: [$enable getName] stays on the tree, an input port feeds it"
-    continue
-  }
-  [$enable findITerm CLK] disconnect
-  lappend early_pairs $pair
-}
+# The enable registers stay on the tree. Launched at the registers' arrival,
+# an enable still reaches its gate more than half a period ahead of the next
+# edge there, and the unit logic that reads it sees no early launch, which
+# would need hold cells on every such path.
 
 # ---------------------------------------------------------------- clock trees
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts
-
-# ---------------------------------------------------------------- enable registers
-foreach pair $early_pairs {
-  lassign $pair gate enable
-  [$enable findITerm CLK] connect [[$gate findITerm CLK] getNet]
-}
 
 # ---------------------------------------------------------------- macro clocks
 # Each macro gets a clock buffer of its own beside its pins; a macro pin on a
@@ -257,14 +229,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # feed level: climb the tree while the macro's clock is later than the aim
-set ::clock_tree_built 1
-set macro_aim [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
-foreach entry $macro_buffers {
-  lassign $entry buffer macro_pin
-  set input [$buffer findITerm A]
-  set feed  [$input getNet]
+proc climb {input macro_pin aim} {
+  set feed [$input getNet]
   set arrival [clock_arrival $macro_pin]
-  while {$arrival > $macro_aim} {
+  while {$arrival > $aim} {
     set parent [parent_net $feed]
     if {$parent eq $feed} {
       break
@@ -273,7 +241,7 @@ foreach entry $macro_buffers {
     $input connect $parent
     estimate_parasitics -placement
     set earlier [clock_arrival $macro_pin]
-    if {$earlier >= $arrival || $macro_aim - $earlier > $arrival - $macro_aim} {
+    if {$earlier >= $arrival || $aim - $earlier > $arrival - $aim} {
       $input disconnect
       $input connect $feed
       estimate_parasitics -placement
@@ -281,6 +249,57 @@ foreach entry $macro_buffers {
     }
     set feed $parent
     set arrival $earlier
+  }
+  return $feed
+}
+
+# clock gate at the head of the branch that holds the net, if any
+proc gate_above {net} {
+  for {set level 0} {$level < 32} {incr level} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
+      }
+    }
+    set parent [parent_net $net]
+    if {$parent eq $net} {
+      return ""
+    }
+    set net $parent
+  }
+  return ""
+}
+
+set ::clock_tree_built 1
+set macro_aim [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
+set gate_clones 0
+foreach entry $macro_buffers {
+  lassign $entry buffer macro_pin
+  set feed [climb [$buffer findITerm A] $macro_pin $macro_aim]
+
+  # A unit gate deep in the tree holds the macro late whatever its branch.
+  # The macro then gets a copy of the gate, with the same enable and test
+  # enable, beside its buffer, and the copy's clock climbs the main tree.
+  set gate [gate_above $feed]
+  if {[clock_arrival $macro_pin] > $macro_aim + $macro_clock_tolerance && $gate ne ""} {
+    set name "macro_clock_gate_$gate_clones"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    lassign [$buffer getLocation] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    set feed [climb [$clone findITerm CLK] $macro_pin $macro_aim]
+    puts "cts: $macro_pin through $name, a copy of [$gate getName]"
+    incr gate_clones
   }
   puts [format "cts: %s from %s, clock at %.1f ps, aim %.1f ps" $macro_pin [$feed getName] [clock_arrival $macro_pin] $macro_aim]
 }
@@ -312,6 +331,12 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+# ---------------------------------------------------------------- scan chains
+source [file join [file dirname [info script]] scan_restitch.tcl]
+source [file join [file dirname [info script]] scan_lockup.tcl]
+detailed_placement
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------- timing repair
 repair_design

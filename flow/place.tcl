@@ -20,6 +20,72 @@ set_dont_touch $scan_buffers
 global_placement -timing_driven -skip_initial_place -density $place_density
 write_db $results_dir/2_3_global_place.odb
 
+# ---------------------------------------------------------------- spare cells
+# Groups of tied-off cells on a grid over the core, for a later metal-only
+# change. A group that falls on a macro moves west or east off it. The flops
+# stay free of dont_touch, which would stop the tree builder.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc on_macro {x y} {
+  global macro_halo dbu
+  set halo [expr {round(4 * $macro_halo * $dbu)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return $box
+    }
+  }
+  return ""
+}
+
+set spare_count 0
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $spare_columns)}]
+    set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $spare_rows)}]
+    set step [expr {round(2 * $dbu)}]
+    for {set shift 1} {[set box [on_macro $x $y]] ne ""} {incr shift} {
+      if {$shift > 50} {
+        error "place: no room for spare group r${row}c${column}"
+      }
+      set x [expr {$shift % 2 ? [$box xMin] - $shift * $step : [$box xMax] + $shift * $step}]
+      set x [expr {max([$core xMin] + $step, min([$core xMax] - $step, $x))}]
+    }
+    set group "spare_r${row}c${column}"
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${group}_tie]
+    set tie_net [odb::dbNet_create $block ${group}_tie_lo]
+    [$tie findITerm L] connect $tie_net
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set members [list $tie]
+    foreach {kind master count} $spare_cells {
+      for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block [$db findMaster $master] ${group}_${kind}_$index]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $tie_net
+          }
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        if {![[$inst getMaster] isSequential]} {
+          lappend members $inst
+        }
+        incr spare_count
+      }
+    }
+    set_dont_touch [get_cells [lmap inst $members {$inst getName}]]
+    set_dont_touch [get_nets ${group}_tie_lo]
+  }
+}
+puts "place: $spare_count spare cells in [expr {$spare_rows * $spare_columns}] groups"
+
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design

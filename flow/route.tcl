@@ -24,6 +24,7 @@ report_stage groute_before_repair
 
 # ---------------------------------------------------------------- repair on global routes
 global_route -start_incremental
+source [file join [file dirname [info script]] scan_lockup.tcl]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]

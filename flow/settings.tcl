@@ -43,10 +43,22 @@ set scan_chain_max   800
 set scan_flop_master SDFHx1_ASAP7_75t
 set scan_sync_name   {u_core_reset.* u_ctl_reset.*}
 set scan_enable_fanout 24
+set lockup_latch     DLLx1_ASAP7_75t_R
+set lockup_skew      5
 
 # ---------------------------------------------------------------- placement
 set place_density    0.62
 set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+
+# ---------------------------------------------------------------- spare cells
+set spare_rows       4
+set spare_columns    4
+set spare_tie        TIELOx1_ASAP7_75t_R
+set spare_cells      {dff   DFFHQNx1_ASAP7_75t_R 2
+                      nand2 NAND2xp5_ASAP7_75t_R 2
+                      nor2  NOR2xp33_ASAP7_75t_R 2
+                      inv   INVx2_ASAP7_75t_R    2
+                      buf   BUFx2_ASAP7_75t_R    2}
 
 # ---------------------------------------------------------------- clock tree
 set shift_sdc_file        [file join [file dirname $sdc_file] ${design_name}_shift.sdc]
@@ -60,6 +72,7 @@ set root_pair_gap         0.216
 set macro_clock_buffer    BUFx8_ASAP7_75t_R
 set macro_gate_preference 20.0
 set macro_clock_lead      25
+set macro_clock_tolerance 10
 set clock_balance_buffer  BUFx4_ASAP7_75t_R
 set clock_balance_step    15
 set clock_balance_limit   16
@@ -77,7 +90,7 @@ set fill_cells            {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP
 
 # ---------------------------------------------------------------- routed repair
 set eco_setup_margin      0
-set eco_hold_margin       5
+set eco_hold_margin       12
 set eco_rounds            3
 
 # ---------------------------------------------------------------- final
