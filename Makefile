@@ -60,10 +60,12 @@ floorplan place cts route final check-floorplan:
 	@exit 1
 else
 include tools/layout.mk
+include tools/views.mk
 endif
 
 include checks/checks.mk
 include checks/root_gate.mk
+include flow/pictures.mk
 -include checks/figures.mk
 
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
@@ -82,10 +84,18 @@ equiv-synth: $(BUILD)/equiv/synth/pass
 equiv: $(BUILD)/equiv/place/pass
 
 # ---------------------------------------------------------------- sign-off
-# The own checks run whatever the verdict, which is the recipe's status.
-signoff: final gds picture
-	status=0; signoff run $(CONFIG) || status=$$?; \
-	$(MAKE) checks-final figures; \
+# The power figures come first, since the sign-off's faults judge their
+# results. The own checks and the other figures run whatever the verdict,
+# which is the recipe's status; the path figures read the sign-off's own
+# parasitics. SIGNOFF_ARGS takes --record and --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
+
+signoff: final gds picture clock-picture views
+	$(MAKE) figures-power
+	status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) checks-final figures PATHS_SPEF_SS=$(SIGNOFF_SPEF)/SS.spef PATHS_SPEF_FF=$(SIGNOFF_SPEF)/FF.spef \
+	  || status=$$((status ? status : 1)); \
 	exit $$status
 
 # ---------------------------------------------------------------- CI

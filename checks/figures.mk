@@ -29,12 +29,12 @@ POWER_RUNS  := workload partial idle
 CELL_MODELS := $(FIGURES_DIR)/cells/asap7_tt_cells.v
 MACRO_MODELS := $(sort $(wildcard tb/models/fakeram*.v tb/models/fakeregfile*.v))
 
-.PHONY: figures figures-utilization figures-slvt figures-gated figures-clock-tree figures-power figures-bad \
+.PHONY: figures figures-utilization figures-units figures-slvt figures-gated figures-clock-tree figures-hold figures-paths figures-power figures-bad \
         figures-bad-activity figures-force
 
 figures-force:
 
-figures: figures-utilization figures-slvt figures-gated figures-clock-tree figures-power
+figures: figures-utilization figures-units figures-slvt figures-gated figures-clock-tree figures-hold figures-paths figures-power
 
 # ---------------------------------------------------------------- area
 # The plan's 53% holds at the floorplan; the final figure is recorded only.
@@ -47,6 +47,10 @@ figures-utilization:
 	  $(FIGURES_STA) $(FIGURES_CHECKS)/utilization.tcl > $(FIGURES_DIR)/utilization_final.log 2>&1 \
 	  || { tail -5 $(FIGURES_DIR)/utilization_final.log; exit 1; }
 	@cat $(FIGURES_DIR)/utilization_floorplan.txt $(FIGURES_DIR)/utilization_final.txt
+
+figures-units:
+	@mkdir -p $(FIGURES_DIR)
+	$(PYTHON) checks/unit_cells.py $(FIGURES_LAYOUT)/6_final.def $(FIGURES_DIR)/units_final.txt
 
 figures-slvt:
 	@mkdir -p $(FIGURES_DIR)
@@ -74,6 +78,45 @@ figures-clock-tree:
 	  $(FIGURES_STA) $(FIGURES_CHECKS)/clock_tree.tcl > $(FIGURES_DIR)/clock_tree_final.log 2>&1 \
 	  || { tail -5 $(FIGURES_DIR)/clock_tree_final.log; exit 1; }
 	@cat $(FIGURES_DIR)/clock_tree_cts.txt $(FIGURES_DIR)/clock_tree_final.txt
+
+# ---------------------------------------------------------------- hold buffers
+# Counted by class after the tree and on the routed database
+figures-hold:
+	@mkdir -p $(FIGURES_DIR)
+	for stage in 3_cts 6_final; do \
+	  LAYOUT=$(FIGURES_LAYOUT)/$$stage.def SDC=$(FIGURES_SDC) RESULT=$(FIGURES_DIR)/hold_$$stage.txt \
+	    $(FIGURES_STA) $(FIGURES_CHECKS)/hold_buffers.tcl > $(FIGURES_DIR)/hold_$$stage.log 2>&1 \
+	    || { tail -5 $(FIGURES_DIR)/hold_$$stage.log; exit 1; }; \
+	done
+	@cat $(FIGURES_DIR)/hold_3_cts.txt $(FIGURES_DIR)/hold_6_final.txt
+
+# ---------------------------------------------------------------- worst paths
+# Setup in each mode at SS and hold in func at FF, on the routed layout. The
+# parasitics are the sign-off run's where it has run, else the flow's.
+PATHS_SPEF_SS ?= $(FIGURES_LAYOUT)/6_final.spef
+PATHS_SPEF_FF ?= $(FIGURES_LAYOUT)/6_final.spef
+PATHS_LIST    := func:SS:setup:10 bist:SS:setup:1 shift:SS:setup:1 func:FF:hold:5
+
+figures-paths:
+	@mkdir -p $(FIGURES_DIR)/paths
+	for entry in $(PATHS_LIST); do \
+	  IFS=: read mode corner check count <<< "$$entry"; \
+	  spef=$(PATHS_SPEF_SS); test $$corner = FF && spef=$(PATHS_SPEF_FF); \
+	  name=$(FIGURES_DIR)/paths/$${mode}_$${corner}_$$check; \
+	  LAYOUT=$(FIGURES_LAYOUT)/6_final.def SPEF=$$spef SDC=constraints/$(TOP)_$$mode.sdc CORNER=$$corner \
+	    CHECK=$$check COUNT=$$count RESULT=$$name.rpt \
+	    $(FIGURES_STA) $(FIGURES_CHECKS)/worst_paths.tcl > $$name.log 2>&1 \
+	    || { tail -5 $$name.log; exit 1; }; \
+	  cat $$name.end; \
+	done
+	for corner in SS FF; do \
+	  spef=$(PATHS_SPEF_SS); test $$corner = FF && spef=$(PATHS_SPEF_FF); \
+	  LAYOUT=$(FIGURES_LAYOUT)/6_final.def SPEF=$$spef SDC=$(FIGURES_SDC) CORNER=$$corner \
+	    RESULT=$(FIGURES_DIR)/paths/macro_slack_$$corner.txt \
+	    $(FIGURES_STA) $(FIGURES_CHECKS)/macro_slack.tcl > $(FIGURES_DIR)/paths/macro_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(FIGURES_DIR)/paths/macro_slack_$$corner.log; exit 1; }; \
+	done
+	@cat $(FIGURES_DIR)/paths/macro_slack_SS.txt $(FIGURES_DIR)/paths/macro_slack_FF.txt
 
 # ---------------------------------------------------------------- power
 $(CELL_MODELS): $(FIGURES_CHECKS)/cell_models.tcl
@@ -116,6 +159,12 @@ $(POWER_DIR)/%.txt: $(POWER_DIR)/%.vcd $(FIGURES_CHECKS)/power.tcl $(FIGURES_CHE
 figures-power: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).txt)
 	tclsh $(FIGURES_CHECKS)/power_ratio.tcl $^ $(POWER_DIR)/ratio.txt
 
+# The same limits on the results already in place. Nothing is rebuilt, so a
+# missing or stale result is not renewed here.
+.PHONY: figures-power-ratio
+figures-power-ratio:
+	tclsh $(FIGURES_CHECKS)/power_ratio.tcl $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).txt) $(POWER_DIR)/ratio.txt
+
 # ---------------------------------------------------------------- bad inputs
 # Each script must fail on its input in tests/cases.
 BAD_DIR := $(FIGURES_DIR)/bad
@@ -141,6 +190,15 @@ figures-bad:
 	  VCD=tests/cases/figures_wrong_scope.vcd VCD_SCOPE=bench/other NETLIST=tests/cases/figures_bad.def \
 	  WINDOW_FILE=tests/cases/figures_wrong_scope.window RUN=workload RESULT=$(BAD_DIR)/power.txt \
 	  $(FIGURES_STA) $(FIGURES_CHECKS)/power.tcl)
+	$(call expect_failure,units,$(PYTHON) checks/unit_cells.py tests/cases/figures_bad.def $(BAD_DIR)/units.txt)
+	$(call expect_failure,hold,LAYOUT=tests/cases/figures_hold_open.def SDC=tests/cases/figures_one_clock.sdc \
+	  RESULT=$(BAD_DIR)/hold.txt $(FIGURES_STA) $(FIGURES_CHECKS)/hold_buffers.tcl)
+	$(call expect_failure,paths,LAYOUT=tests/cases/figures_bad.def SPEF=tests/cases/figures_empty.spef \
+	  SDC=tests/cases/figures_one_clock.sdc CORNER=SS CHECK=setup COUNT=1 RESULT=$(BAD_DIR)/paths.rpt \
+	  $(FIGURES_STA) $(FIGURES_CHECKS)/worst_paths.tcl)
+	$(call expect_failure,macro_slack,LAYOUT=tests/cases/figures_bad.def SPEF=tests/cases/figures_empty.spef \
+	  SDC=tests/cases/figures_one_clock.sdc CORNER=SS RESULT=$(BAD_DIR)/macro_slack.txt \
+	  $(FIGURES_STA) $(FIGURES_CHECKS)/macro_slack.tcl)
 	$(call expect_failure,power_ratio,tclsh $(FIGURES_CHECKS)/power_ratio.tcl tests/cases/figures_power_full.txt \
 	  tests/cases/figures_power_partial.txt tests/cases/figures_power_idle.txt $(BAD_DIR)/ratio.txt)
 
