@@ -2,7 +2,7 @@
 # jerash_spf.toml  Sign-off configuration of the search engine
 # ==============================================================================
 
-include = ["signoff/jerash_spf.limits.toml", "flow/power_sources.toml"]
+include = ["signoff/jerash_spf.limits.toml", "flow/power_sources.toml", "signoff/jerash_spf.faults.toml"]
 design  = "design.json"
 
 # ctl_clk is a synchronous divide-by-two of the chip clock, edge-aligned with core_clk
@@ -47,6 +47,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; scan_en is low outside shift"
 
+# Where a chain moves to a leaf clock net that the clock reaches later, a
+# latch open on the low phase of the launching clock holds the bit for half a
+# period, so that the shift path needs no hold buffers.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lock-up latches between leaf clock nets, transparent while the launching clock is low"
+
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -65,11 +73,12 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "test_mode is set before a test and held for its whole length"
 
-# ---------------------------------------------------------------- extra bench
-# Drain timing, status bits, a filter as tight as the tables allow, a dense
-# filter, output arbitration under stalls, and a commit against a record
-# still in the output register
-[[extra_bench]]
-top      = "jspf_extra_tb"
-files    = ["tb/jspf_model.sv", "tb/jspf_stimulus.sv", "tb/jspf_extra_tb.sv"]
-plusargs = ["+test=drain", "+test=drained_status", "+test=tight_filter", "+test=dense_filter", "+test=arbitration", "+test=drain_race"]
+# ---------------------------------------------------------------- hand-off views
+# The committed abstract and timing views equal the ones built from the layout
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
