@@ -12,6 +12,7 @@ THREADS  := 8
 BUILD    := build
 CONFIG   := signoff/$(TOP).toml
 PYTHON   := python3
+PYTHON_EXE ?= /opt/eda/bin/python
 
 # Platform files of the kit, from the installed flow scripts
 export FLOW_HOME ?= /opt/orfs/flow
@@ -97,6 +98,28 @@ signoff: final gds picture clock-picture views
 	$(MAKE) checks-final figures PATHS_SPEF_SS=$(SIGNOFF_SPEF)/SS.spef PATHS_SPEF_FF=$(SIGNOFF_SPEF)/FF.spef \
 	  || status=$$((status ? status : 1)); \
 	exit $$status
+
+# ---------------------------------------------------------------- DRC coverage
+# The sign-off's DRC reads a fifth of the die's windows, drawn by its seed.
+# Further seeds read others; the coverage counts every window read so far,
+# the sign-off run's own included.
+DRC_SEEDS ?= 1 2 3 4
+DRC_RUNS  := $(BUILD)/signoff/$(TOP)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/seed_$(seed)/drc)
+
+drc-seeds:
+	mkdir -p $(BUILD)/drc
+	for seed in $(DRC_SEEDS); do \
+	  test -s $(BUILD)/drc/seed_$$seed/drc/violations.txt && continue; \
+	  signoff run $(CONFIG) --only drc --seed $$seed -j $(THREADS) --out $(BUILD)/drc/seed_$$seed \
+	    > $(BUILD)/drc/seed_$$seed.log 2>&1 || { tail -5 $(BUILD)/drc/seed_$$seed.log; exit 1; }; \
+	  tail -4 $(BUILD)/drc/seed_$$seed.log; \
+	done
+
+drc-coverage:
+	$(PYTHON_EXE) checks/drc_windows.py $(BUILD)/final/$(TOP).def $(BUILD)/drc/coverage.txt \
+	  $(foreach run,$(DRC_RUNS),$(wildcard $(run)))
+
+.PHONY: drc-seeds drc-coverage
 
 # ---------------------------------------------------------------- CI
 # The sources' checks, synthesis and the layout through global placement,
