@@ -199,6 +199,8 @@ figures-bad:
 	$(call expect_failure,macro_slack,LAYOUT=tests/cases/figures_bad.def SPEF=tests/cases/figures_empty.spef \
 	  SDC=tests/cases/figures_one_clock.sdc CORNER=SS RESULT=$(BAD_DIR)/macro_slack.txt \
 	  $(FIGURES_STA) $(FIGURES_CHECKS)/macro_slack.tcl)
+	$(call expect_failure,drc_windows,$(PYTHON_EXE) checks/drc_windows.py tests/cases/figures_bad.def \
+	  $(BAD_DIR)/drc_windows.txt tests/cases)
 	$(call expect_failure,power_ratio,tclsh $(FIGURES_CHECKS)/power_ratio.tcl tests/cases/figures_power_full.txt \
 	  tests/cases/figures_power_partial.txt tests/cases/figures_power_idle.txt $(BAD_DIR)/ratio.txt)
 
