@@ -171,12 +171,13 @@ The findings are given below.
 ====  ========  ==================================  ==================================  ==================
 ID    Severity  Failing case                        Fix or reason for none              Covered by
 ====  ========  ==================================  ==================================  ==================
-G1    low       Section 4 of the specification      Section 4 now gives the measured    documentation only
+G1    low       Section 4 of the specification      Section 4 now gives the measured    sign-off timing
                 budgeted 700 ps for an enable path  lead (285 ps) and flop time
-                from a planned 200 ps lead and      (180 ps), a 505 ps budget, and the
-                70 ps of flop time. A 627 ps        control unit's enable register on
-                enable cone, within that budget,    the ctl_clk tree.
-                misses setup by about 114 ps.
+                from a planned 200 ps lead and      (180 ps). From R006 the enable
+                70 ps of flop time. A 627 ps        registers are clocked on the tree,
+                enable cone, within that budget,    which gives the path into them the
+                misses setup by about 114 ps.       whole period (790 ps) and leaves
+                                                    535 ps from register to gate.
 G2    low       Placement-order scan chains joined  Chains are stitched again after     hold buffer figure,
                 20 of the 27 enable registers to    the clock tree along the leaf       runs/ R006
                 flops of other units, and hold      nets, with lock-up latches where
@@ -186,9 +187,11 @@ G2    low       Placement-order scan chains joined  Chains are stitched again af
 G3    none      BIST and table commits open 15      Kept. No flop behind them changes,  ``check-root-gate``
                 gates that hold no macro.           so the cost is power during BIST
                                                     and loads only.
-G4    none      The control unit's enable register  Kept. Its enable still changes      sign-off timing
-                is clocked on the ctl_clk tree, not while the clock is high (ENA setup
-                at its gate.                        1,522.3 ps, hold 353.5 ps).
+G4    none      The control unit's enable register  Kept, and from R006 every enable    sign-off timing
+                is clocked on the ctl_clk tree, not register is so clocked. Its enable
+                at its gate.                        still changes while the clock is
+                                                    high (ENA setup 1,522.3 ps, hold
+                                                    353.5 ps on R005).
 G5    low       The valid_next terms are supersets  Section 4 now says so.              documentation only
                 of the next valid, where the
                 specification said equal.

@@ -258,11 +258,8 @@ Address      Name            Access  Fields
 
 RECORD_OPEN follows section 2.2, and CORE_RESET is 1 while the core domain is
 in reset. TABLES_VALID is set by software once the tables are loaded, and it
-is cleared by an accepted BIST start. The BIST_RESULT bits are HASH0 to HASH3
-at 0 to 3, LIT0 and LIT1 at 4 and 5, HIST0 to HIST3 at 6 to 9 and DFA0 to
-DFA(N-1) from 10 upwards, with the bits of absent contexts at 0. The four
-counters are 32 bits, wrap, clear on a core reset and keep their value
-through a control reset.
+is cleared by an accepted BIST start. BIST_RESULT is given in section 5.5 and
+the counters in section 5.6.
 
 5.2 Responses
 -------------
@@ -324,15 +321,110 @@ SLVERR, and the rows of its range are then undefined.
 5.5 Memory BIST
 ---------------
 
+The memory BIST runs a March C- test on core_clk on every macro at once,
+both ports of each history bank included. It is started and read over the
+control port with the registers and status bits given below.
+
+=============  =======  ======  ==============================================
+Register       Bits     Access  Function
+=============  =======  ======  ==============================================
+BIST_START     [0]      WO      1 starts a run, 0 has no effect
+STATUS         [3]      RO      BIST_BUSY, 1 from an accepted start to the end
+                                of the run
+STATUS         [4]      RO      BIST_DONE, 1 once a run has ended
+STATUS         [5]      RO      BIST_PASS, 1 when a run has ended with every
+                                fail bit at 0
+BIST_RESULT    [12:0]   RO      Fail bit per macro, given below
+CTRL           [1]      RW      TABLES_VALID, cleared by an accepted start
+=============  =======  ======  ==============================================
+
 A write to BIST_START with bit 0 = 1 is refused with SLVERR on the conditions
 of section 5.4 except the TBL_SELECT one, and a write with bit 0 = 0 has no
 effect and gets OKAY. An accepted start clears TABLES_VALID, BIST_DONE,
 BIST_PASS and BIST_RESULT and sets BIST_BUSY, and its response is then given.
-The march runs on every macro (both ports of each history bank) and destroys
-their contents. At its end BIST_BUSY clears, BIST_RESULT holds the fail bits,
+Software therefore starts a run by clearing CTRL.ENABLE, polling
+STATUS.DRAINED until it is 1 and writing 1 to BIST_START, and then polls
+STATUS.BIST_DONE.
+
+The march has the six elements given below. Each word is written and
+compared whole, with all bits 0 or all bits 1.
+
+=======  ==========  ==========
+Element  Address     Operations
+=======  ==========  ==========
+M0       Ascending   w0
+M1       Ascending   r0, w1
+M2       Ascending   r1, w0
+M3       Descending  r0, w1
+M4       Descending  r1, w0
+M5       Ascending   r0
+=======  ==========  ==========
+
+Each element takes 256 steps, one operation per cycle. Step s addresses word
+{s[0], s[7:1]} of a 256-word macro and word s[7:1] of a history bank, so a
+bank sees each word on two steps in a row. Its read port acts on the first of
+the two in the direction of the element, and the second write repeats the
+value just written, so every word of a bank gets the full march in both
+orders. The operations of a run on each macro are given below. They run in
+the same 2,560 cycles on every macro.
+
+=========================  =====  =====  ======  ======
+Macro                      Count  Words  Reads   Writes
+=========================  =====  =====  ======  ======
+HASH (fakeram_256x64)      4      256    1,280   1,280
+LIT (fakeram_256x128)      2      256    1,280   1,280
+DFA (fakeram_256x128)      N      256    1,280   1,280
+History (fakeregfile)      4      128    640     1,280
+=========================  =====  =====  ======  ======
+
+A run keeps BIST_BUSY at 1 for 2,564 core_clk cycles, the 2,560 cycles of the
+march and 4 cycles of pipeline around it, which cover the compare of the last
+reads. From the write to BIST_START to the edge that sets BIST_DONE, a run
+takes 2,572 core_clk cycles (2.57 us at 1 GHz). These figures were measured
+in a simulation of the RTL with DFA_CONTEXTS = 2, and the run length does not
+depend on DFA_CONTEXTS.
+
+Each read is compared with the value expected by the march, and any bit that
+differs sets the fail bit of its macro, which then stays set to the end of
+the run. The fail bits of BIST_RESULT are given below. The bits of absent
+contexts read 0.
+
+=======  =============================
+Bits     Macro
+=======  =============================
+3:0      HASH0 to HASH3
+5:4      LIT0 and LIT1
+9:6      HIST0 to HIST3
+12:10    DFA0 to DFA(N-1)
+=======  =============================
+
+At the end of the run BIST_BUSY clears, BIST_RESULT holds the fail bits,
 BIST_DONE sets, and BIST_PASS sets when every fail bit is 0. BIST_DONE,
-BIST_PASS and BIST_RESULT clear at the next accepted start or a core reset.
-Traffic needs the tables to be reloaded and TABLES_VALID set again.
+BIST_PASS and BIST_RESULT clear at the next accepted start or a core reset,
+and keep their values through a control reset. The run destroys the contents
+of HASH, LIT, DFA and the history banks, and leaves CLASS and ACCEPT, which
+are held in flops, unchanged. Traffic needs the tables to be reloaded and
+TABLES_VALID set again. While a run is in progress, a CTRL write, a commit
+and another start are refused with SLVERR, and reads are served.
+
+5.6 Counters
+------------
+
+The four counters are 32 bits wide and wrap. They are held in the core domain
+and read by the control domain without a copy, so they clear on a core reset
+and keep their values through a control reset. The events are given below.
+A candidate is counted as the expander moves it into the candidate queue and
+every other event a few cycles after it occurs, so the counts are exact once
+the engine has drained.
+
+==============  ======================================  =================
+Counter         Event                                   Step per cycle
+==============  ======================================  =================
+CNT_BEATS       Beat accepted on s_axis                 0 or 1
+CNT_CANDIDATES  Candidate (section 3.2)                 0 to 2
+CNT_CONFIRMED   Confirmed candidate (section 3.3)       0 or 1
+CNT_MATCHES     Match record transferred on m_axis      0 or 1
+==============  ======================================  =================
 
 6 Resets
 ========

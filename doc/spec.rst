@@ -321,11 +321,8 @@ own that opens only on the edge at which that stage loads. With one beat in
 four some stage is busy in every cycle, so a single gate per unit would stay
 open at partial load. The filter and the confirm unit have five gates each,
 the buffer, expander and queue two each, 27 root gates in all. Synthesis
-infers leaf gates on register enables. Root gates see the
-clock ahead of the flops they stop, so each root enable is a register placed
-beside its gate and clocked from the gate's own clock pin. The control unit's
-enable register is the exception. An input port feeds it, so it stays on the
-ctl_clk tree, from whose mean arrival the port budgets count. Its input is
+infers leaf gates on register enables. Each root enable is a register placed
+beside its gate and clocked on the tree, like the unit's flops. Its input is
 
 ::
 
@@ -335,17 +332,21 @@ ctl_clk tree, from whose mean arrival the port budgets count. Its input is
 where valid_next is 1 whenever the producer's valid can be 1 after the next
 edge, so the gate opens on the edge at which the data lands. A consumer's
 ready is qualified by its own enable register. The path into an enable
-register starts at a unit's flops and ends at the root gate's clock pin, which
-the clock reaches a lead L earlier, so it has
+register runs between flops of the same tree and has the whole period, less
+uncertainty and about 180 ps of scan-flop clock to output and setup (790 ps).
+The gate sees the clock a lead L ahead of the registers, so the path from the
+enable register to the gate has
 
 ::
 
-  T - L - uncertainty - t_cq - t_setup  =  1,000 - 285 - 30 - 180 = 505 ps
+  T - L - uncertainty - t_cq - t_setup  =  1,000 - 285 - 30 - 150 = 535 ps
 
-On the routed layout of R005 at SS the root gates see core_clk 71 to 278 ps
-after the pin and the registers 343 ps on average. The enable path with the
-least slack (86 ps) has a lead of 283 ps, and a scan flop takes about 180 ps
-for clock to output and setup.
+for a wire and an inverter. On the routed layout of R005 the root gates saw
+core_clk 71 to 278 ps after the pin at SS and the registers 343 ps on
+average. In R005 the enable registers were clocked from their gates' own
+clock pins instead, which left the path into them 505 ps and made every path
+from an enable register into its unit's logic launch up to 280 ps early,
+each needing hold cells. From R006 on they are on the tree.
 
 The ungated flops are the ingress skid with its credit, guard and tready
 registers, the counters' event registers, the AXI4-Lite handshake registers,

@@ -32,19 +32,28 @@ SLVT was 2.8% of cells and 98.4% of flops sat behind a clock gate.
 2 Decision on DFA_CONTEXTS
 ==========================
 
-The plan allows 1 to 3 DFA contexts and asks for the count that comes nearest
-48,000 placed cells, which the plan review holds as a ceiling. With 2 contexts
-the netlist holds 33,153 cells, and placement brought it to 36,662 (R002).
-Adding the clock tree (about 700), hold buffers (up to 4,300 in the plan's
-budget) and repair (up to 4,000) gives an estimated 41,000 to 45,000 placed
-cells. Each further context adds about 2,300 synthesized cells, a 256 x 128
-macro and its hold buffers, so 3 contexts would land near 45,000 to 48,500
-and could pass the ceiling. A third 84 um DFA table also does not fit beside
-the two that stack on the east edge at this outline. DFA_CONTEXTS stays at 2,
-and the confirmed-candidate bound stays at one per 160 bytes.
+The specification allows 1 to 3 DFA contexts after trial synthesis, and it
+names 12 SRAMs for the engine. The hash banks (4), literal stores
+(2) and history banks (4) take 10 of them, so 2 contexts, each with one
+256 x 128 table, give exactly the 12 macros named. One context would give 11
+and three would give 13.
+
+The cell setting of the limits (96,000) is a ceiling for the synthesized
+netlist, and 48,000 placed cells is the size to come nearest. With 2 contexts
+the whole layout measured 44,641 placed cells (R005, taps, fill and macros
+aside), 3,359 under that size. The two contexts hold 4,495 of those cells,
+about 2,250 each. A third context would add about 2,250 cells of its own, its
+share of the maps, hold buffers and repair (an estimate of 800 to 1,500), and a
+third DFA table (a 256 x 128 macro of 16.72 x 84.0 um), so about 47,500 to 48,200 placed
+cells. By cell count alone 3 contexts would come slightly nearer to 48,000,
+but they would make 13 macros against the 12 that the specification names.
+
+DFA_CONTEXTS therefore stays at 2, and the confirmed-candidate bound stays at
+one per 160 bytes. The design is neither padded nor cut to approach 48,000.
 
 3 Not checked
 =============
 
-The counts per unit come from the synthesis report only. The placed count is
-checked again after the clock tree and hold repair.
+The counts per unit above come from the synthesis report only. The placed
+counts per unit are in the specification's size section, measured on the
+signed-off layout. The estimate for 3 contexts was not built.
