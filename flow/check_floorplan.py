@@ -315,7 +315,9 @@ def check_scan(checks, settings, placed, chains):
                   f"{len(stitched)} stitched, {len(set(stitched))} distinct, {len(scan_flops)} scan flops")
     synchronizers = [flop for flop in stitched if re.fullmatch(sync, flop)]
     checks.expect("no synchronizer flop on a chain", not synchronizers, " ".join(synchronizers[:3]))
-    plain = sorted(name for name, value in components.items() if value[0].startswith(("DFF", "DHL", "DLL")))
+    # Spare flops for a later metal-only change carry no function and stay plain
+    plain = sorted(name for name, value in components.items()
+                   if value[0].startswith(("DFF", "DHL", "DLL")) and not name.startswith("spare_"))
     checks.expect("only the 4 reset synchronizer flops left without scan",
                   len(plain) == 4 and all(re.fullmatch(sync, name) for name in plain), " ".join(plain[:6]))
 
