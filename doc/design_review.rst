@@ -19,12 +19,12 @@ The findings of the first review are given below.
 ====  ========  ==================================  ==================================  ==================
 ID    Severity  Failing case                        Fix or reason for none              Covered by
 ====  ========  ==================================  ==================================  ==================
-O1    high      One beat in four raises 3           Only beats with candidates make     ``bursts`` (tready
+O1    high      One beat in four raises 3           Only beats with candidates make     ``filters`` (tready
                 candidates and the others none.     vectors, and the expander takes 2   never drops),
                 Empty vectors cost the expander a   candidates a cycle across vectors.  ``workload``
                 cycle each, giving 3.2 bytes a
                 cycle.
-O2    high      Lanes at one candidate per 2        Each candidate carries its 8        ``bursts`` (twice
+O2    high      Lanes at one candidate per 2        Each candidate carries its 8        ``filters`` (twice
                 cycles match the bound exactly, so  bytes, each lane takes one per      the bound for 40
                 40 beats at twice the bound slow    cycle, and history serves only the  beats)
                 ingress to 3.56 bytes a cycle.      DFA contexts.
@@ -100,7 +100,7 @@ S3    high      Reset assertion reached running     Assertion and release both p
                 logic and port handshakes on        the two synchronizer flops, and     path timing in
                 untimed paths.                      the synchronized reset gates the    sign-off
                                                     ports and feeds the status.
-S4    high      DRAINED was true while beats were   DRAINED needs every ingress credit  ``drain``
+S4    high      DRAINED was true while beats were   DRAINED needs every ingress credit  ``tables`` (drain)
                 still in the skid or filter.        returned and the skid empty.
 S5    high      BIST could run inside an open       Clearing ENABLE stops ingress only  ``bist``
                 record and destroy history that     at a record end, and commits and
@@ -119,8 +119,8 @@ section 4 below gives its review.
 ====  ========  ==================================  ==================================  ==================
 ID    Severity  Failing case                        Fix or reason for none              Covered by
 ====  ========  ==================================  ==================================  ==================
-V1    medium    A commit accepted while the last    The control unit records the        ``drain_race``
-                record sat in the output register   refusal conditions in the cycle     (extra bench)
+V1    medium    A commit accepted while the last    The control unit records the        ``tables`` (drain
+                record sat in the output register   refusal conditions in the cycle     race)
                 was judged three core edges later,  that completes the request.
                 found the engine drained and wrote
                 its rows.
@@ -178,18 +178,18 @@ G1    low       Section 4 of the specification      Section 4 now gives the meas
                 enable cone, within that budget,    which gives the path into them the
                 misses setup by about 114 ps.       whole period (790 ps) and leaves
                                                     535 ps from register to gate.
-G2    low       Placement-order scan chains joined  Chains are stitched again after     hold buffer figure,
-                20 of the 27 enable registers to    the clock tree along the leaf       runs/ R006
+G2    low       Placement-order scan chains joined  Chains are stitched again after     hold buffer count
+                20 of the 27 enable registers to    the clock tree along the leaf       of R006
                 flops of other units, and hold      nets, with lock-up latches where
                 cells on those shift paths also     the clock moves later (R006).
                 delayed functional enable paths
                 (worst ENA setup 288.0 ps).
-G3    none      BIST and table commits open 15      Kept. No flop behind them changes,  ``check-root-gate``
+G3    none      BIST and table commits open 15      Kept. No flop behind them changes,  root-gate check
                 gates that hold no macro.           so the cost is power during BIST
                                                     and loads only.
 G4    none      The control unit's enable register  Kept, and from R006 every enable    sign-off timing
-                is clocked on the ctl_clk tree, not register is so clocked. Its enable
-                at its gate.                        still changes while the clock is
+                is clocked on the ctl_clk tree      register is so clocked. Its enable
+                and not at its gate.                still changes while the clock is
                                                     high (ENA setup 1,522.3 ps, hold
                                                     353.5 ps on R005).
 G5    low       The valid_next terms are supersets  Section 4 now says so.              documentation only
@@ -207,3 +207,41 @@ to the root-gate module that the flat netlists lack; glitch-freedom rests on
 the cell structure and the timing tool's gating checks, not on an analog
 simulation; the BIST-mode constraints and the TT corner were not timed for
 the review; reset pulses shorter than 4 cycles were not tried.
+
+5 Mutant survivors
+==================
+
+The sign-off's mutants that survived the bench of R005 are given below, each
+with the test that now catches it or the reason why none can. The bench of
+R006 catches 29 of 30 mutants and 19 of 20 in control logic on its own
+(tb/README.rst, section 4).
+
+====  ========  ==================================  ==================================  ==================
+ID    Severity  Failing case                        Fix or reason for none              Covered by
+====  ========  ==================================  ==================================  ==================
+M1    medium    History write select stuck, so      The mutant drawn rewrites the last  not caught, listed
+                that a bank is written again on     half-word in every cycle the        in tb/README.rst
+                cycles without a beat (mutant 93).  history gate is open, with the      (mutant 93)
+                                                    data the word holds. The history
+                                                    run's guard case replays windows
+                                                    over all four banks and still
+                                                    reads equal bytes.
+M2    medium    History-guard term held low         A history run with the output       ``history``
+                (mutant 98). Only an output stall   stalled until the guard must hold
+                longer than the bench's held the    the write pointer.
+                write pointer at the guard.
+M3    low       A root gate's reset path inverted   The BIST run now runs with          ``bist``
+                (mutant 108), which only test_mode  test_mode high. Gate-open cycles
+                reaches.                            at idle are counted by the own
+                                                    root-gate check, since the bench
+                                                    reads only the ports.
+M4    low       High bits of the 32-bit counters    The filters run drives              ``filters``
+                (mutant 18).                        CNT_CANDIDATES past 65,536. The
+                                                    other counters, which share its
+                                                    logic, would need 65,536 cycles
+                                                    and are listed as not driven.
+M5    low       Chip enable of HASH3 stuck at 1     No port changes. The own            not caught by the
+                (mutant 19).                        idle-enable check fails on the      bench; the own
+                                                    same fault class (its bad input     idle-enable check
+                                                    holds a hash enable high).          on its bad input
+====  ========  ==================================  ==================================  ==================

@@ -266,28 +266,47 @@ The largest flop arrays are the beat-vector buffer (about 3,400 flops), the
 candidate queue (about 2,200), the CLASS and ACCEPT maps (1,280), the
 dispatch queue (416) and the match FIFO (256), with widths as estimates.
 
-The planned placed-cell budget per unit is given below. It is an estimate, to
-be replaced by the counts of the first synthesis, which should hold about
-39,000 cells before placement. The two arrays of the candidate queue unit
-already exceed its line, which the first synthesis sets afresh.
+The placed cells of each unit, measured on the signed-off layout (R006), are
+given below. They replace the plan's budget, which came to 48,000 before the
+first synthesis. Cells that the layout adds carry no unit in their name and
+have lines of their own. Taps, fill, decap and the macros are left out, as in
+sign-off's count; the spare cells are listed but are not part of the design's
+size.
 
 ==========================================  ============
-Unit                                        Cells
+Unit or cell class                          Placed cells
 ==========================================  ============
-Ingress and filter                          7,500
-Candidate queue                             4,500
-Confirm, 2 lanes                            6,000
-History                                     2,000
-DFA, 2 contexts                             8,000
-Match output                                1,500
-Control and table write                     5,000
-BIST                                        4,000
-Clock gates and resets                      500
-Clock tree                                  700
-Hold buffers, macro inputs and scan shift   4,300
-Setup, slew and fanout repair               4,000
-Total                                       48,000
+Ingress                                     1,186
+Filter                                      2,193
+Beat-vector buffer                          4,173
+Expander                                    2,935
+Candidate queue                             5,509
+Confirm, 2 lanes                            5,575
+Front, shared logic                         653
+History                                     147
+Dispatch                                    1,120
+DFA maps                                    1,385
+DFA contexts, 2                             4,499
+Match output                                704
+Back, shared logic                          477
+Control and table write                     1,039
+Statistics                                  816
+BIST                                        819
+Reset synchronizers                         8
+Top level                                   617
+Clock tree, macro clock buffers and gates   837
+Hold buffers                                4,141
+Scan outputs, enable tree, lock-up latches  401
+Port buffers                                258
+Setup, slew and fanout repair               2,819
+Total of the design                         42,311
+Spare cells (16 groups)                     176
 ==========================================  ============
+
+The counts come from ``make figures-units`` (checks/unit_cells.py) on the
+routed DEF. With two DFA contexts the design stays about 5,700 cells under
+the 48,000 of the plan, since the tables, not the logic, set its size; the
+reasons for two contexts are in the record of R001.
 
 4 Clocks and clocking
 =====================
@@ -545,9 +564,37 @@ corner, and the same view serves SS and FF. With the 10% derate every macro
 input needs 55 ps of hold at every corner, and with the 8 ps hold uncertainty
 a path into a macro needs 63 ps beyond the skew between its clocks. These
 figures are estimates until the macros have views per corner. The macro clock
-pins are skewed early against the flops that drive them, the shared write
-buses get their hold delay before they fan out to the replicas, and the
-channels leave room for the remaining buffers.
+pins are aimed 25 ps ahead of the register mean at SS, so that paths into
+them gain that much hold, and the channels leave room for the remaining
+buffers. A macro whose unit's root gate sits deep in the tree gets a copy of
+that gate beside its clock buffer, fed higher up the main tree.
+
+The worst slack at each group's pins on R006's routed layout is given below,
+from ``make figures-paths`` with the sign-off's parasitics, in ps. Inputs are
+the paths into the macros and outputs the paths from their read data. The
+clock column is the latest clock arrival at a macro of the group; the
+register mean is 346.3 ps at SS after the tree.
+
+=========  ======  ========  ========  =========  =========  ========
+Group      Corner  In setup  In hold   Out setup  Out hold   Clock
+=========  ======  ========  ========  =========  =========  ========
+Hash       SS      108.3     113.0     236.1      103.5      323.9
+Literal    SS      61.6      155.1     107.7      108.3      334.0
+History    SS      145.5     105.6     273.5      159.6      360.4
+DFA        SS      115.8     135.9     164.2      165.5      326.6
+Hash       FF      515.4     18.6      494.1      143.9      181.8
+Literal    FF      515.0     26.0      391.0      159.0      198.0
+History    FF      482.0     25.9      512.1      147.8      196.3
+DFA        FF      446.1     34.4      446.1      172.3      202.1
+=========  ======  ========  ========  =========  =========  ========
+
+Hold into the macros binds at FF, where 385 hold buffers carry it (R006),
+most of them on the table-write buses from ctl_clk registers, which the
+ctl_clk tree reaches 30 to 55 ps ahead of the macros at FF. The history
+banks reach the aim only within 10 ps of the register mean: their gate
+copies stopped at the first level that brought them no closer. Setup into
+the literal stores (61.6 ps) is the third worst path of the block. The aim
+is kept.
 
 10 Test
 =======
