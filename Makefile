@@ -68,6 +68,7 @@ include checks/checks.mk
 include checks/root_gate.mk
 include flow/pictures.mk
 -include checks/figures.mk
+include checks/power_report.mk
 
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 PLACED_DEF     ?= $(BUILD)/place/$(TOP).def
