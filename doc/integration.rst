@@ -281,9 +281,14 @@ core_clk  766     1, 3, 5, 7, 9, 12, 14, 16, 17
 ctl_clk   246     10
 ========  ======  ==============================================
 
-The chains hold 13,260 flops, and a load takes 766 shift cycles (7.66 us at
-10 ns). During shift every clock gate passes the clock on its test enable
-and the macros are held disabled.
+The chains hold 13,260 of the 13,264 functional flops (99.97%). The four
+left off are the two stages of each reset synchronizer, which a chain must
+not join, since a scan bit shifted into a first stage would be a crossing
+that the synchronizer cannot guard. A load takes 766 shift cycles (7.66 us
+at 10 ns). During shift every clock gate passes the clock on its test enable
+and the macros are held disabled. A pattern is shifted through every chain
+of the routed netlist by ``make check-scan-final``. No ATPG pattern set and
+no fault coverage are produced for the block.
 
 9.2 Memory BIST
 ---------------
