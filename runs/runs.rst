@@ -18,6 +18,7 @@ R002  detailed placement         R001         -43       -62       n/a      n/a  
 R003  final, sign-off timing     06:28        +43.4     0         +6.3     0         0     41,946       7,895
 R004  whole sign-off, PASS       77f63f9      +49.8     0         +8.3     0         0     44,342       8,171
 R005  whole sign-off, PASS       9452fd1      +83.1     0         +10.8    0         0     44,641       8,235
+R006  whole sign-off, PASS       4c1e069      +60.5     0         +14.0    0         0     42,487       8,121
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -29,5 +30,7 @@ Each run that decided something has a short record.
 * :doc:`r002_first_placement` sets the scan chain count and the next timing fixes.
 * :doc:`r003_first_route` takes the design to GDS and through the sign-off timing checks.
 * :doc:`r004_first_signoff` is the first whole sign-off, which passed.
-* :doc:`r005_stage_gates` brings partial-load power under its limit and is the
-  signed-off run.
+* :doc:`r005_stage_gates` brings partial-load power under its limit.
+* :doc:`r006_closure` takes each class of repair to its cause, adds the spare
+  cells and the hand-off views, and is release 1.0, signed off under the
+  release bars; its worst paths are in :doc:`r006_paths`.

@@ -1,6 +1,6 @@
 name,figure,value
 jerash_spf,bench_bytes_per_cycle,4
-jerash_spf,bench_cycles,13483
+jerash_spf,bench_cycles,13481
 jerash_spf,bench_idle_end_ns,8171
 jerash_spf,bench_idle_start_ns,6171
 jerash_spf,bench_match_latency_max_cycles,94
@@ -9,16 +9,16 @@ jerash_spf,bench_partial_end_ns,22566.5
 jerash_spf,bench_partial_start_ns,10282.5
 jerash_spf,bench_workload_end_ns,13350.5
 jerash_spf,bench_workload_start_ns,10279.5
-jerash_spf,cell_area_um2,8235.38
+jerash_spf,cell_area_um2,8120.86
 jerash_spf,core_area_um2,29964
 jerash_spf,die_area_um2,31490.4
 jerash_spf,excepted_endpoints,2278
 jerash_spf,exceptions,11
-jerash_spf,hold_slack_ns,0.01077
+jerash_spf,hold_slack_ns,0.014035
 jerash_spf,max_delays_ns,8
 jerash_spf,period_ns,1
-jerash_spf,power_mw,63.4048
-jerash_spf,setup_slack_ns,0.0831
+jerash_spf,power_mw,63.5467
+jerash_spf,setup_slack_ns,0.060506
 jerash_spf,synth_cells,34028
-jerash_spf,timed_endpoints,86429
-jerash_spf,wire_length_um,376408
+jerash_spf,timed_endpoints,86843
+jerash_spf,wire_length_um,410207
