@@ -23,10 +23,8 @@ set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- paths
 set delay [expr {$check eq "setup" ? "max" : "min"}]
-with_output_to_variable text {
-  report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {fanout cap slew} -digits 1
-}
+with_output_to_variable text [list report_checks -path_delay $delay -group_path_count $count \
+  -endpoint_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 1]
 if {![regexp {slack} $text]} {
   error "worst_paths: no $check path in $sdc_file at $corner"
 }
@@ -35,9 +33,8 @@ puts $channel "# $check, $corner, [file tail $sdc_file], [file tail $layout_file
 puts $channel $text
 close $channel
 
-with_output_to_variable summary {
-  report_checks -path_delay $delay -group_path_count $count -endpoint_path_count 1 -format end -digits 1
-}
+with_output_to_variable summary [list report_checks -path_delay $delay -group_path_count $count \
+  -endpoint_path_count 1 -format end -digits 1]
 set channel [open [file rootname $result_file].end w]
 puts $channel $summary
 close $channel
