@@ -14,8 +14,9 @@ documents only, and ``make signoff SIGNOFF_ARGS=--record`` rebuilt nothing
 of the layout, whose inputs were unchanged by content, and ran the whole
 sign-off: SIGNOFF PASS, 30 checks passed, 12 faults caught, figures recorded
 in runs/signoff.csv. The report lines are in r006_signoff_report.txt beside
-this record. The release run with ``--release`` followed on the commit that
-carries that record; its verdict is in the README. The same layout, rebuilt
+this record. The release run, ``make signoff SIGNOFF_ARGS=--release`` in the same checkout
+moved to 83c2684, which adds that record, gave SIGNOFF PASS under the release
+bars with 31 checks passed, the record among them (r006_release_report.txt). The same layout, rebuilt
 in the working checkout at the same commit and thread count, gave an
 identical DEF, and the own figures below were made on it.
 

@@ -1,0 +1,66 @@
+==============================
+Jerash-SPF Release Notes
+==============================
+
+1 Release 1.0
+=============
+
+Release 1.0 of Jerash-SPF is the layout of commit 83c2684, built from
+a clean checkout by ``make signoff`` and signed off by the whole sign-off run
+under the release bars (run R006 in runs/). Its RTL is that of the RTL freeze
+(commit 9452fd1), with two DFA contexts and 12 SRAM macros in the outline of
+156.762 x 200.880 um. The figures of the release are in the README, the
+power report and the records of R006.
+
+The hand-off consists of the views built by ``make views`` from the routed
+layout (GDS, netlist, SPEF at SS, TT and FF, an SDC per mode, the LEF
+abstract and the Liberty models at SS, TT and FF, of which the LEF and the
+Liberty files are committed under views/) and the notes in the integration
+document.
+
+2 Changes since R005
+====================
+
+The RTL is unchanged. The changes are given below.
+
+===========================  ===================================================
+Area                         Change
+===========================  ===================================================
+Scan                         Chains stitched again after the clock tree, leaf
+                             net by leaf net, with 134 lock-up latches where the
+                             clock moves later; hold buffers on scan inputs fell
+                             from 3,742 to 373.
+Clock tree                   Root enable registers clocked on the tree; late
+                             macros get a copy of their unit's gate fed higher
+                             in the tree, which brought the history banks from
+                             55 to 61 ps late to within 10 ps of the mean.
+Spare cells                  16 groups of tied-off spare cells on a 4 x 4 grid,
+                             176 cells, named spare_rRcC_KIND_N.
+Routed ECO                   Hold repaired to 12 ps, the gap measured between
+                             the flow's extraction and the sign-off's.
+Views                        LEF abstract and Liberty at SS, TT and FF built by
+                             make, committed and held equal to the rebuilt ones
+                             by the sign-off.
+Testbench                    The extra bench folded into the main bench, a third
+                             random seed, counter checks after every drain, and
+                             cases for the history guard, the counter high bits
+                             and test-mode BIST: 29 of 30 and 19 of 20 mutants
+                             by the main bench alone.
+Own checks                   A root-gate check from an independent review of
+                             the stage gates; every own check registered as a
+                             sign-off fault; figures for hold buffers by class,
+                             cells by unit, worst paths, macro slack and DRC
+                             window coverage.
+Documents                    Power report, integration notes, BIST and counter
+                             registers, measured cells per unit, the enable-path
+                             budget and the macro hold figures.
+===========================  ===================================================
+
+3 Known limits
+==============
+
+The open items and estimates of the release are listed in the README under
+Status. The main ones are the register and macro-input hold buffer classes,
+which were not brought down, the history banks' clock aim, which was met
+only to within 10 ps of the register mean, the typical-only SRAM views, and
+the DRC deck's coverage of the die's windows.

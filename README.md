@@ -12,61 +12,76 @@ tables are loaded over AXI4-Lite. The block is built in ASAP7 at 1.0 GHz with
 
 ![Placed units and macros of the routed layout](doc/layout.png)
 
-The picture shows each unit's cells in its own colour and the macros hatched:
-hash tables at the west edge, literal stores north and south of them, history
-banks at the centre and DFA tables at the east corners. It is drawn by
-`make picture` (flow/picture.py) from the final DEF.
+The picture shows each unit's cells in the colour of its legend and the
+macros hatched: hash tables at the west edge, literal stores north and south
+of them, history banks at the centre and DFA tables at the east corners. It is
+drawn by `make picture` (flow/picture.py) from the final DEF, and
+[doc/clock_tree.png](doc/clock_tree.png) shows every clock net from its driver
+to its sinks (`make clock-picture`).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
-search function are in [doc/interface.rst](doc/interface.rst), and the plan
-review is [doc/design_review.rst](doc/design_review.rst). Runs are recorded in
+search function are in [doc/interface.rst](doc/interface.rst), the reviews are
+in [doc/design_review.rst](doc/design_review.rst), the power report is
+[doc/power.rst](doc/power.rst) and the notes for chip integration are
+[doc/integration.rst](doc/integration.rst). Release 1.0 is described in
+[doc/release_notes.rst](doc/release_notes.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-The figures below come from commit 9452fd1, rebuilt from a clean checkout
-through GDS and run through the whole sign-off (run R005 in runs/), and from
-the own checks and figures on that routed layout. The sign-off command gave
-SIGNOFF PASS with 28 checks passed, and runs/signoff.csv records its figures.
-The project's own checks and figures are listed with their results in the
-table. The documents after that commit change no source, script or figure.
+Release 1.0. The figures below come from run R006. Commit 8174d54 was built
+from a clean checkout by `make signoff` through GDS, the hand-off views and
+the power figures. The whole sign-off then ran with `--record` on commit
+4c1e069, whose changes since 8174d54 leave every layout input unchanged, and
+gave SIGNOFF PASS with 30 checks passed and all 12 faults of the own checks
+caught; runs/signoff.csv holds its figures. The release run, `make signoff
+SIGNOFF_ARGS=--release` in the same checkout on commit 83c2684, which adds
+that record, gave SIGNOFF PASS under the release bars with 31 checks passed,
+the record among them, and nothing open (runs/r006_release_report.txt). The
+own checks and figures in the table ran on the same routed layout, rebuilt
+in the working checkout with an identical DEF, and the path figures with the
+script fix of commit 4c1a08c. The later commits change documents and that
+figure script only. The power figures are in [doc/power.rst](doc/power.rst)
+and the worst paths in [runs/r006_paths.rst](runs/r006_paths.rst).
 
-The RTL is frozen at commit 9452fd1 with this outline, set at 53.0%
-utilization from that commit's synthesis. A later RTL change needs a reason
-from a report, a review finding or a failing test.
+The RTL is frozen at commit 9452fd1 with this outline, which the locked limits
+hold as a goal (die area at most 31,491 um2). The project's configuration no
+longer repeats that goal.
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | Die | 156.762 | 200.880 | 31,490 |
 | Core | 152.442 | 196.560 | 29,964 |
 
-The design is signed off: the whole sign-off run passed and every own check
-and figure in the table below passed on the same routed layout. These items
-stay open:
+The worst setup path (func, SS) runs from m_axis_tready through the output
+register's load condition into `u_back.u_match_out.out_record[23]`, +60.5 ps,
+limited by the port's 500 ps budget and a 42-load select buffer
+([runs/r006_paths.rst](runs/r006_paths.rst)).
 
-* The stage clock gates of R005 change the clock structure of the
-  specification's section 4. They were checked by the benches, by a
-  gate-open monitor and by the sign-off run, but have not yet had a review by
-  engineers outside their design (doc/design_review.rst, V2).
-* Full-load cell power rose from 13.9 to 15.7 mW with the extra gates, and
-  the history banks are clocked later than the 25 ps early that the plan aims
-  at. Hold buffers per class were counted only on R003 (4,913, 3,102 of them
-  on scan inputs); stitching the chains after the clock tree should remove
-  most of the scan ones.
-* The Makefile builds the GDS, netlist, SPEF and constraints for hand-off,
-  but not yet the LEF abstract and Liberty timing views.
-* Two of 30 drawn mutants survive: the high bits of the 32-bit counters,
-  which no short run reaches, and a hash-table enable held high on idle
-  cycles, which only the own idle-enable check sees. Three of 20 control
-  mutants survive. One writes every history bank on each beat, and the
-  benches' DFAs do not read the bytes it corrupts, which is a gap in the
-  tests. The other two are a history-guard term held low, which only a
-  longer output stall would show, and a context's root gate held open, which
-  costs power only.
-* Timing, power and IR drop rest on the kit's typical-only SRAM views and
-  are estimates. The DRC deck reads 68 of the die's 336 windows.
-* The die-area goal was added after R005 and checked on R005's layout with
-  the sign-off's placement and goals checks alone.
+These items stay open or are estimates:
+
+* Hold buffers fell from 6,185 to 4,141 (scan shift from 3,742 to 373). The
+  register-to-register class rose from 2,031 to 3,232 and the macro-input
+  class from 321 to 385; their cause is skew between gated branches of the
+  tree at FF (the tree is balanced at SS) and, for the macros, the ctl_clk
+  tree ahead of core_clk at FF. Neither was brought down
+  ([runs/r006_closure.rst](runs/r006_closure.rst)).
+* The history banks are clocked within 10 ps of the register mean, not the
+  25 ps ahead that the specification aims at.
+* Two mutants of the sign-off's draw survive the bench: a hash chip enable
+  held high, which no port shows and the own idle-enable check's fault class
+  covers, and a history write repeated with the data the word already holds
+  (tb/README.rst). The counters other than CNT_CANDIDATES are not driven past
+  65,536.
+* Timing, power and IR drop rest on the kit's typical-only SRAM views and are
+  estimates. No ATPG pattern set or fault coverage is produced; scan is
+  checked by shifting a pattern through every chain.
+* DRC: the sign-off's deck reads 68 of the die's 336 windows a run, drawn
+  in favour of windows with more wires. Its own draw and five further seeds
+  read 180 windows, each run with no marker beyond those of a stock block;
+  the other 156 were never read and are not checked. The seeds, the windows
+  read and those left are in
+  [runs/r006_drc_coverage.txt](runs/r006_drc_coverage.txt).
 
 ## Targets and results
 
@@ -75,26 +90,29 @@ drop rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +83.1 ps (func, SS) | sign-off slack, R005 |
-| Hold, every mode at SS, TT, FF | >= 0 | +10.8 ps | sign-off slack, R005 |
-| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R005 |
-| Static IR drop per rail at full load | <= 2.4% | 0.99% VDD, 0.97% VSS | sign-off ir, R005 |
-| SLVT share of cells | <= 32% | 0.28% | own figure, R005 layout |
-| Flops behind clock gates | >= 95% | 97.9% | own figure, R005 layout |
-| Idle standard-cell power | <= 15% of full load | 6.2% (0.97 of 15.66 mW) | own figure, R005 layout |
-| Partial-load standard-cell power | <= 40% of full load | 36.4% (5.70 of 15.66 mW) | own figure, R005 layout |
-| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R005 layout |
-| Utilization at the floorplan | 53% | 53.0% | own figure, floorplan check |
+| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +60.5 ps (func, SS) | sign-off slack, R006 |
+| Hold, every mode at SS, TT, FF | >= 0 | +14.0 ps (FF) | sign-off slack, R006 |
+| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R006 |
+| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | 0.99% | sign-off ir, R006 |
+| Idle standard-cell power | <= 15% of full load | 6.8% (1.08 of 15.89 mW) | own figure, R006 layout |
+| Partial-load standard-cell power | <= 40% of full load | 36.6% (5.81 of 15.89 mW) | own figure, R006 layout |
+| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R006 layout |
+| SLVT share of cells | <= 32% | 0.34% | own figure, R006 layout |
+| Flops behind clock gates | >= 95% | 97.9% | own figure, R006 layout |
+| Utilization at the floorplan | 53% | 53.0% (59.0% routed) | own figure, R006 layout |
 | Aspect ratio | <= 1.3 | 1.29 | floorplan check |
-| Placed cells (plan 48,000) | about 48,000 | 44,641 | sign-off placement, R005 |
-| Die area (frozen outline) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R005 layout |
-| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 27.0 ps, 8.2 ps | sign-off clocks, R005 |
-| DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs, R005 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | sign-off mutants, R005 |
-| Coverage | 90% lines and branches | 99.5%, 98.5% | sign-off coverage, R005 |
-| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R005 layout |
-| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R005 layout |
-| No unknown control output after reset | pass | pass, 14 outputs | own check, R005 layout |
+| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R006 |
+| Placed cells (plan 48,000) | about 48,000 | 42,487, 176 of them spare cells | sign-off placement, R006 |
+| Hold buffers | by class, at the cause | 4,141 (R005: 6,185); scan 373 (3,742) | own figure, R006 layout |
+| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 18.3 ps | sign-off clocks, R006 |
+| DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs, R006 |
+| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | sign-off mutants, R006 |
+| Coverage | 90% lines and branches | 99.5%, 99.1% | sign-off coverage, R006 |
+| Own checks catch their faults | every check | 12 faults caught | sign-off faults, R006 |
+| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R006 layout |
+| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R006 layout |
+| No unknown control output after reset | pass | pass, 14 outputs | own check, R006 layout |
+| Hand-off views equal the committed ones | LEF, Liberty | pass | sign-off rebuilt, R006 |
 
 ## Building
 
@@ -109,9 +127,12 @@ a stage is redone when the content of its inputs changes.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, synthesis, placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, and the own checks on the RTL and the placed netlist |
 | `make synth` | synthesis to `build/synth/jerash_spf.v` |
-| `make place` | floorplan, power grid, scan swap, placement and scan stitch |
-| `make final gds picture` | clock tree, routing, final database, netlist, SPEF, GDS and picture |
-| `make signoff` | every stage from a clean checkout to GDS, `signoff run signoff/jerash_spf.toml`, the own checks on the routed netlist and the figures |
-| `make checks-bad figures-bad check-floorplan-bad` | the own checks on their bad inputs, each of which must fail |
+| `make place` | floorplan, power grid, scan swap, placement, spare cells and scan stitch |
+| `make final gds picture clock-picture` | clock tree, scan re-stitch, routing, ECO, final database, netlist, SPEF, GDS and pictures |
+| `make views` | the hand-off views in `build/views`: netlist, GDS, SPEF per corner, an SDC per mode, LEF, Liberty at SS, TT and FF |
+| `make signoff SIGNOFF_ARGS=--record` | every stage from a clean checkout, the views and power figures, the whole sign-off, then the own checks and figures on the routed layout |
+| `make power-report` | the figures of doc/power.rst |
+| `make drc-seeds drc-coverage` | the sign-off's DRC with further seeds, and the die windows read |
+| `make checks-bad figures-bad check-floorplan-bad check-root-gate-bad power-report-bad` | the own checks on their bad inputs, each of which must fail |
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
