@@ -212,20 +212,22 @@ the review; reset pulses shorter than 4 cycles were not tried.
 ==================
 
 The sign-off's mutants that survived the bench of R005 are given below, each
-with the test that now catches it or the reason why none can. The bench of
-R006 catches 29 of 30 mutants and 19 of 20 in control logic on its own
-(tb/README.rst, section 4).
+with the test that now catches it. The bench of R006 caught 29 of 30 mutants
+and 19 of 20 in control logic on its own. With the macro activity checks
+added after it, the bench catches all 30 and all 20, with one more mutant in
+each draw proved equivalent (tb/README.rst, section 4).
 
 ====  ========  ==================================  ==================================  ==================
 ID    Severity  Failing case                        Fix or reason for none              Covered by
 ====  ========  ==================================  ==================================  ==================
-M1    medium    History write select stuck, so      The mutant drawn rewrites the last  not caught, listed
-                that a bank is written again on     half-word in every cycle the        in tb/README.rst
-                cycles without a beat (mutant 93).  history gate is open, with the      (mutant 93)
-                                                    data the word holds. The history
-                                                    run's guard case replays windows
-                                                    over all four banks and still
-                                                    reads equal bytes.
+M1    medium    History write select stuck, so      The macro models count history      Every bench run
+                that a bank is written again on     bank writes, and at every DRAINED   (history write
+                cycles without a beat (mutant 93).  status the bench requires one per   count, idle macro
+                                                    accepted beat and 1,280 per bank    check)
+                                                    for each BIST run since the last
+                                                    core reset. The write enable held
+                                                    at idle also fails the idle macro
+                                                    check.
 M2    medium    History-guard term held low         A history run with the output       ``history``
                 (mutant 98). Only an output stall   stalled until the guard must hold
                 longer than the bench's held the    the write pointer.
@@ -234,14 +236,17 @@ M3    low       A root gate's reset path inverted   The BIST run now runs with  
                 (mutant 108), which only test_mode  test_mode high. Gate-open cycles
                 reaches.                            at idle are counted by the own
                                                     root-gate check, since the bench
-                                                    reads only the ports.
+                                                    watches macro enables but not
+                                                    the root gates.
 M4    low       High bits of the 32-bit counters    The filters run drives              ``filters``
                 (mutant 18).                        CNT_CANDIDATES past 65,536. The
                                                     other counters, which share its
                                                     logic, would need 65,536 cycles
                                                     and are listed as not driven.
-M5    low       Chip enable of HASH3 stuck at 1     No port changes. The own            not caught by the
-                (mutant 19).                        idle-enable check fails on the      bench; the own
-                                                    same fault class (its bad input     idle-enable check
-                                                    holds a hash enable high).          on its bad input
+M5    low       Chip enable of HASH3 stuck at 1     The macro models sample every       Every bench run
+                (mutant 19).                        enable on the ungated core clock,   (idle macro check)
+                                                    and the bench allows none in the
+                                                    16 cycles after every DRAINED
+                                                    status and in the idle run's
+                                                    2,000-cycle window.
 ====  ========  ==================================  ==================================  ==================

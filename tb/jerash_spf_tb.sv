@@ -208,6 +208,91 @@ module jerash_spf_tb;
   end
 
   // ------------------------------------------------------------------------
+  //  Macro activity, counted by the macro models
+  // ------------------------------------------------------------------------
+  localparam longint BIST_HISTORY_WRITES = 4 * 1280;
+  localparam int     IDLE_CHECK_CYCLES   = 16;
+
+  // ungated core clock for the enable samples
+  always @(core_clk) begin
+    fakeram_256x64_activity::reference_clock = core_clk;
+    fakeram_256x128_activity::reference_clock = core_clk;
+    fakeregfile_128x64_activity::reference_clock = core_clk;
+  end
+
+  // history writes since the last core reset
+  longint history_writes_start = 0;
+  longint history_writes_due = 0;
+
+  function automatic void restart_history_count();
+    history_writes_start = fakeregfile_128x64_activity::writes;
+    history_writes_due = 0;
+  endfunction
+
+  // A drained engine has written every accepted beat once.
+  function automatic void check_history_writes(input string what);
+    longint written;
+    written = fakeregfile_128x64_activity::writes - history_writes_start;
+    if (written != history_writes_due)
+      fail($sformatf("%s: %0d history bank writes since the core reset, expected %0d", what, written,
+                     history_writes_due));
+  endfunction
+
+  function automatic void count_bist_start(input logic [7:0] address, input logic [31:0] data,
+                                           input logic [1:0] response);
+    if (address == ADDR_BIST_START && data[0] && response == OKAY) history_writes_due += BIST_HISTORY_WRITES;
+  endfunction
+
+  function automatic string macro_type(input int index);
+    case (index)
+      0:       return "fakeram_256x64";
+      1:       return "fakeram_256x128";
+      default: return "fakeregfile_128x64";
+    endcase
+  endfunction
+
+  function automatic void read_macro_counts(output longint enabled [3], output longint accesses [3]);
+    enabled[0] = fakeram_256x64_activity::enabled_cycles;
+    enabled[1] = fakeram_256x128_activity::enabled_cycles;
+    enabled[2] = fakeregfile_128x64_activity::enabled_cycles;
+    accesses[0] = fakeram_256x64_activity::reads + fakeram_256x64_activity::writes;
+    accesses[1] = fakeram_256x128_activity::reads + fakeram_256x128_activity::writes;
+    accesses[2] = fakeregfile_128x64_activity::reads + fakeregfile_128x64_activity::writes;
+  endfunction
+
+  // Every run moves data through all three macro types, so a count that
+  // stays at 0 means the models are not counting.
+  function automatic void check_counts_seen();
+    longint enabled [3];
+    longint accesses [3];
+    read_macro_counts(enabled, accesses);
+    foreach (enabled[i]) begin
+      if (enabled[i] == 0 || accesses[i] == 0)
+        fail($sformatf("%s counted %0d enabled cycles and %0d accesses in the run", macro_type(i), enabled[i],
+                       accesses[i]));
+    end
+  endfunction
+
+  // stream stalled, control port quiet, no macro enabled
+  task automatic check_idle_macros(input int cycles, input string what);
+    longint enabled_before [3];
+    longint enabled_after [3];
+    longint accesses_before [3];
+    longint accesses_after [3];
+    string  found;
+    read_macro_counts(enabled_before, accesses_before);
+    core_steps(cycles);
+    read_macro_counts(enabled_after, accesses_after);
+    found = "";
+    for (int i = 0; i < 3; i++) begin
+      if (enabled_after[i] != enabled_before[i] || accesses_after[i] != accesses_before[i])
+        found = {found, $sformatf(" %s enabled %0d, accessed %0d;", macro_type(i),
+                                  enabled_after[i] - enabled_before[i], accesses_after[i] - accesses_before[i])};
+    end
+    if (found != "") fail($sformatf("%s: macros enabled in %0d idle cycles:%s", what, cycles, found));
+  endtask
+
+  // ------------------------------------------------------------------------
   //  Input stream driver
   // ------------------------------------------------------------------------
   beat_t  beat_queue [$];
@@ -241,6 +326,7 @@ module jerash_spf_tb;
       end
     end
     accepted_beats++;
+    history_writes_due++;
     accepted_bytes += $countones(beat.keep);
     if (first_accept_cycle < 0) first_accept_cycle = cycle + 1;
     last_accept_cycle = cycle + 1;
@@ -513,6 +599,7 @@ module jerash_spf_tb;
         if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
           write_response = s_axil_bresp;
           write_done_cycle = ctl_cycle + 1;
+          count_bist_start(write_address, write_data, write_response);
           break;
         end
         held = (s_axil_bvalid === 1'b1);
@@ -635,6 +722,8 @@ module jerash_spf_tb;
     end
     if (status[STATUS_RECORD_OPEN]) fail($sformatf("%s: DRAINED with a record open (STATUS %h)", what, status));
     check_no_missing({what, ", at the first DRAINED"});
+    check_history_writes(what);
+    check_idle_macros(IDLE_CHECK_CYCLES, {what, ", after DRAINED"});
   endtask
 
   // response of a write whose AW and W were driven by hand
@@ -648,6 +737,7 @@ module jerash_spf_tb;
       s_axil_bready = 1'b1;
       if (s_axil_bvalid === 1'b1) begin
         response = s_axil_bresp;
+        count_bist_start(address, s_axil_wdata, response);
         break;
       end
       step++;
@@ -803,6 +893,7 @@ module jerash_spf_tb;
     core_rst_n = 1'b1;
     model.core_reset_released();
     records_received = 0;
+    restart_history_count();
   endtask
 
   // ------------------------------------------------------------------------
@@ -903,7 +994,7 @@ module jerash_spf_tb;
     // idle window
     core_steps(8);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
-    core_steps(2000);
+    check_idle_macros(2000, "idle window");
     $display("FIGURE idle_end_ns %0.1f", $realtime);
 
     // leave idle with one record at a time, beats apart
@@ -2482,6 +2573,7 @@ module jerash_spf_tb;
     core_steps(12);
     core_rst_n = 1'b1;
     ctl_rst_n = 1'b1;
+    restart_history_count();
     checks_on = 1'b1;
     read_check(ADDR_ID, '1, ID_VALUE, "ID");
     read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL after reset");
@@ -2501,6 +2593,7 @@ module jerash_spf_tb;
     run_started = 1'b1;
     wait (run_finished);
 
+    check_counts_seen();
     if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
       $display("%s: %0d beats, %0d match records, %0d commits", test_name, accepted_beats, records_received, commits_done);
