@@ -5,8 +5,9 @@
 LAYPNR        := laypnr
 LAYOUT_DIR    := $(BUILD)/layout
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LAYOUT_HOOKS  := tools/layout_hooks.tcl
 LAYOUT_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) \
-                 SDC_FILE=$(LAYOUT_SDC) NUM_THREADS=$(THREADS)
+                 SDC_FILE=$(LAYOUT_SDC) NUM_THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(FLOW_SDC)
 LAYOUT_COMMON  := flow/settings.tcl flow/libraries.tcl
@@ -73,7 +74,7 @@ check-floorplan-bad:
 # ---------------------------------------------------------------- later stages
 # Each stage reruns when the content of its inputs changes: the stamp holds a
 # hash of the previous database, the scripts and the constraints.
-LAYOUT_LATE  := $(LAYOUT_COMMON) flow/corners.tcl flow/modes.tcl flow/report.tcl flow/scan_restitch.tcl flow/scan_lockup.tcl \
+LAYOUT_LATE  := $(LAYOUT_COMMON) $(LAYOUT_HOOKS) flow/corners.tcl flow/modes.tcl flow/report.tcl flow/scan_restitch.tcl flow/scan_lockup.tcl \
                 $(LAYOUT_SDC) $(SDC_PARTS) \
                 constraints/$(TOP)_shift.sdc
 FINAL_DIR    := $(BUILD)/final
