@@ -10,7 +10,7 @@ import re
 import pya
 
 clock_ports = ("core_clk", "ctl_clk")
-clock_prefixes = ("clkbuf", "clkload", "macro_clock_buffer_", "macro_clock_gate_", "ctl_clk_delay_")
+clock_prefixes = ("clkbuf", "clkload", "macro_clock_buffer_", "macro_clock_gate_", "macro_clock_tap_", "ctl_clk_delay_")
 
 # ---------------------------------------------------------------- library views
 # Sizes, output pins and pin boxes of every master, in um

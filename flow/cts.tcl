@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 read_db $results_dir/2_4_place.odb
 source [file join [file dirname [info script]] corners.tcl]
@@ -228,29 +229,88 @@ dict for {key pins} $macro_groups {
 detailed_placement
 estimate_parasitics -placement
 
-# feed level: climb the tree while the macro's clock is later than the aim
-proc climb {input macro_pin aim} {
-  set feed [$input getNet]
-  set arrival [clock_arrival $macro_pin]
-  while {$arrival > $aim} {
-    set parent [parent_net $feed]
-    if {$parent eq $feed} {
-      break
+# latest clock arrival at the loads of a net, one cell left out
+proc load_arrival {net skip} {
+  set latest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $skip} {
+      continue
     }
-    $input disconnect
-    $input connect $parent
-    estimate_parasitics -placement
-    set earlier [clock_arrival $macro_pin]
-    if {$earlier >= $arrival || $aim - $earlier > $arrival - $aim} {
-      $input disconnect
-      $input connect $feed
-      estimate_parasitics -placement
-      break
-    }
-    set feed $parent
-    set arrival $earlier
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set latest [expr {max($latest, [clock_arrival $pin])}]
   }
-  return $feed
+  return $latest
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return ""
+}
+
+# Feed level of a macro clock. A level far from the macro would take the
+# macro's wire as a load of its own, which at R006 held a whole unit's
+# registers 50 ps late and a part of the main tree 30 ps late. Levels above
+# the first are therefore reached through a tap buffer beside the level's
+# driver, which drives the long wire, and a level is taken only if its other
+# loads' clock moves by at most the tolerance. Of the levels up to the root,
+# the one that lands the macro nearest the aim is kept.
+proc feed_macro {input macro_pin aim tap_name direct} {
+  global block macro_clock_buffer macro_feed_tolerance
+  set start [$input getNet]
+  set best ""
+  set best_arrival 0
+  if {$direct} {
+    set best $start
+    set best_arrival [clock_arrival $macro_pin]
+  }
+
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $tap_name]
+  set tap_net [odb::dbNet_create $block "${tap_name}_net"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  $tap setPlacementStatus PLACED
+  $input disconnect
+  $input connect $tap_net
+
+  set level [expr {$direct ? [parent_net $start] : $start}]
+  set previous ""
+  while {$level ne $previous && [driver_location $level] ne ""} {
+    set loads [load_arrival $level ""]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $level
+    $tap setLocation {*}[driver_location $level]
+    estimate_parasitics -placement
+    set arrival [clock_arrival $macro_pin]
+    set delay [expr {[load_arrival $level $tap] - $loads}]
+    if {$delay <= $macro_feed_tolerance && ($best eq "" || abs($arrival - $aim) < abs($best_arrival - $aim))} {
+      set best $level
+      set best_arrival $arrival
+    }
+    set previous $level
+    set level [parent_net $level]
+  }
+
+  if {$direct && $best eq $start} {
+    $input disconnect
+    $input connect $start
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+  } elseif {$best ne ""} {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $best
+    $tap setLocation {*}[driver_location $best]
+  } else {
+    $input disconnect
+    $input connect $start
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+  }
+  estimate_parasitics -placement
+  return $best
 }
 
 # clock gate at the head of the branch that holds the net, if any
@@ -273,15 +333,19 @@ proc gate_above {net} {
 set ::clock_tree_built 1
 set macro_aim [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
 set gate_clones 0
+set index 0
 foreach entry $macro_buffers {
   lassign $entry buffer macro_pin
-  set feed [climb [$buffer findITerm A] $macro_pin $macro_aim]
+  set feed [feed_macro [$buffer findITerm A] $macro_pin $macro_aim macro_clock_tap_$index 1]
+  incr index
 
   # A unit gate deep in the tree holds the macro late whatever its branch.
   # The macro then gets a copy of the gate, with the same enable and test
-  # enable, beside its buffer, and the copy's clock climbs the main tree.
+  # enable, beside its buffer, and the copy's clock is fed from the main
+  # tree. The copy is kept only if it brings the macro nearer the aim.
   set gate [gate_above $feed]
-  if {[clock_arrival $macro_pin] > $macro_aim + $macro_clock_tolerance && $gate ne ""} {
+  set arrival [clock_arrival $macro_pin]
+  if {$arrival > $macro_aim + $macro_clock_tolerance && $gate ne ""} {
     set name "macro_clock_gate_$gate_clones"
     set clone [odb::dbInst_create $block [$gate getMaster] $name]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -290,17 +354,40 @@ foreach entry $macro_buffers {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     [$clone findITerm GCLK] connect $net
+    set buffer_feed [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
-    lassign [$buffer getLocation] x y
-    $clone setLocation $x $y
+    $clone setLocation {*}[$buffer getLocation]
     $clone setPlacementStatus PLACED
-    detailed_placement
-    estimate_parasitics -placement
-    set feed [climb [$clone findITerm CLK] $macro_pin $macro_aim]
-    puts "cts: $macro_pin through $name, a copy of [$gate getName]"
-    incr gate_clones
+    set tap_name macro_clock_tap_$index
+    set clone_feed [feed_macro [$clone findITerm CLK] $macro_pin $macro_aim $tap_name 0]
+    incr index
+    if {$clone_feed ne "" && abs([clock_arrival $macro_pin] - $macro_aim) < abs($arrival - $macro_aim)} {
+      set feed $clone_feed
+      set first_tap [$block findInst [string range [$buffer_feed getName] 0 end-4]]
+      if {[string match macro_clock_tap_*_net [$buffer_feed getName]] && $first_tap ne "NULL"} {
+        odb::dbInst_destroy $first_tap
+        odb::dbNet_destroy $buffer_feed
+      }
+      puts "cts: $macro_pin through $name, a copy of [$gate getName]"
+      incr gate_clones
+    } else {
+      set tap [$block findInst $tap_name]
+      if {$tap ne "NULL"} {
+        set tap_net [[$tap findITerm Y] getNet]
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $buffer_feed
+      odb::dbInst_destroy $clone
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      puts "cts: $macro_pin keeps its unit's gate, a copy brings it no nearer the aim"
+    }
   }
+  detailed_placement
+  estimate_parasitics -placement
   puts [format "cts: %s from %s, clock at %.1f ps, aim %.1f ps" $macro_pin [$feed getName] [clock_arrival $macro_pin] $macro_aim]
 }
 
@@ -344,7 +431,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 # The platform's dont-use list bars the hold cells (*xp*); hold repair may use them.
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 repair_design
 detailed_placement

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 read_db $results_dir/5_route.odb
 source [file join [file dirname [info script]] corners.tcl]
@@ -28,8 +29,7 @@ puts "eco: setup WNS $setup_worst ps, hold WNS $hold_worst ps, $limits limit vio
 if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $limits > 0} {
   remove_fillers
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules]
+  repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin $extraction_rules
   set_dont_use [get_lib_cells $hold_cells]
   filler_placement $fill_cells
   detailed_route -output_drc $results_dir/5_2_eco_drc.rpt -verbose 1

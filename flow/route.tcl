@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $thread_count
 read_db $results_dir/3_cts.odb
 source [file join [file dirname [info script]] corners.tcl]
@@ -28,7 +29,7 @@ source [file join [file dirname [info script]] scan_lockup.tcl]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/4_congestion.rpt

@@ -73,6 +73,7 @@ set macro_clock_buffer    BUFx8_ASAP7_75t_R
 set macro_gate_preference 20.0
 set macro_clock_lead      25
 set macro_clock_tolerance 10
+set macro_feed_tolerance  5
 set clock_balance_buffer  BUFx4_ASAP7_75t_R
 set clock_balance_step    15
 set clock_balance_limit   16
