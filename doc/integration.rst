@@ -93,24 +93,24 @@ scan_clk   both pins      10 ns   shift
 
 The chip's tree must treat each clock pin as a sink with the block's
 insertion delay, so that its own registers are clocked with the block's port
-registers. The figures below were read on R006's routed layout with its
-extracted parasitics, in the functional mode. The mean is that of the
-rising-edge registers, macros and clock gates left out, as the sign-off
-computes it, which is the reference of the port budgets in section 4.
+registers. The figures below were read on R007's routed layout with the
+sign-off's extracted parasitics, in the functional mode. The mean is that of
+the rising-edge registers, macros and clock gates left out, read by OpenSTA
+one corner at a time, and is the reference of the port budgets in section 4.
 Minimum and maximum are the Liberty views' clock tree paths at the smallest
 input slew.
 
 =========  ======  =============  ================  ================
 Clock      Corner  Mean (ps)      Minimum (ps)      Maximum (ps)
 =========  ======  =============  ================  ================
-core_clk   SS      344.5          279.9             424.6
-core_clk   FF      192.4          157.2             230.2
-ctl_clk    SS      348.8          315.0             345.2
-ctl_clk    FF      203.6          174.7             190.8
+core_clk   SS      340.9          276.0             353.6
+core_clk   FF      189.4          148.8             193.0
+ctl_clk    SS      339.3          312.2             343.5
+ctl_clk    FF      196.7          173.9             188.9
 =========  ======  =============  ================  ================
 
-At TT the means are 247.6 ps (core_clk) and 257.6 ps (ctl_clk). In shift mode
-the mean arrival of scan_clk at SS is 344.6 ps. The mean is taken midway
+At TT the means are 244.3 ps (core_clk) and 249.6 ps (ctl_clk). In shift mode
+the mean arrival of scan_clk at SS is 345.1 ps. The mean is taken midway
 between the early and late arrival with the 5% derates, so it can lie above
 the Liberty maximum, which has none.
 
@@ -142,7 +142,7 @@ bounded instead by one period of its domain in the functional and BIST modes
 (1,000 ps for core_rst_n, 2,000 ps for ctl_rst_n) and by 5,000 ps in shift
 mode. test_mode is static.
 
-The Liberty views of R006 give the arcs below at the block's pins, in ps,
+The Liberty views of R007 give the arcs below at the block's pins, in ps,
 with an ideal input slew and no load beyond the pin. Setup is the latest arrival
 after the clock edge at the block's clock pin and hold the earliest, and the
 output figures are the clock-to-output times, the block's insertion delay
@@ -151,18 +151,18 @@ included.
 =====================  ===============  ======  ======  ======
 Arc                    Check            SS      TT      FF
 =====================  ===============  ======  ======  ======
-s_axis_tvalid          Setup, latest    876.7   926.6   945.1
-s_axis_tvalid          Hold, earliest   202.4   147.6   115.8
-m_axis_tready          Setup, latest    945.7   971.3   982.1
-m_axis_tready          Hold, earliest   200.7   148.7   116.6
-s_axil_awvalid         Setup, latest    2019.6  2029.1  2030.2
-s_axil_awvalid         Hold, earliest   215.3   162.2   126.8
-s_axis_tready          Output, late     648.9   449.4   335.5
-s_axis_tready          Output, early    559.4   396.4   301.8
-m_axis_tvalid          Output, late     501.5   351.1   265.0
-m_axis_tvalid          Output, early    444.7   318.4   244.8
-s_axil_rdata[0]        Output, late     490.1   344.7   261.1
-s_axil_rdata[0]        Output, early    457.3   326.3   249.3
+s_axis_tvalid          Setup, latest    939.9   960.7   967.0
+s_axis_tvalid          Hold, earliest   235.4   167.9   130.0
+m_axis_tready          Setup, latest    988.3   994.4   996.2
+m_axis_tready          Hold, earliest   229.6   165.9   127.8
+s_axil_awvalid         Setup, latest    2023.7  2029.5  2028.3
+s_axil_awvalid         Hold, earliest   196.7   149.4   120.2
+s_axis_tready          Output, late     637.8   440.9   328.4
+s_axis_tready          Output, early    547.1   386.7   293.3
+m_axis_tvalid          Output, late     506.2   354.0   267.0
+m_axis_tvalid          Output, early    443.4   315.9   242.0
+s_axil_rdata[0]        Output, late     483.3   340.0   257.8
+s_axil_rdata[0]        Output, early    451.0   321.8   245.8
 =====================  ===============  ======  ======  ======
 
 The setup and hold figures hold the block's own 5% derates on cells and
@@ -266,7 +266,7 @@ core_clk and ctl_clk flops on separate chains. The four reset synchronizer
 flops and the 32 spare flops of section 10 are the only flops outside the
 chains. The chains were stitched after the clock tree, leaf clock net by
 leaf net, and where a chain moves to a leaf net that the clock reaches later,
-a lock-up latch (DLLx1, scan_lockup_N, 134 in all) on the launching clock
+a lock-up latch (DLLx1, scan_lockup_N, 132 in all on R007) on the launching clock
 passes the bit on the low phase. A latch adds no shift cycle. Each flop's
 inverted output drives the next scan input, so a bit is inverted once per
 flop, and a bit leaves a chain of length L inverted when L is odd. The

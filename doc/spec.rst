@@ -266,7 +266,7 @@ The largest flop arrays are the beat-vector buffer (about 3,400 flops), the
 candidate queue (about 2,200), the CLASS and ACCEPT maps (1,280), the
 dispatch queue (416) and the match FIFO (256), with widths as estimates.
 
-The placed cells of each unit, measured on the signed-off layout (R006), are
+The placed cells of each unit, measured on the signed-off layout (R007), are
 given below. They replace the plan's budget, which came to 48,000 before the
 first synthesis. Cells that the layout adds carry no unit in their name and
 have lines of their own. Taps, fill, decap and the macros are left out, as in
@@ -276,35 +276,35 @@ size.
 ==========================================  ============
 Unit or cell class                          Placed cells
 ==========================================  ============
-Ingress                                     1,186
+Ingress                                     1,185
 Filter                                      2,193
-Beat-vector buffer                          4,173
-Expander                                    2,935
-Candidate queue                             5,509
-Confirm, 2 lanes                            5,575
-Front, shared logic                         653
+Beat-vector buffer                          4,172
+Expander                                    2,943
+Candidate queue                             5,517
+Confirm, 2 lanes                            5,572
+Front, shared logic                         657
 History                                     147
-Dispatch                                    1,120
+Dispatch                                    1,117
 DFA maps                                    1,385
-DFA contexts, 2                             4,499
+DFA contexts, 2                             4,494
 Match output                                704
 Back, shared logic                          477
-Control and table write                     1,039
+Control and table write                     1,038
 Statistics                                  816
-BIST                                        819
+BIST                                        818
 Reset synchronizers                         8
-Top level                                   617
-Clock tree, macro clock buffers and gates   837
-Hold buffers                                4,141
-Scan outputs, enable tree, lock-up latches  401
+Top level                                   618
+Clock tree, macro clock buffers and gates   849
+Hold buffers                                1,469
+Scan outputs, enable tree, lock-up latches  389
 Port buffers                                258
-Setup, slew and fanout repair               2,819
-Total of the design                         42,311
+Setup, slew and fanout repair               2,829
+Total of the design                         39,655
 Spare cells (16 groups)                     176
 ==========================================  ============
 
 The counts come from ``make figures-units`` (checks/unit_cells.py) on the
-routed DEF. With two DFA contexts the design stays about 5,700 cells under
+routed DEF. With two DFA contexts the design stays about 8,300 cells under
 the 48,000 of the plan, since the tables, not the logic, set its size; the
 reasons for two contexts are in the record of R001.
 
@@ -567,34 +567,37 @@ figures are estimates until the macros have views per corner. The macro clock
 pins are aimed 25 ps ahead of the register mean at SS, so that paths into
 them gain that much hold, and the channels leave room for the remaining
 buffers. A macro whose unit's root gate sits deep in the tree gets a copy of
-that gate beside its clock buffer, fed higher up the main tree.
+that gate beside its clock buffer, fed higher up the main tree. A feed above
+the level of the tree nearest the macro is taken through a tap buffer beside
+that level's driver, and only where the level's other loads are delayed by
+5 ps at most, so that no macro's wire holds registers late.
 
-The worst slack at each group's pins on R006's routed layout is given below,
+The worst slack at each group's pins on R007's routed layout is given below,
 from ``make figures-paths`` with the sign-off's parasitics, in ps. Inputs are
 the paths into the macros and outputs the paths from their read data. The
-clock column is the latest clock arrival at a macro of the group; the
-register mean is 346.3 ps at SS after the tree.
+clock column is the latest clock arrival at a macro of the group, midway
+between early and late; the register mean is 340.9 ps at SS and 189.4 ps at
+FF.
 
 =========  ======  ========  ========  =========  =========  ========
 Group      Corner  In setup  In hold   Out setup  Out hold   Clock
 =========  ======  ========  ========  =========  =========  ========
-Hash       SS      108.3     113.0     236.1      103.5      323.9
-Literal    SS      61.6      155.1     107.7      108.3      334.0
-History    SS      145.5     105.6     273.5      159.6      360.4
-DFA        SS      115.8     135.9     164.2      165.5      326.6
-Hash       FF      515.4     18.6      494.1      143.9      181.8
-Literal    FF      515.0     26.0      391.0      159.0      198.0
-History    FF      482.0     25.9      512.1      147.8      196.3
-DFA        FF      446.1     34.4      446.1      172.3      202.1
+Hash       SS      239.8     78.7      246.0      90.4       322.6
+Literal    SS      253.3     82.9      141.0      117.6      327.2
+History    SS      148.0     113.7     340.9      156.5      336.6
+DFA        SS      147.0     110.7     164.2      193.9      331.5
+Hash       FF      561.8     8.5       507.5      139.3      179.7
+Literal    FF      557.0     11.4      404.0      148.7      186.2
+History    FF      503.0     32.7      546.8      164.2      180.3
+DFA        FF      450.1     22.9      445.4      193.2      185.8
 =========  ======  ========  ========  =========  =========  ========
 
-Hold into the macros binds at FF, where 385 hold buffers carry it (R006),
-most of them on the table-write buses from ctl_clk registers, which the
-ctl_clk tree reaches 30 to 55 ps ahead of the macros at FF. The history
-banks reach the aim only within 10 ps of the register mean: their gate
-copies stopped at the first level that brought them no closer. Setup into
-the literal stores (61.6 ps) is the third worst path of the block. The aim
-is kept.
+Hold into the macros binds at FF, where 65 hold buffers carry it (R007,
+against 385 on R006). Every group's latest macro clock lies ahead of the
+register mean at both corners, and ten of the twelve macros lie within 10 ps
+of the aim after the tree (runs/r007_closure.rst, section 4). The hash
+address inputs are the block's worst hold paths (8.5 ps), since the
+stage-1 hash registers drive them through two cells only. The aim is kept.
 
 10 Test
 =======
