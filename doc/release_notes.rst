@@ -2,7 +2,48 @@
 Jerash-SPF Release Notes
 ==============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 of Jerash-SPF is the layout of commit ceafb96, built from a
+clean checkout by ``make signoff`` and signed off by the whole sign-off run
+under the release bars (run R007 in runs/). The RTL, the outline and the
+hand-off set are those of release 1.0. The figures of the release are in the
+README, the power report and the records of R007. Its open items and
+estimates are listed in the README under Status.
+
+2 Changes since release 1.0
+===========================
+
+The RTL is unchanged. The changes are given below.
+
+===========================  ===================================================
+Area                         Change
+===========================  ===================================================
+Hold repair                  Only ends that miss the hold margin get hold cells.
+                             Before, the repair also padded ends that met it,
+                             and most register-to-register hold cells of R006
+                             sat on paths with 35 ps or more to spare.
+Macro clocks                 A macro's clock is fed from a tree level above the
+                             nearest one through a tap buffer beside the level's
+                             driver, and only where the level's other loads move
+                             by 5 ps at most. Release 1.0 held the registers of
+                             DFA context 0 about 50 ps late. Every macro is now
+                             clocked 10 to 39 ps ahead of the register mean.
+Hold cells                   4,141 on R006, 1,469 on R007: register to
+                             register 3,232 to 1,095, macro inputs 385 to 65,
+                             scan shift 373 to 221 and ports 151 to 88.
+Testbench                    The macro models count reads, writes and enabled
+                             cycles, and the bench checks that no macro is
+                             enabled at idle and that the history banks are
+                             written once per accepted beat. The bench alone
+                             catches 30 of 30 and 20 of 20 mutants.
+Tools hooks                  The layout's repair commands moved into
+                             tools/layout_hooks.tcl.
+Views                        LEF and Liberty renewed from the new layout.
+===========================  ===================================================
+
+3 Release 1.0
 =============
 
 Release 1.0 of Jerash-SPF is the layout of commit 83c2684, built from
@@ -18,7 +59,7 @@ abstract and the Liberty models at SS, TT and FF, of which the LEF and the
 Liberty files are committed under views/) and the notes in the integration
 document.
 
-2 Changes since R005
+4 Changes since R005
 ====================
 
 The RTL is unchanged. The changes are given below.
@@ -56,8 +97,8 @@ Documents                    Power report, integration notes, BIST and counter
                              budget and the macro hold figures.
 ===========================  ===================================================
 
-3 Known limits
-==============
+5 Known limits of release 1.0
+=============================
 
 The open items and estimates of the release are listed in the README under
 Status. The main ones are the register and macro-input hold buffer classes,

@@ -23,26 +23,28 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 search function are in [doc/interface.rst](doc/interface.rst), the reviews are
 in [doc/design_review.rst](doc/design_review.rst), the power report is
 [doc/power.rst](doc/power.rst) and the notes for chip integration are
-[doc/integration.rst](doc/integration.rst). Release 1.0 is described in
+[doc/integration.rst](doc/integration.rst). Releases 1.1 and 1.0 are described in
 [doc/release_notes.rst](doc/release_notes.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Release 1.0. The figures below come from run R006. Commit 8174d54 was built
-from a clean checkout by `make signoff` through GDS, the hand-off views and
-the power figures. The whole sign-off then ran with `--record` on commit
-4c1e069, whose changes since 8174d54 leave every layout input unchanged, and
-gave SIGNOFF PASS with 30 checks passed and all 12 faults of the own checks
-caught; runs/signoff.csv holds its figures. The release run, `make signoff
-SIGNOFF_ARGS=--release` in the same checkout on commit 83c2684, which adds
-that record, gave SIGNOFF PASS under the release bars with 31 checks passed,
-the record among them, and nothing open (runs/r006_release_report.txt). The
-own checks and figures in the table ran on the same routed layout, rebuilt
-in the working checkout with an identical DEF, and the path figures with the
-script fix of commit 4c1a08c. The later commits change documents and that
-figure script only. The power figures are in [doc/power.rst](doc/power.rst)
-and the worst paths in [runs/r006_paths.rst](runs/r006_paths.rst).
+Release 1.1. The figures below come from run R007. Commit 34a13bc was built
+from a clean checkout by make through GDS, the pictures and the hand-off
+views, and its views were committed as 423ce7e. In the same checkout, moved
+to 423ce7e, `make signoff SIGNOFF_ARGS=--record` rebuilt nothing of the
+layout, whose inputs were unchanged by content, made the power figures and
+ran the whole sign-off: SIGNOFF PASS, 30 checks passed and all 12 faults of
+the own checks caught (runs/r007_signoff_report.txt); runs/signoff.csv holds
+its figures. The release run, `make signoff SIGNOFF_ARGS=--release` in the
+same checkout on commit ceafb96, which adds that record, gave SIGNOFF PASS
+under the release bars with 31 checks passed, the record among them, and
+nothing open (runs/r007_release_report.txt). The later commits change
+documents only. The own checks and figures in the table ran in
+the same checkout on the same routed layout, and the power figures are in
+[doc/power.rst](doc/power.rst) and the worst paths in
+[runs/r007_paths.rst](runs/r007_paths.rst). Release 1.0 (commit 83c2684, run
+R006) is described in the release notes.
 
 The RTL is frozen at commit 9452fd1 with this outline, which the locked limits
 hold as a goal (die area at most 31,491 um2). The project's configuration no
@@ -53,35 +55,36 @@ longer repeats that goal.
 | Die | 156.762 | 200.880 | 31,490 |
 | Core | 152.442 | 196.560 | 29,964 |
 
-The worst setup path (func, SS) runs from m_axis_tready through the output
-register's load condition into `u_back.u_match_out.out_record[23]`, +60.5 ps,
-limited by the port's 500 ps budget and a 42-load select buffer
-([runs/r006_paths.rst](runs/r006_paths.rst)).
+The worst setup path (func, SS) runs from the beat-vector buffer's read select
+`u_front.u_vector_buffer.read_select[14]` into the expander's
+`current_rest[30]`, +96.5 ps, limited by a 14-load select inverter and a chain
+of eleven AND and OR stages ([runs/r007_paths.rst](runs/r007_paths.rst)).
+
+R007 took the two largest hold classes to their cause. The hold repair had
+also padded ends that already met its margin, and the macro clock feeds had
+loaded the register tree, which held the 689 registers of DFA context 0 about
+50 ps late. Hold cells fell from 4,141 to 1,469, and every macro is now
+clocked 10 to 39 ps ahead of the register mean
+([runs/r007_closure.rst](runs/r007_closure.rst)).
 
 These items stay open or are estimates:
 
-* Hold buffers fell from 6,185 to 4,141 (scan shift from 3,742 to 373). The
-  register-to-register class rose from 2,031 to 3,232 and the macro-input
-  class from 321 to 385; their cause is skew between gated branches of the
-  tree at FF (the tree is balanced at SS) and, for the macros, the ctl_clk
-  tree ahead of core_clk at FF. Neither was brought down
-  ([runs/r006_closure.rst](runs/r006_closure.rst)).
-* The history banks are clocked within 10 ps of the register mean, not the
-  25 ps ahead that the specification aims at.
-* Two mutants of the sign-off's draw survive the bench: a hash chip enable
-  held high, which no port shows and the own idle-enable check's fault class
-  covers, and a history write repeated with the data the word already holds
-  (tb/README.rst). The counters other than CNT_CANDIDATES are not driven past
-  65,536.
+* Two macros lie 13 to 15 ps after the clock aim of the specification
+  (history bank 2 and DFA 1), where no level of the tree came nearer without
+  delaying the registers on it.
+* The counters other than CNT_CANDIDATES are not driven past 65,536 by the
+  bench. The bench compares history writes with an expected count and checks
+  macro enables at idle, but does not count HASH, LIT and DFA accesses
+  while traffic runs.
 * Timing, power and IR drop rest on the kit's typical-only SRAM views and are
   estimates. No ATPG pattern set or fault coverage is produced; scan is
   checked by shifting a pattern through every chain.
 * DRC: the sign-off's deck reads 68 of the die's 336 windows a run, drawn
-  in favour of windows with more wires. Its own draw and five further seeds
-  read 180 windows, each run with no marker beyond those of a stock block;
-  the other 156 were never read and are not checked. The seeds, the windows
-  read and those left are in
-  [runs/r006_drc_coverage.txt](runs/r006_drc_coverage.txt).
+  in favour of windows with more wires. The sign-off's own draw and five
+  further seeds read 179 windows of R007's layout, each run with no marker
+  beyond those of a stock block; the other 157 were never read and are not
+  checked. The seeds, the windows read and those left are in
+  [runs/r007_drc_coverage.txt](runs/r007_drc_coverage.txt).
 
 ## Targets and results
 
@@ -90,29 +93,29 @@ drop rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +60.5 ps (func, SS) | sign-off slack, R006 |
-| Hold, every mode at SS, TT, FF | >= 0 | +14.0 ps (FF) | sign-off slack, R006 |
-| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R006 |
-| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | 0.99% | sign-off ir, R006 |
-| Idle standard-cell power | <= 15% of full load | 6.8% (1.08 of 15.89 mW) | own figure, R006 layout |
-| Partial-load standard-cell power | <= 40% of full load | 36.6% (5.81 of 15.89 mW) | own figure, R006 layout |
-| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R006 layout |
-| SLVT share of cells | <= 32% | 0.34% | own figure, R006 layout |
-| Flops behind clock gates | >= 95% | 97.9% | own figure, R006 layout |
-| Utilization at the floorplan | 53% | 53.0% (59.0% routed) | own figure, R006 layout |
+| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +96.5 ps (func, SS) | sign-off slack, R007 |
+| Hold, every mode at SS, TT, FF | >= 0 | +8.5 ps (FF) | sign-off slack, R007 |
+| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R007 |
+| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | 0.99% | sign-off ir, R007 |
+| Idle standard-cell power | <= 15% of full load | 7.2% (1.15 of 15.89 mW) | own figure, R007 |
+| Partial-load standard-cell power | <= 40% of full load | 36.8% (5.85 of 15.89 mW) | own figure, R007 |
+| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R007 |
+| SLVT share of cells | <= 32% | 0.36% | own figure, R007 |
+| Flops behind clock gates | >= 95% | 97.9% | own figure, R007 |
+| Utilization at the floorplan | 53% | 53.0% (58.5% routed) | own figure, R007 |
 | Aspect ratio | <= 1.3 | 1.29 | floorplan check |
-| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R006 |
-| Placed cells (plan 48,000) | about 48,000 | 42,487, 176 of them spare cells | sign-off placement, R006 |
-| Hold buffers | by class, at the cause | 4,141 (R005: 6,185); scan 373 (3,742) | own figure, R006 layout |
-| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 18.3 ps | sign-off clocks, R006 |
-| DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs, R006 |
-| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | sign-off mutants, R006 |
-| Coverage | 90% lines and branches | 99.5%, 99.1% | sign-off coverage, R006 |
-| Own checks catch their faults | every check | 12 faults caught | sign-off faults, R006 |
-| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R006 layout |
-| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R006 layout |
-| No unknown control output after reset | pass | pass, 14 outputs | own check, R006 layout |
-| Hand-off views equal the committed ones | LEF, Liberty | pass | sign-off rebuilt, R006 |
+| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R007 |
+| Placed cells (plan 48,000) | about 48,000 | 39,831, 176 of them spare cells | sign-off placement, R007 |
+| Hold buffers | by class, at the cause | 1,469 (R006: 4,141); register 1,095 (3,232), macro 65 (385) | own figure, R007 |
+| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 17.5 ps | sign-off clocks, R007 |
+| DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs, R007 |
+| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, R007 |
+| Coverage | 90% lines and branches | 99.5%, 99.1% | sign-off coverage, R007 |
+| Own checks catch their faults | every check | 12 faults caught | sign-off faults, R007 |
+| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R007 |
+| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R007 |
+| No unknown control output after reset | pass | pass, 14 outputs | own check, R007 |
+| Hand-off views equal the committed ones | LEF, Liberty | pass | sign-off rebuilt, R007 |
 
 ## Building
 
