@@ -133,3 +133,34 @@ needs   = ["build/layout/6_final.def"]
 build   = "cp tests/cases/figures_bad.def build/layout/6_final.def"
 command = "make figures-units"
 says    = "cells of no unit"
+
+# ---------------------------------------------------------------- bench
+[[fault]]
+name  = "counters_carry_candidates_only"
+patch = "tests/cases/counters_carry_candidates_only.patch"
+fails = "bench"
+
+[[fault]]
+name  = "macro_writes_last_row_twice"
+patch = "tests/cases/macro_writes_last_row_twice.patch"
+fails = "bench"
+
+[[fault]]
+name  = "macro_reads_hash_unkept"
+patch = "tests/cases/macro_reads_hash_unkept.patch"
+fails = "bench"
+
+[[fault]]
+name  = "macro_reads_history_on_write"
+patch = "tests/cases/macro_reads_history_on_write.patch"
+fails = "bench"
+
+[[fault]]
+name  = "macro_reads_lit_lane1_always"
+patch = "tests/cases/macro_reads_lit_lane1_always.patch"
+fails = "bench"
+
+[[fault]]
+name  = "macro_reads_model_extra_byte"
+patch = "tests/cases/macro_reads_model_extra_byte.patch"
+fails = "bench"

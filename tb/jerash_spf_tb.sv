@@ -210,8 +210,16 @@ module jerash_spf_tb;
   // ------------------------------------------------------------------------
   //  Macro activity, counted by the macro models
   // ------------------------------------------------------------------------
-  localparam longint BIST_HISTORY_WRITES = 4 * 1280;
-  localparam int     IDLE_CHECK_CYCLES   = 16;
+  localparam int IDLE_CHECK_CYCLES = 16;
+
+  // macro types
+  localparam int MACRO_HASH    = 0;
+  localparam int MACRO_WIDE    = 1;
+  localparam int MACRO_HISTORY = 2;
+
+  // March C- operations per macro of a BIST run
+  localparam longint BIST_STEPS         = 1280;
+  localparam longint BIST_HISTORY_READS = 640;
 
   // ungated core clock for the enable samples
   always @(core_clk) begin
@@ -220,27 +228,124 @@ module jerash_spf_tb;
     fakeregfile_128x64_activity::reference_clock = core_clk;
   end
 
-  // history writes since the last core reset
-  longint history_writes_start = 0;
-  longint history_writes_due = 0;
+  // Counts since the last core reset. The model gives the accesses of the
+  // accepted beats, and commits and BIST starts add their own.
+  longint reads_start [3] = '{0, 0, 0};
+  longint writes_start [3] = '{0, 0, 0};
+  longint reads_due [3] = '{0, 0, 0};
+  longint writes_due [3] = '{0, 0, 0};
+  longint dfa_extra_max = -1;
+  longint dfa_extra_allowed = 0;
 
-  function automatic void restart_history_count();
-    history_writes_start = fakeregfile_128x64_activity::writes;
-    history_writes_due = 0;
+  // cycles with a record held at the output, and a few after
+  localparam int OUTPUT_HOLD_SLACK = 3;
+  localparam int JOB_OVERHEAD      = 8;
+  longint output_held_cycles = 0;
+  longint output_held_end = -1;
+
+  // TBL_SELECT and TBL_COUNT as last written
+  int table_select_written = 0;
+  int table_count_written = 0;
+
+  function automatic void read_access_counts(output longint reads [3], output longint writes [3]);
+    reads[0] = fakeram_256x64_activity::reads;
+    reads[1] = fakeram_256x128_activity::reads;
+    reads[2] = fakeregfile_128x64_activity::reads;
+    writes[0] = fakeram_256x64_activity::writes;
+    writes[1] = fakeram_256x128_activity::writes;
+    writes[2] = fakeregfile_128x64_activity::writes;
   endfunction
 
-  // A drained engine has written every accepted beat once.
-  function automatic void check_history_writes(input string what);
-    longint written;
-    written = fakeregfile_128x64_activity::writes - history_writes_start;
-    if (written != history_writes_due)
-      fail($sformatf("%s: %0d history bank writes since the core reset, expected %0d", what, written,
-                     history_writes_due));
+  function automatic void restart_access_counts();
+    read_access_counts(reads_start, writes_start);
+    reads_due = '{0, 0, 0};
+    writes_due = '{0, 0, 0};
+    output_held_cycles = 0;
   endfunction
 
-  function automatic void count_bist_start(input logic [7:0] address, input logic [31:0] data,
-                                           input logic [1:0] response);
-    if (address == ADDR_BIST_START && data[0] && response == OKAY) history_writes_due += BIST_HISTORY_WRITES;
+  // commits and BIST starts that the engine took
+  function automatic void count_control_write(input logic [7:0] address, input logic [31:0] data,
+                                              input logic [1:0] response);
+    longint rows;
+    if (response != OKAY) return;
+    case (address)
+      ADDR_TBL_SELECT: table_select_written = int'(data[2:0]);
+      ADDR_TBL_COUNT:  table_count_written = int'(data[7:0]);
+      ADDR_TBL_COMMIT: begin
+        rows = table_count_written + 1;
+        case (table_select_written)
+          TABLE_HASH: writes_due[MACRO_HASH] += 4 * rows;
+          TABLE_LIT:  writes_due[MACRO_WIDE] += 2 * rows;
+          TABLE_DFA:  writes_due[MACRO_WIDE] += contexts * rows;
+          default:    ;
+        endcase
+      end
+      ADDR_BIST_START: begin
+        if (data[0]) begin
+          reads_due[MACRO_HASH] += 4 * BIST_STEPS;
+          writes_due[MACRO_HASH] += 4 * BIST_STEPS;
+          reads_due[MACRO_WIDE] += (2 + contexts) * BIST_STEPS;
+          writes_due[MACRO_WIDE] += (2 + contexts) * BIST_STEPS;
+          reads_due[MACRO_HISTORY] += 4 * BIST_HISTORY_READS;
+          writes_due[MACRO_HISTORY] += 4 * BIST_STEPS;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // registers back at 0
+  always @(negedge ctl_rst_n) begin
+    table_select_written = 0;
+    table_count_written = 0;
+  end
+
+  // A drained engine has made every access of its accepted beats.
+  function automatic void check_access_counts(input string what);
+    longint reads [3];
+    longint writes [3];
+    longint expected;
+    longint extra;
+    longint allowed;
+    read_access_counts(reads, writes);
+    foreach (reads[i]) begin
+      reads[i] -= reads_start[i];
+      writes[i] -= writes_start[i];
+      if (writes[i] != writes_due[i])
+        fail($sformatf("%s: %0d %s writes since the core reset, expected %0d", what, writes[i], macro_type(i),
+                       writes_due[i]));
+    end
+
+    // four HASH replicas per beat
+    expected = 4 * longint'(model.beats) + reads_due[MACRO_HASH];
+    if (reads[MACRO_HASH] != expected)
+      fail($sformatf("%s: %0d HASH reads since the core reset for %0d beats, expected %0d", what,
+                     reads[MACRO_HASH], model.beats, expected));
+    if (!model.counts_defined) begin
+      note("LIT, DFA and history reads not checked: a record had an illegal tkeep");
+      return;
+    end
+
+    // one history read per word of each job's replay window
+    expected = longint'(model.history_words) + reads_due[MACRO_HISTORY];
+    if (reads[MACRO_HISTORY] != expected)
+      fail($sformatf("%s: %0d history reads since the core reset for %0d jobs, expected %0d", what,
+                     reads[MACRO_HISTORY], model.confirmed, expected));
+
+    // LIT once per candidate, DFA once per replayed byte, and besides at most
+    // once in each overhead cycle of a job and each cycle a context waits on
+    // the output
+    expected = longint'(model.candidates) + longint'(model.replayed_bytes) + reads_due[MACRO_WIDE];
+    extra = reads[MACRO_WIDE] - expected;
+    allowed = JOB_OVERHEAD * longint'(model.confirmed) + contexts * output_held_cycles;
+    if (extra > dfa_extra_max) begin
+      dfa_extra_max = extra;
+      dfa_extra_allowed = allowed;
+    end
+    if (extra < 0 || extra > allowed)
+      fail($sformatf("%s: %0d LIT and DFA reads since the core reset for %0d candidates, %0d replayed bytes and %0d jobs, expected %0d to %0d",
+                     what, reads[MACRO_WIDE], model.candidates, model.replayed_bytes, model.confirmed, expected,
+                     expected + allowed));
   endfunction
 
   function automatic string macro_type(input int index);
@@ -326,7 +431,7 @@ module jerash_spf_tb;
       end
     end
     accepted_beats++;
-    history_writes_due++;
+    writes_due[MACRO_HISTORY]++;
     accepted_bytes += $countones(beat.keep);
     if (first_accept_cycle < 0) first_accept_cycle = cycle + 1;
     last_accept_cycle = cycle + 1;
@@ -448,6 +553,8 @@ module jerash_spf_tb;
   always @(negedge core_clk) begin
     logic [63:0] record;
     m_axis_tready = checks_on ? next_out_ready() : 1'b0;
+    if (m_axis_tvalid === 1'b1 && !m_axis_tready) output_held_end = cycle + OUTPUT_HOLD_SLACK;
+    if (cycle <= output_held_end) output_held_cycles++;
     if (!core_rst_n) out_pending = 1'b0;
     else if (checks_on) begin
       if (out_pending && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== out_pending_data))
@@ -599,7 +706,7 @@ module jerash_spf_tb;
         if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
           write_response = s_axil_bresp;
           write_done_cycle = ctl_cycle + 1;
-          count_bist_start(write_address, write_data, write_response);
+          count_control_write(write_address, write_data, write_response);
           break;
         end
         held = (s_axil_bvalid === 1'b1);
@@ -722,7 +829,7 @@ module jerash_spf_tb;
     end
     if (status[STATUS_RECORD_OPEN]) fail($sformatf("%s: DRAINED with a record open (STATUS %h)", what, status));
     check_no_missing({what, ", at the first DRAINED"});
-    check_history_writes(what);
+    check_access_counts(what);
     check_idle_macros(IDLE_CHECK_CYCLES, {what, ", after DRAINED"});
   endtask
 
@@ -737,7 +844,7 @@ module jerash_spf_tb;
       s_axil_bready = 1'b1;
       if (s_axil_bvalid === 1'b1) begin
         response = s_axil_bresp;
-        count_bist_start(address, s_axil_wdata, response);
+        count_control_write(address, s_axil_wdata, response);
         break;
       end
       step++;
@@ -893,7 +1000,7 @@ module jerash_spf_tb;
     core_rst_n = 1'b1;
     model.core_reset_released();
     records_received = 0;
-    restart_history_count();
+    restart_access_counts();
   endtask
 
   // ------------------------------------------------------------------------
@@ -2309,26 +2416,42 @@ module jerash_spf_tb;
   endtask
 
   // ---------------------------------------------------------------- counters
-  // Every byte a candidate of bucket 0 and none confirmed, until
-  // CNT_CANDIDATES has carried into bit 16.
+  // One candidate per beat, in lane 3, confirmed as a 1-byte literal with
+  // replay 0 and accepted by the sink DFA, until all four counters have
+  // carried into bit 16.
+  localparam longint COUNTER_GOAL = 64'h1_0000 + 64;
+
   task automatic run_counters();
     jspf_literal_builder builder;
-    beat_t  beat;
-    int     record;
+    beat_t       beat;
+    logic [7:0]  target;
+    logic [7:0]  value;
+    logic [7:0]  lanes [3];
+    logic [7:0]  folded;
+    int          record;
+    longint      start_cycle;
 
     builder = new(64'(seed) + 64'd1801);
     builder.tables.clear();
     builder.set_sink_dfa();
-    for (int h = 0; h < 256; h++) builder.tables.hash_rows[h] = {56'hFF_FFFF_FFFF_FFFF, 8'h00};
+    target = 8'(builder.random.next());
+    value = 8'(builder.random.next());
+    for (int h = 0; h < 256; h++) builder.tables.hash_rows[h] = {56'hFF_FFFF_FFFF_FFFF, (h == target) ? 8'h00 : 8'h01};
+    for (int c = 0; c < 32; c++) builder.tables.lit_rows[c] = lit_row({56'h0, value}, 1, 16'h3000 + c, SINK_STATE, 0);
     set_ctrl(1'b0, 1'b1);
     wait_drained(20000, "counters start");
     load_tables(builder.tables);
     set_ctrl(1'b1, 1'b1);
+    start_cycle = cycle;
     record = 0;
-    while (model.candidates < 64'h1_0000 + 64) begin
+    while (model.beats < COUNTER_GOAL || model.confirmed < COUNTER_GOAL || model.records_expected < COUNTER_GOAL) begin
       if (beat_queue.size() < 64) begin
         for (int i = 0; i < 256; i++) begin
-          beat.data = builder.random.next();
+          // lane 0 chosen so that the hash of lane 3 is the target row
+          foreach (lanes[j]) lanes[j] = 8'(builder.random.next());
+          folded = target ^ value ^ rotl8(lanes[2], 1) ^ rotl8(lanes[1], 3);
+          lanes[0] = rotl8(folded, 3);
+          beat.data = {value, lanes[2], lanes[1], lanes[0]};
           beat.keep = 4'b1111;
           beat.last = (i == 255);
           beat.user = 16'hF800 + 16'(record);
@@ -2342,7 +2465,8 @@ module jerash_spf_tb;
       if (cycle > watchdog_limit - 1000) fail("counter traffic did not finish");
     end
     while (beat_queue.size() != 0 || driver_holding) core_steps(1);
-    note($sformatf("counters: %0d beats, %0d candidates", model.beats, model.candidates));
+    note($sformatf("counters: %0d beats, %0d candidates, %0d confirmed, %0d records in %0d cycles", model.beats,
+                   model.candidates, model.confirmed, model.records_expected, cycle - start_cycle));
     drain_and_check("counters");
   endtask
 
@@ -2573,7 +2697,7 @@ module jerash_spf_tb;
     core_steps(12);
     core_rst_n = 1'b1;
     ctl_rst_n = 1'b1;
-    restart_history_count();
+    restart_access_counts();
     checks_on = 1'b1;
     read_check(ADDR_ID, '1, ID_VALUE, "ID");
     read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL after reset");
@@ -2596,6 +2720,8 @@ module jerash_spf_tb;
     check_counts_seen();
     if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
+      note($sformatf("LIT and DFA reads beyond the minimum: at most %0d, with %0d allowed", dfa_extra_max,
+                     dfa_extra_allowed));
       $display("%s: %0d beats, %0d match records, %0d commits", test_name, accepted_beats, records_received, commits_done);
       $display("BENCH PASS");
     end

@@ -155,6 +155,7 @@ package jspf_model_pkg;
     int          offset;
     bit          record_open;
     logic [15:0] record_tag;
+    longint      record_base;
 
     // expected multiset
     int unsigned expected [logic [63:0]];
@@ -167,6 +168,8 @@ package jspf_model_pkg;
     longint unsigned candidates;
     longint unsigned confirmed;
     longint unsigned records_expected;
+    longint unsigned replayed_bytes;
+    longint unsigned history_words;
     bit              counts_defined;
     bit              losing;
     string           protocol_error;
@@ -184,6 +187,8 @@ package jspf_model_pkg;
       candidates = 0;
       confirmed = 0;
       records_expected = 0;
+      replayed_bytes = 0;
+      history_words = 0;
       counts_defined = 1;
     endfunction
 
@@ -191,6 +196,7 @@ package jspf_model_pkg;
       offset = 0;
       record_open = 0;
       record_tag = '0;
+      record_base = 0;
       foreach (ring[i]) ring[i] = 8'h00;
       foreach (mask_ring[i]) mask_ring[i] = '0;
     endfunction
@@ -217,6 +223,10 @@ package jspf_model_pkg;
       for (int position = replay_start; position <= end_offset; position++) begin
         state = tables.next_state(state, tables.class_of(byte_at(position)));
       end
+
+      // history words by global position, 8 bytes a word
+      replayed_bytes += end_offset - replay_start + 1;
+      history_words += ((record_base + end_offset) >> 3) - ((record_base + replay_start) >> 3) + 1;
       if (tables.accepting(state) && !ignored_tag.exists(tag)) begin
         rule = lit_rule(entry);
         record = {tag, rule[15:0], end_offset[31:0]};
@@ -284,6 +294,7 @@ package jspf_model_pkg;
         close_record();
         record_open = 1;
         record_tag = user;
+        record_base = 4 * (longint'(beats) - 1);
       end
       if (user != record_tag && protocol_error == "")
         protocol_error = $sformatf("tuser changed inside a record (%h to %h)", record_tag, user);
