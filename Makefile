@@ -65,6 +65,7 @@ include tools/views.mk
 endif
 
 include checks/checks.mk
+include checks/atpg.mk
 include checks/root_gate.mk
 include flow/pictures.mk
 -include checks/figures.mk

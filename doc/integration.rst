@@ -287,10 +287,67 @@ not join, since a scan bit shifted into a first stage would be a crossing
 that the synchronizer cannot guard. A load takes 766 shift cycles (7.66 us
 at 10 ns). During shift every clock gate passes the clock on its test enable
 and the macros are held disabled. A pattern is shifted through every chain
-of the routed netlist by ``make check-scan-final``. No ATPG pattern set and
-no fault coverage are produced for the block.
+of the routed netlist by ``make check-scan-final``.
 
-9.2 Memory BIST
+9.2 Stuck-at patterns
+---------------------
+
+A stuck-at pattern set for the routed netlist is made by ``make atpg``. Each
+pattern is loaded through the chains in shift mode and captured by one pulse
+of core_clk and ctl_clk together, with scan_en low, test_mode high and both
+resets inactive, and it is unloaded while the next pattern is loaded. The
+macros' read data is taken as unknown, so the patterns neither write nor
+read the macros, which the memory BIST covers. The faults are stuck-at 0 and
+1 on every signal pin of the kit cells, without the macro pins and the
+block's ports. The classes and coverage below are from run R008 on the
+routed netlist of R007, in faults before and after equivalence collapsing.
+
+=========================================================  =======  =========
+Class                                                      Faults   Collapsed
+=========================================================  =======  =========
+Detected by the capture patterns                           216,911  124,865
+Detected by the chain flush (scan path and scan clocks)     88,676   87,084
+Scan enable at its capture value, detected by implication   14,288   13,752
+Undetectable: tied in test mode, redundant, blocked,        25,730   25,121
+unused
+No test with macro read data unknown, or seen only at       21,161   12,062
+macros or unscanned flops
+Not detected (clock pins off the chains, search aborted)     4,058    2,707
+Total                                                      370,824  265,591
+=========================================================  =======  =========
+
+The coverage figures are given below. Test coverage leaves the undetectable
+faults out, and the capture figure leaves out, besides, the faults detected
+by the flush and by implication, which no capture pattern simulates.
+
+=================================  ===========  =========
+Coverage                           Faults       Collapsed
+=================================  ===========  =========
+Fault coverage                     86.26%       84.98%
+Test coverage                      92.69%       93.86%
+Capture test coverage              89.58%       89.42%
+=================================  ===========  =========
+
+The set holds 2,948 patterns after compaction, from 8,192 random patterns
+and a search on the faults left, or about 2.26 million shift cycles
+(22.6 ms at 10 ns). Patterns are written to build/atpg/patterns.txt, in the
+project's own text format, with load and unload values by chain position
+and X on every unload bit that is not to be compared. No STIL or WGL file is
+written. ``make atpg-validate`` simulates 8 patterns spread over the set on
+the routed netlist with the kit's cell models and compares every known
+unload bit, and ``make atpg-inject`` forces 8 detected faults on their nets
+during the capture of their detecting pattern, each of which must change the
+unload. All 2,948 patterns were also simulated once in the same way, with
+every known bit as expected.
+
+The figures rest on a capture model without timing, so they say nothing of
+transition faults. The chain flush covers the scan path, and the scan-enable
+faults are credited by implication rather than simulated. The 1,024 macro
+read-data bits, the 132 lock-up latch outputs and the four reset
+synchronizer outputs are unknown in capture, and stuck-at 0 on the test
+enables of the 839 clock gates has no capture test.
+
+9.3 Memory BIST
 ---------------
 
 The memory BIST tests all 12 macros at once with a March C- sequence and is

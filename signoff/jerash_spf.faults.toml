@@ -52,6 +52,20 @@ with open(netlist_path, "w") as handle:
 EOF
 '''
 
+# ---------------------------------------------------------------- ATPG
+# One expected unload bit of the pattern check inverted, written over the
+# bench once the pattern set is made
+[[fault]]
+name    = "atpg_flipped_bit"
+needs   = ["build/layout/6_final.v", "build/layout/scan_chains_cts.txt"]
+command = "make atpg-validate"
+says    = "CHECK FAIL: pattern 0 chain 5 position"
+build   = '''
+make build/atpg/validate/atpg_bench_tb.sv
+python3 checks/atpg/atpg_bench.py build/layout/6_final.v build/layout/scan_chains_cts.txt jerash_spf \
+  build/atpg/patterns.txt 8 build/atpg/validate/atpg_bench_tb.sv --flip tests/cases/atpg_flipped_bit.txt
+'''
+
 # ---------------------------------------------------------------- floorplan
 # H0 turned from MY to R0, pins away from the channel. The odb is held old
 # so that make does not run the layout again in the copy.
