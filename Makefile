@@ -102,10 +102,14 @@ signoff: final gds picture clock-picture views
 	exit $$status
 
 # ---------------------------------------------------------------- DRC coverage
-# The sign-off's DRC reads a fifth of the die's windows, drawn by its seed.
-# Further seeds read others; the coverage counts every window read so far,
-# the sign-off run's own included.
-DRC_SEEDS ?= 1 2 3 4
+# The sign-off's DRC reads a fifth of the die's windows, drawn by its seed
+# and weighted by wire count, so windows over the macros are rarely drawn.
+# Seeds 1 to 5 are the first draws. The others were chosen from the
+# sign-off's draw rule for R007's layout, so that with them every window of
+# that layout is read, and another layout needs its own. The coverage
+# counts every window read so far, the sign-off run's own included.
+DRC_SEEDS ?= 1 2 3 4 5 18858 45679 25876 54560 69512 78585 132842 9232 13650 70489 \
+             31005 147604 6022 15637 39223 1147 9950 65419 128753 13778 67171 166 710 68
 DRC_RUNS  := $(BUILD)/signoff/$(TOP)/drc $(foreach seed,$(DRC_SEEDS),$(BUILD)/drc/seed_$(seed)/drc)
 
 drc-seeds:

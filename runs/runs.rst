@@ -20,6 +20,7 @@ R004  whole sign-off, PASS       77f63f9      +49.8     0         +8.3     0    
 R005  whole sign-off, PASS       9452fd1      +83.1     0         +10.8    0         0     44,641       8,235
 R006  whole sign-off, PASS       4c1e069      +60.5     0         +14.0    0         0     42,487       8,121
 R007  whole sign-off, PASS       423ce7e      +96.5     0         +8.5     0         0     39,831       7,971
+R008  whole sign-off, PASS       a97eb46      +96.5     0         +8.5     0         0     39,831       7,971
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -38,3 +39,5 @@ Each run that decided something has a short record.
 * :doc:`r007_closure` takes the register and macro hold classes and the macro
   clock aim to their cause, and is release 1.1; its worst paths are in
   :doc:`r007_paths`.
+* :doc:`r008_tests` signs off R007's layout again with the macro access
+  checks of the bench, the stuck-at pattern set and DRC on every window.

@@ -29,22 +29,23 @@ in [doc/design_review.rst](doc/design_review.rst), the power report is
 
 ## Status
 
-Release 1.1. The figures below come from run R007. Commit 34a13bc was built
-from a clean checkout by make through GDS, the pictures and the hand-off
-views, and its views were committed as 423ce7e. In the same checkout, moved
-to 423ce7e, `make signoff SIGNOFF_ARGS=--record` rebuilt nothing of the
-layout, whose inputs were unchanged by content, made the power figures and
-ran the whole sign-off: SIGNOFF PASS, 30 checks passed and all 12 faults of
-the own checks caught (runs/r007_signoff_report.txt); runs/signoff.csv holds
-its figures. The release run, `make signoff SIGNOFF_ARGS=--release` in the
-same checkout on commit ceafb96, which adds that record, gave SIGNOFF PASS
-under the release bars with 31 checks passed, the record among them, and
-nothing open (runs/r007_release_report.txt). The later commits change
-documents only. The own checks and figures in the table ran in
-the same checkout on the same routed layout, and the power figures are in
-[doc/power.rst](doc/power.rst) and the worst paths in
-[runs/r007_paths.rst](runs/r007_paths.rst). Release 1.0 (commit 83c2684, run
-R006) is described in the release notes.
+The figures below come from run R008, a whole sign-off of the layout of
+release 1.1 with the new bench checks and the stuck-at patterns. Release 1.1
+is commit ceafb96 (run R007); its layout was built from a clean checkout of
+commit 34a13bc by make through GDS, the pictures and the hand-off views. For
+R008 that build folder was copied to a new checkout of commit 9ceff37, where
+make remade the stages up to placement, with a placed database equal byte
+for byte to R007's, and nothing later. In that checkout, moved to commit
+a97eb46, `make signoff SIGNOFF_ARGS=--record` made the power figures, ran the
+whole sign-off and then the own checks and figures: SIGNOFF PASS, 30 checks
+passed and all 19 faults of the configuration caught
+(runs/r008_signoff_report.txt). The figures it wrote to runs/signoff.csv
+equal R007's. No release run has been made on R008's commits, so release 1.1
+stays the latest release. The later commits change documents, the record and
+the list of DRC seeds. The power figures are in [doc/power.rst](doc/power.rst),
+the worst paths in [runs/r007_paths.rst](runs/r007_paths.rst), and the record
+of R008 in [runs/r008_tests.rst](runs/r008_tests.rst). Release 1.0 (commit
+83c2684, run R006) is described in the release notes.
 
 The RTL is frozen at commit 9452fd1 with this outline, which the locked limits
 hold as a goal (die area at most 31,491 um2). The project's configuration no
@@ -72,19 +73,25 @@ These items stay open or are estimates:
 * Two macros lie 13 to 15 ps after the clock aim of the specification
   (history bank 2 and DFA 1), where no level of the tree came nearer without
   delaying the registers on it.
-* The counters other than CNT_CANDIDATES are not driven past 65,536 by the
-  bench. The bench compares history writes with an expected count and checks
-  macro enables at idle, but does not count HASH, LIT and DFA accesses
-  while traffic runs.
+* The bench counts macro accesses as totals at each drain, so an access in
+  the wrong cycle but in the right number is not found. LIT and DFA reads
+  share a macro type and are held only to a range, which allows up to 8
+  extra reads a job. The counters are driven past 65,536 but no higher bit.
 * Timing, power and IR drop rest on the kit's typical-only SRAM views and are
-  estimates. No ATPG pattern set or fault coverage is produced; scan is
-  checked by shifting a pattern through every chain.
-* DRC: the sign-off's deck reads 68 of the die's 336 windows a run, drawn
-  in favour of windows with more wires. The sign-off's own draw and five
-  further seeds read 179 windows of R007's layout, each run with no marker
-  beyond those of a stock block; the other 157 were never read and are not
-  checked. The seeds, the windows read and those left are in
-  [runs/r007_drc_coverage.txt](runs/r007_drc_coverage.txt).
+  estimates.
+* The stuck-at pattern set treats the macros' read data, the lock-up latches
+  and the reset synchronizers as unknown, credits 102,964 faults to the chain
+  flush and the scan-enable implication without simulating them, and covers
+  no transition faults. Its patterns are in the project's own text format,
+  not STIL.
+* The sign-off's rtl check rests 174 of its 41,636 compare points (the
+  beat-vector buffer's entry bit counts) on 20,000 random cycles and says
+  that this is not a full proof.
+* DRC: the sign-off's deck reads 68 of the die's 336 windows a run. With the
+  release run's draw and 29 seeds, every window of the layout has been read,
+  each run with no marker beyond those of a stock block
+  ([runs/r008_drc_coverage.txt](runs/r008_drc_coverage.txt)). The seeds were
+  chosen for this layout and will not cover another.
 
 ## Targets and results
 
@@ -93,29 +100,30 @@ drop rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +96.5 ps (func, SS) | sign-off slack, R007 |
-| Hold, every mode at SS, TT, FF | >= 0 | +8.5 ps (FF) | sign-off slack, R007 |
-| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R007 |
-| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | 0.99% | sign-off ir, R007 |
-| Idle standard-cell power | <= 15% of full load | 7.2% (1.15 of 15.89 mW) | own figure, R007 |
-| Partial-load standard-cell power | <= 40% of full load | 36.8% (5.85 of 15.89 mW) | own figure, R007 |
-| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R007 |
-| SLVT share of cells | <= 32% | 0.36% | own figure, R007 |
-| Flops behind clock gates | >= 95% | 97.9% | own figure, R007 |
-| Utilization at the floorplan | 53% | 53.0% (58.5% routed) | own figure, R007 |
+| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +96.5 ps (func, SS) | sign-off slack, R008 |
+| Hold, every mode at SS, TT, FF | >= 0 | +8.5 ps (FF) | sign-off slack, R008 |
+| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R008 |
+| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | 0.99% | sign-off ir, R008 |
+| Idle standard-cell power | <= 15% of full load | 7.2% (1.15 of 15.89 mW) | own figure, R008 |
+| Partial-load standard-cell power | <= 40% of full load | 36.8% (5.85 of 15.89 mW) | own figure, R008 |
+| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R008 |
+| SLVT share of cells | <= 32% | 0.36% | own figure, R008 |
+| Flops behind clock gates | >= 95% | 97.9% | own figure, R008 |
+| Utilization at the floorplan | 53% | 53.0% (58.5% routed) | own figure, R008 |
 | Aspect ratio | <= 1.3 | 1.29 | floorplan check |
-| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R007 |
-| Placed cells (plan 48,000) | about 48,000 | 39,831, 176 of them spare cells | sign-off placement, R007 |
-| Hold buffers | by class, at the cause | 1,469 (R006: 4,141); register 1,095 (3,232), macro 65 (385) | own figure, R007 |
-| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 17.5 ps | sign-off clocks, R007 |
-| DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs, R007 |
-| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, R007 |
-| Coverage | 90% lines and branches | 99.5%, 99.1% | sign-off coverage, R007 |
-| Own checks catch their faults | every check | 12 faults caught | sign-off faults, R007 |
-| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R007 |
-| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R007 |
-| No unknown control output after reset | pass | pass, 14 outputs | own check, R007 |
-| Hand-off views equal the committed ones | LEF, Liberty | pass | sign-off rebuilt, R007 |
+| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R008 |
+| Placed cells (plan 48,000) | about 48,000 | 39,831, 176 of them spare cells | sign-off placement, R008 |
+| Hold buffers | by class, at the cause | 1,469 (R006: 4,141); register 1,095 (3,232), macro 65 (385) | own figure, R008 |
+| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 17.5 ps | sign-off clocks, R008 |
+| DRC and LVS | no marker beyond a stock block's | pass; DRC on all 336 windows over 30 draws | sign-off drc, lvs, R008; DRC seeds on R007's GDS |
+| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, R008 |
+| Coverage | 90% lines and branches | 99.5%, 99.1% | sign-off coverage, R008 |
+| Own checks and bench catch their faults | every check | 19 faults caught | sign-off faults, R008 |
+| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R008 |
+| Stuck-at patterns, simulated on the routed netlist | none set | 2,948 patterns, test coverage 92.69% (89.58% from capture alone), 8 patterns and 8 forced faults simulated | own check, R008 |
+| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R008 |
+| No unknown control output after reset | pass | pass, 14 outputs | own check, R008 |
+| Hand-off views equal the committed ones | LEF, Liberty | pass | sign-off rebuilt, R008 |
 
 ## Building
 
