@@ -2,7 +2,42 @@
 Jerash-SPF Release Notes
 ==============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of Jerash-SPF is commit 58a27b9, signed off by the whole
+sign-off run under the release bars in a checkout whose layout was built by
+make from a clean checkout (run R008 in runs/). The RTL, the outline, the
+layout and the hand-off views are those of release 1.1, file for file. The
+figures of the release are in the README, the power report and the records
+of R007 and R008. Its open items and estimates are listed in the README
+under Status.
+
+2 Changes since release 1.1
+===========================
+
+The RTL and the layout are unchanged. The changes are given below.
+
+===========================  ===================================================
+Area                         Change
+===========================  ===================================================
+Testbench                    At every drain the bench compares the reads and
+                             writes of each macro type with those owed by the
+                             accepted beats, committed rows and BIST starts,
+                             exactly for HASH, history and all writes, within a
+                             range for LIT and DFA reads. The filters run takes
+                             all four counters past 65,536.
+Faults                       Six bench patches and a flipped ATPG bit are
+                             faults of the sign-off configuration, 19 in all.
+Stuck-at patterns            ``make atpg`` makes 2,948 patterns for the routed
+                             netlist, test coverage 92.69%, and simulates 8 of
+                             them and 8 forced faults on the routed netlist.
+DRC coverage                 The sign-off's own draw and 29 further seeds, 24
+                             of them chosen for this layout, have read all 336
+                             windows.
+===========================  ===================================================
+
+3 Release 1.1
 =============
 
 Release 1.1 of Jerash-SPF is the layout of commit ceafb96, built from a
@@ -12,7 +47,7 @@ hand-off set are those of release 1.0. The figures of the release are in the
 README, the power report and the records of R007. Its open items and
 estimates are listed in the README under Status.
 
-2 Changes since release 1.0
+4 Changes since release 1.0
 ===========================
 
 The RTL is unchanged. The changes are given below.
@@ -43,7 +78,7 @@ Tools hooks                  The layout's repair commands moved into
 Views                        LEF and Liberty renewed from the new layout.
 ===========================  ===================================================
 
-3 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of Jerash-SPF is the layout of commit 83c2684, built from
@@ -59,7 +94,7 @@ abstract and the Liberty models at SS, TT and FF, of which the LEF and the
 Liberty files are committed under views/) and the notes in the integration
 document.
 
-4 Changes since R005
+6 Changes since R005
 ====================
 
 The RTL is unchanged. The changes are given below.
@@ -97,7 +132,7 @@ Documents                    Power report, integration notes, BIST and counter
                              budget and the macro hold figures.
 ===========================  ===================================================
 
-5 Known limits of release 1.0
+7 Known limits of release 1.0
 =============================
 
 The open items and estimates of the release are listed in the README under

@@ -18,7 +18,10 @@ views are R007's files. The checkout then moved to a97eb46 and
 new bench, ran the whole sign-off and then the own checks and figures. The
 sign-off gave SIGNOFF PASS with 30 checks passed and 19 of 19 faults caught
 (r008_signoff_report.txt). The figures it wrote to runs/signoff.csv equal
-R007's in every column.
+R007's in every column. The record was committed as 58a27b9, and
+``make signoff SIGNOFF_ARGS=--release`` in the same checkout on that commit
+gave SIGNOFF PASS under the release bars, 31 checks passed with the record
+among them and nothing open (r008_release_report.txt). This is release 1.2.
 
 2 Bench
 =======

@@ -40,4 +40,5 @@ Each run that decided something has a short record.
   clock aim to their cause, and is release 1.1; its worst paths are in
   :doc:`r007_paths`.
 * :doc:`r008_tests` signs off R007's layout again with the macro access
-  checks of the bench, the stuck-at pattern set and DRC on every window.
+  checks of the bench, the stuck-at pattern set and DRC on every window, and
+  is release 1.2.

@@ -23,15 +23,14 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 search function are in [doc/interface.rst](doc/interface.rst), the reviews are
 in [doc/design_review.rst](doc/design_review.rst), the power report is
 [doc/power.rst](doc/power.rst) and the notes for chip integration are
-[doc/integration.rst](doc/integration.rst). Releases 1.1 and 1.0 are described in
+[doc/integration.rst](doc/integration.rst). Releases 1.2, 1.1 and 1.0 are described in
 [doc/release_notes.rst](doc/release_notes.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-The figures below come from run R008, a whole sign-off of the layout of
-release 1.1 with the new bench checks and the stuck-at patterns. Release 1.1
-is commit ceafb96 (run R007); its layout was built from a clean checkout of
+Release 1.2, commit 58a27b9, signed off in run R008. The layout is that of
+release 1.1 (commit ceafb96, run R007), built from a clean checkout of
 commit 34a13bc by make through GDS, the pictures and the hand-off views. For
 R008 that build folder was copied to a new checkout of commit 9ceff37, where
 make remade the stages up to placement, with a placed database equal byte
@@ -40,12 +39,15 @@ a97eb46, `make signoff SIGNOFF_ARGS=--record` made the power figures, ran the
 whole sign-off and then the own checks and figures: SIGNOFF PASS, 30 checks
 passed and all 19 faults of the configuration caught
 (runs/r008_signoff_report.txt). The figures it wrote to runs/signoff.csv
-equal R007's. No release run has been made on R008's commits, so release 1.1
-stays the latest release. The later commits change documents, the record and
-the list of DRC seeds. The power figures are in [doc/power.rst](doc/power.rst),
-the worst paths in [runs/r007_paths.rst](runs/r007_paths.rst), and the record
-of R008 in [runs/r008_tests.rst](runs/r008_tests.rst). Release 1.0 (commit
-83c2684, run R006) is described in the release notes.
+equal R007's. The release run, `make signoff SIGNOFF_ARGS=--release` in the
+same checkout on commit 58a27b9, which adds the record, gave SIGNOFF PASS
+under the release bars with 31 checks passed, the record among them, and
+nothing open (runs/r008_release_report.txt). The later commits change
+documents only. The power figures are in [doc/power.rst](doc/power.rst), the
+worst paths in [runs/r007_paths.rst](runs/r007_paths.rst) (unchanged in
+R008), and the record of R008 in [runs/r008_tests.rst](runs/r008_tests.rst).
+Releases 1.1 and 1.0 (commit 83c2684, run R006) are described in the release
+notes.
 
 The RTL is frozen at commit 9452fd1 with this outline, which the locked limits
 hold as a goal (die area at most 31,491 um2). The project's configuration no
@@ -88,10 +90,10 @@ These items stay open or are estimates:
   beat-vector buffer's entry bit counts) on 20,000 random cycles and says
   that this is not a full proof.
 * DRC: the sign-off's deck reads 68 of the die's 336 windows a run. With the
-  release run's draw and 29 seeds, every window of the layout has been read,
-  each run with no marker beyond those of a stock block
-  ([runs/r008_drc_coverage.txt](runs/r008_drc_coverage.txt)). The seeds were
-  chosen for this layout and will not cover another.
+  R007 release run's draw and 29 seeds, every window of the layout has been
+  read, each run with no marker beyond those of a stock block
+  ([runs/r008_drc_coverage.txt](runs/r008_drc_coverage.txt)). 24 of the
+  seeds were chosen for this layout and will not cover another.
 
 ## Targets and results
 
@@ -130,8 +132,8 @@ drop rest on the typical-only SRAM views, so they are estimates.
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout,
-Verilator and the ASAP7 platform of the installed flow scripts
-(`$FLOW_HOME/platforms/asap7`). `build/` may be a link to a cache folder;
+Verilator, a C++17 compiler (g++) for the stuck-at patterns and the ASAP7
+platform of the installed flow scripts (`$FLOW_HOME/platforms/asap7`). `build/` may be a link to a cache folder;
 a stage is redone when the content of its inputs changes.
 
 | Command | What it does |
