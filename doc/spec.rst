@@ -193,7 +193,10 @@ into a 4-word buffer and looks up each byte's class a cycle before the
 transition. The transition loop is the DFA macro's read data, a 16-way select
 of the 8-bit next state by the registered class, and the macro's address
 pins. A state register copies the address on every active cycle, and the
-address mux holds it when the context must pause. After the last byte the
+address mux holds it when the context must pause. The macro is read with the
+held address in every cycle of a job's overhead and of a pause, since its
+read data is defined only after an enabled cycle, so a job reads the DFA
+table once per replayed byte and up to 8 times more, besides its pauses. After the last byte the
 accept flag is read, and an accepting job sends its record to the match FIFO.
 
 A job replays at most 72 bytes, since e - r + 1 <= E.len + 64. It takes one
