@@ -196,8 +196,9 @@ pins. A state register copies the address on every active cycle, and the
 address mux holds it when the context must pause. The macro is read with the
 held address in every cycle of a job's overhead and of a pause, since its
 read data is defined only after an enabled cycle, so a job reads the DFA
-table once per replayed byte and up to 8 times more, besides its pauses. After the last byte the
-accept flag is read, and an accepting job sends its record to the match FIFO.
+table once per replayed byte, at most 8 more times in its overhead, and once
+in each cycle of a pause. After the last byte the accept flag is read, and an
+accepting job sends its record to the match FIFO.
 
 A job replays at most 72 bytes, since e - r + 1 <= E.len + 64. It takes one
 cycle per byte plus a fixed overhead O for taking the job, the first history
