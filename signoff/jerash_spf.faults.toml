@@ -178,3 +178,13 @@ fails = "bench"
 name  = "macro_reads_model_extra_byte"
 patch = "tests/cases/macro_reads_model_extra_byte.patch"
 fails = "bench"
+
+[[fault]]
+name  = "macro_reads_lit_lane1_rare"
+patch = "tests/cases/macro_reads_lit_lane1_rare.patch"
+fails = "bench"
+
+[[fault]]
+name  = "macro_role_unnamed"
+patch = "tests/cases/macro_role_unnamed.patch"
+fails = "bench"

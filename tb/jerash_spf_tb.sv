@@ -212,10 +212,12 @@ module jerash_spf_tb;
   // ------------------------------------------------------------------------
   localparam int IDLE_CHECK_CYCLES = 16;
 
-  // macro types
+  // macro tables: HASH, the history banks and the two roles of the
+  // fakeram_256x128 type
   localparam int MACRO_HASH    = 0;
-  localparam int MACRO_WIDE    = 1;
+  localparam int MACRO_LIT     = 1;
   localparam int MACRO_HISTORY = 2;
+  localparam int MACRO_DFA     = 3;
 
   // March C- operations per macro of a BIST run
   localparam longint BIST_STEPS         = 1280;
@@ -230,10 +232,10 @@ module jerash_spf_tb;
 
   // Counts since the last core reset. The model gives the accesses of the
   // accepted beats, and commits and BIST starts add their own.
-  longint reads_start [3] = '{0, 0, 0};
-  longint writes_start [3] = '{0, 0, 0};
-  longint reads_due [3] = '{0, 0, 0};
-  longint writes_due [3] = '{0, 0, 0};
+  longint reads_start [4] = '{0, 0, 0, 0};
+  longint writes_start [4] = '{0, 0, 0, 0};
+  longint reads_due [4] = '{0, 0, 0, 0};
+  longint writes_due [4] = '{0, 0, 0, 0};
   longint dfa_extra_max = -1;
   longint dfa_extra_allowed = 0;
 
@@ -247,19 +249,21 @@ module jerash_spf_tb;
   int table_select_written = 0;
   int table_count_written = 0;
 
-  function automatic void read_access_counts(output longint reads [3], output longint writes [3]);
-    reads[0] = fakeram_256x64_activity::reads;
-    reads[1] = fakeram_256x128_activity::reads;
-    reads[2] = fakeregfile_128x64_activity::reads;
-    writes[0] = fakeram_256x64_activity::writes;
-    writes[1] = fakeram_256x128_activity::writes;
-    writes[2] = fakeregfile_128x64_activity::writes;
+  function automatic void read_access_counts(output longint reads [4], output longint writes [4]);
+    reads[MACRO_HASH] = fakeram_256x64_activity::reads;
+    reads[MACRO_LIT] = fakeram_256x128_activity::lit_reads;
+    reads[MACRO_HISTORY] = fakeregfile_128x64_activity::reads;
+    reads[MACRO_DFA] = fakeram_256x128_activity::dfa_reads;
+    writes[MACRO_HASH] = fakeram_256x64_activity::writes;
+    writes[MACRO_LIT] = fakeram_256x128_activity::lit_writes;
+    writes[MACRO_HISTORY] = fakeregfile_128x64_activity::writes;
+    writes[MACRO_DFA] = fakeram_256x128_activity::dfa_writes;
   endfunction
 
   function automatic void restart_access_counts();
     read_access_counts(reads_start, writes_start);
-    reads_due = '{0, 0, 0};
-    writes_due = '{0, 0, 0};
+    reads_due = '{0, 0, 0, 0};
+    writes_due = '{0, 0, 0, 0};
     output_held_cycles = 0;
   endfunction
 
@@ -275,8 +279,8 @@ module jerash_spf_tb;
         rows = table_count_written + 1;
         case (table_select_written)
           TABLE_HASH: writes_due[MACRO_HASH] += 4 * rows;
-          TABLE_LIT:  writes_due[MACRO_WIDE] += 2 * rows;
-          TABLE_DFA:  writes_due[MACRO_WIDE] += contexts * rows;
+          TABLE_LIT:  writes_due[MACRO_LIT] += 2 * rows;
+          TABLE_DFA:  writes_due[MACRO_DFA] += contexts * rows;
           default:    ;
         endcase
       end
@@ -284,8 +288,10 @@ module jerash_spf_tb;
         if (data[0]) begin
           reads_due[MACRO_HASH] += 4 * BIST_STEPS;
           writes_due[MACRO_HASH] += 4 * BIST_STEPS;
-          reads_due[MACRO_WIDE] += (2 + contexts) * BIST_STEPS;
-          writes_due[MACRO_WIDE] += (2 + contexts) * BIST_STEPS;
+          reads_due[MACRO_LIT] += 2 * BIST_STEPS;
+          writes_due[MACRO_LIT] += 2 * BIST_STEPS;
+          reads_due[MACRO_DFA] += contexts * BIST_STEPS;
+          writes_due[MACRO_DFA] += contexts * BIST_STEPS;
           reads_due[MACRO_HISTORY] += 4 * BIST_HISTORY_READS;
           writes_due[MACRO_HISTORY] += 4 * BIST_STEPS;
         end
@@ -302,11 +308,20 @@ module jerash_spf_tb;
 
   // A drained engine has made every access of its accepted beats.
   function automatic void check_access_counts(input string what);
-    longint reads [3];
-    longint writes [3];
+    longint reads [4];
+    longint writes [4];
     longint expected;
     longint extra;
     longint allowed;
+    // every fakeram_256x128 access falls to one role
+    if (fakeram_256x128_activity::lit_reads + fakeram_256x128_activity::dfa_reads != fakeram_256x128_activity::reads
+        || fakeram_256x128_activity::lit_writes + fakeram_256x128_activity::dfa_writes
+           != fakeram_256x128_activity::writes)
+      fail($sformatf("%s: fakeram_256x128 accesses without a LIT or DFA role: %0d reads, %0d writes", what,
+                     fakeram_256x128_activity::reads - fakeram_256x128_activity::lit_reads
+                       - fakeram_256x128_activity::dfa_reads,
+                     fakeram_256x128_activity::writes - fakeram_256x128_activity::lit_writes
+                       - fakeram_256x128_activity::dfa_writes));
     read_access_counts(reads, writes);
     foreach (reads[i]) begin
       reads[i] -= reads_start[i];
@@ -332,23 +347,36 @@ module jerash_spf_tb;
       fail($sformatf("%s: %0d history reads since the core reset for %0d jobs, expected %0d", what,
                      reads[MACRO_HISTORY], model.confirmed, expected));
 
-    // LIT once per candidate, DFA once per replayed byte, and besides at most
-    // once in each overhead cycle of a job and each cycle a context waits on
-    // the output
-    expected = longint'(model.candidates) + longint'(model.replayed_bytes) + reads_due[MACRO_WIDE];
-    extra = reads[MACRO_WIDE] - expected;
+    // LIT once per candidate
+    expected = longint'(model.candidates) + reads_due[MACRO_LIT];
+    if (reads[MACRO_LIT] != expected)
+      fail($sformatf("%s: %0d LIT reads since the core reset for %0d candidates, expected %0d", what,
+                     reads[MACRO_LIT], model.candidates, expected));
+
+    // DFA once per replayed byte, and besides at most once in each overhead
+    // cycle of a job and each cycle a context waits on the output
+    expected = longint'(model.replayed_bytes) + reads_due[MACRO_DFA];
+    extra = reads[MACRO_DFA] - expected;
     allowed = JOB_OVERHEAD * longint'(model.confirmed) + contexts * output_held_cycles;
     if (extra > dfa_extra_max) begin
       dfa_extra_max = extra;
       dfa_extra_allowed = allowed;
     end
     if (extra < 0 || extra > allowed)
-      fail($sformatf("%s: %0d LIT and DFA reads since the core reset for %0d candidates, %0d replayed bytes and %0d jobs, expected %0d to %0d",
-                     what, reads[MACRO_WIDE], model.candidates, model.replayed_bytes, model.confirmed, expected,
-                     expected + allowed));
+      fail($sformatf("%s: %0d DFA reads since the core reset for %0d replayed bytes and %0d jobs, expected %0d to %0d",
+                     what, reads[MACRO_DFA], model.replayed_bytes, model.confirmed, expected, expected + allowed));
   endfunction
 
   function automatic string macro_type(input int index);
+    case (index)
+      MACRO_HASH: return "HASH (fakeram_256x64)";
+      MACRO_LIT:  return "LIT (fakeram_256x128)";
+      MACRO_DFA:  return "DFA (fakeram_256x128)";
+      default:    return "history (fakeregfile_128x64)";
+    endcase
+  endfunction
+
+  function automatic string macro_kind(input int index);
     case (index)
       0:       return "fakeram_256x64";
       1:       return "fakeram_256x128";
@@ -373,7 +401,7 @@ module jerash_spf_tb;
     read_macro_counts(enabled, accesses);
     foreach (enabled[i]) begin
       if (enabled[i] == 0 || accesses[i] == 0)
-        fail($sformatf("%s counted %0d enabled cycles and %0d accesses in the run", macro_type(i), enabled[i],
+        fail($sformatf("%s counted %0d enabled cycles and %0d accesses in the run", macro_kind(i), enabled[i],
                        accesses[i]));
     end
   endfunction
@@ -391,7 +419,7 @@ module jerash_spf_tb;
     found = "";
     for (int i = 0; i < 3; i++) begin
       if (enabled_after[i] != enabled_before[i] || accesses_after[i] != accesses_before[i])
-        found = {found, $sformatf(" %s enabled %0d, accessed %0d;", macro_type(i),
+        found = {found, $sformatf(" %s enabled %0d, accessed %0d;", macro_kind(i),
                                   enabled_after[i] - enabled_before[i], accesses_after[i] - accesses_before[i])};
     end
     if (found != "") fail($sformatf("%s: macros enabled in %0d idle cycles:%s", what, cycles, found));
@@ -2720,7 +2748,7 @@ module jerash_spf_tb;
     check_counts_seen();
     if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
-      note($sformatf("LIT and DFA reads beyond the minimum: at most %0d, with %0d allowed", dfa_extra_max,
+      note($sformatf("DFA reads beyond the minimum: at most %0d, with %0d allowed", dfa_extra_max,
                      dfa_extra_allowed));
       $display("%s: %0d beats, %0d match records, %0d commits", test_name, accepted_beats, records_received, commits_done);
       $display("BENCH PASS");

@@ -76,9 +76,9 @@ These items stay open or are estimates:
   (history bank 2 and DFA 1), where no level of the tree came nearer without
   delaying the registers on it.
 * The bench counts macro accesses as totals at each drain, so an access in
-  the wrong cycle but in the right number is not found. LIT and DFA reads
-  share a macro type and are held only to a range, which allows up to 8
-  extra reads a job. The counters are driven past 65,536 but no higher bit.
+  the wrong cycle but in the right number is not found. DFA reads are held
+  only to a range, which allows up to 8 extra reads a job. The counters are
+  driven past 65,536 but no higher bit.
 * Timing, power and IR drop rest on the kit's typical-only SRAM views and are
   estimates.
 * The stuck-at pattern set treats the macros' read data, the lock-up latches
