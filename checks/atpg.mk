@@ -14,11 +14,14 @@ ATPG_BACKTRACKS ?= 256
 ATPG_VALIDATE   ?= 8
 ATPG_INJECT     ?= 8
 ATPG_BAD_CASE   := tests/cases/atpg_flipped_bit.txt
+ATPG_STIL_CASE  := tests/cases/atpg_stil_flipped_bit.txt
 
 ATPG_TOOL       := $(ATPG_DIR)/atpg
 ATPG_MODEL      := $(ATPG_DIR)/model.txt
 ATPG_PATTERNS   := $(ATPG_DIR)/patterns.txt
 ATPG_BENCH      := $(ATPG_DIR)/validate/atpg_bench_tb.sv
+ATPG_STIL       := $(ATPG_DIR)/jerash_spf_stuck_at.stil
+ATPG_STIL_BENCH := $(ATPG_DIR)/stil/stil_bench_tb.sv
 ATPG_STAMP      := $(BUILD)/stamps/atpg.sha256
 ATPG_SIM_FILES   = $(CHECK_MACROS) $(CHECK_CELLS) $(ATPG_NETLIST)
 
@@ -81,6 +84,34 @@ atpg-inject: $(ATPG_PATTERNS) $(CHECK_CELLS)
 	  checks/verdict.sh fail "bits differ" $$log $$status || exit 1; \
 	done
 
+# ---------------------------------------------------------------- STIL
+# The whole set is written as STIL. Its bench reads the STIL file alone,
+# expands the procedures into cycles and applies the patterns spread over the
+# set to the routed netlist, comparing every expected output bit.
+.PHONY: atpg-stil atpg-stil-validate atpg-stil-bad
+$(ATPG_STIL): $(ATPG_PATTERNS) checks/atpg/stil_write.py
+	$(PYTHON) checks/atpg/stil_write.py $(ATPG_NETLIST) $(ATPG_CHAINS) $(TOP) $(ATPG_PATTERNS) $@
+
+$(ATPG_STIL_BENCH): $(ATPG_STIL) checks/atpg/stil_bench.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/atpg/stil_bench.py $(ATPG_NETLIST) $(TOP) $(ATPG_STIL) $(ATPG_VALIDATE) $@
+
+atpg-stil: $(ATPG_STIL)
+	@echo "STIL file $(ATPG_STIL), $$(stat -c %s $(ATPG_STIL)) bytes"
+
+atpg-stil-validate: $(ATPG_STIL_BENCH) $(CHECK_CELLS)
+	$(call check_run,stil_bench_tb,$(ATPG_SIM_FILES) $(ATPG_STIL_BENCH),,$(ATPG_DIR)/stil/stil_bench.log,atpg_stil)
+
+atpg-stil-bad: $(ATPG_PATTERNS) $(CHECK_CELLS)
+	@mkdir -p $(ATPG_DIR)/stil_bad
+	$(PYTHON) checks/atpg/stil_write.py $(ATPG_NETLIST) $(ATPG_CHAINS) $(TOP) $(ATPG_PATTERNS) \
+	  $(ATPG_DIR)/stil_bad/jerash_spf_stuck_at.stil --flip $(ATPG_STIL_CASE)
+	$(PYTHON) checks/atpg/stil_bench.py $(ATPG_NETLIST) $(TOP) $(ATPG_DIR)/stil_bad/jerash_spf_stuck_at.stil \
+	  $(ATPG_VALIDATE) $(ATPG_DIR)/stil_bad/stil_bench_tb.sv
+	@status=0; \
+	$(call check_sim,stil_bench_tb,$(ATPG_SIM_FILES) $(ATPG_DIR)/stil_bad/stil_bench_tb.sv,,$(ATPG_DIR)/stil_bad/stil_bench.log) || status=$$?; \
+	checks/verdict.sh fail "pattern 368 chain 10 position" $(ATPG_DIR)/stil_bad/stil_bench.log $$status
+
 # ---------------------------------------------------------------- with the other checks
-checks-final: atpg atpg-validate atpg-inject
-checks-bad: atpg-bad
+checks-final: atpg atpg-validate atpg-inject atpg-stil atpg-stil-validate
+checks-bad: atpg-bad atpg-stil-bad
