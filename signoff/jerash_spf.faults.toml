@@ -66,6 +66,21 @@ python3 checks/atpg/atpg_bench.py build/layout/6_final.v build/layout/scan_chain
   build/atpg/patterns.txt 8 build/atpg/validate/atpg_bench_tb.sv --flip tests/cases/atpg_flipped_bit.txt
 '''
 
+# One expected unload bit inverted in the STIL file, from which the STIL
+# bench is then written again
+[[fault]]
+name    = "atpg_stil_flipped_bit"
+needs   = ["build/layout/6_final.v", "build/layout/scan_chains_cts.txt"]
+command = "make atpg-stil-validate"
+says    = "CHECK FAIL: pattern 368 chain 10 position"
+build   = '''
+make build/atpg/stil/stil_bench_tb.sv
+python3 checks/atpg/stil_write.py build/layout/6_final.v build/layout/scan_chains_cts.txt jerash_spf \
+  build/atpg/patterns.txt build/atpg/jerash_spf_stuck_at.stil --flip tests/cases/atpg_stil_flipped_bit.txt
+python3 checks/atpg/stil_bench.py build/layout/6_final.v jerash_spf build/atpg/jerash_spf_stuck_at.stil 8 \
+  build/atpg/stil/stil_bench_tb.sv
+'''
+
 # ---------------------------------------------------------------- floorplan
 # H0 turned from MY to R0, pins away from the channel. The odb is held old
 # so that make does not run the layout again in the copy.
