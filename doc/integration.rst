@@ -330,15 +330,53 @@ Capture test coverage              89.58%       89.42%
 
 The set holds 2,948 patterns after compaction, from 8,192 random patterns
 and a search on the faults left, or about 2.26 million shift cycles
-(22.6 ms at 10 ns). Patterns are written to build/atpg/patterns.txt, in the
-project's own text format, with load and unload values by chain position
-and X on every unload bit that is not to be compared. No STIL or WGL file is
-written. ``make atpg-validate`` simulates 8 patterns spread over the set on
+(22.6 ms at 10 ns). The pattern program writes them to
+build/atpg/patterns.txt, in the project's own text format, with load and
+unload values by chain position and X on every unload bit that is not to be
+compared. ``make atpg-validate`` simulates 8 patterns spread over the set on
 the routed netlist with the kit's cell models and compares every known
 unload bit, and ``make atpg-inject`` forces 8 detected faults on their nets
 during the capture of their detecting pattern, each of which must change the
 unload. All 2,948 patterns were also simulated once in the same way, with
 every known bit as expected.
+
+``make atpg-stil`` writes the same set as STIL (IEEE 1450-1999) to
+build/atpg/jerash_spf_stuck_at.stil, a file of 85.5 MB. It declares every
+port of the block as a signal, and the 18 chains with their flops in order
+from scan_in and the inversion of each chain. The test_setup macro holds
+test_mode, both resets and scan_en at 1 for one cycle, with every other
+input at 0. The load_unload procedure holds scan_en at 1 and pulses both
+clock pins in each of 766 shift cycles, and the capture procedure sets
+scan_en to 0, applies the inputs, strobes every output and pulses both clock
+pins once. Each pattern is a load_unload call, which also unloads the
+pattern before it, and a capture call, and a last load_unload unloads the
+final pattern. The scan data are the values at the pins in shift order, the
+inversion of the chains applied. A chain shorter than 766 flops is loaded
+with padding bits of 0 first, and its unload data end in X.
+
+The shift and capture waveform tables have a period of 10 ns and the edges
+below. The capture cycle is as slow as the shift, since the patterns target
+stuck-at faults only.
+
+=================  =========  ==================================
+Signals            Time (ns)  Event
+=================  =========  ==================================
+Inputs             0          Driven to 0 or 1
+Outputs            4          Strobed for L or H, none for X
+core_clk, ctl_clk  5          Rise of the pulse
+core_clk, ctl_clk  9          Fall of the pulse
+=================  =========  ==================================
+
+The STIL bench of ``make atpg-stil-validate`` takes the patterns from the
+STIL file alone and expands test_setup and the procedures into cycles. The
+STIL bench applies 8 patterns read from the STIL file to the routed netlist
+and compares every expected bit. On the routed netlist of R008 it compared
+105,476 bits in 6,903 cycles, all as expected, as many as the pattern bench
+compares. A run of 64 patterns spread over the set compared 845,331 bits,
+all as expected. ``make atpg-stil-bad``
+inverts one expected bit in the STIL file, and the bench must fail on it.
+The file holds no CTL and no tester-specific statements, and its edges are
+those of the simulation rather than a tester's limits.
 
 The figures rest on a capture model without timing, so they say nothing of
 transition faults. The chain flush covers the scan path, and the scan-enable

@@ -145,7 +145,7 @@ a stage is redone when the content of its inputs changes.
 | `make views` | the hand-off views in `build/views`: netlist, GDS, SPEF per corner, an SDC per mode, LEF, Liberty at SS, TT and FF |
 | `make signoff SIGNOFF_ARGS=--record` | every stage from a clean checkout, the views and power figures, the whole sign-off, then the own checks and figures on the routed layout |
 | `make power-report` | the figures of doc/power.rst |
-| `make atpg atpg-validate atpg-inject` | the stuck-at pattern set and coverage of the routed netlist in `build/atpg`, its simulation on the routed netlist, and detected faults forced into that simulation |
+| `make atpg atpg-validate atpg-inject atpg-stil atpg-stil-validate` | the stuck-at pattern set and coverage of the routed netlist in `build/atpg`, its simulation on the routed netlist, and detected faults forced into that simulation |
 | `make drc-seeds drc-coverage` | the sign-off's DRC with further seeds, and the die windows read |
 | `make checks-bad figures-bad check-floorplan-bad check-root-gate-bad power-report-bad` | the own checks on their bad inputs, each of which must fail |
 
