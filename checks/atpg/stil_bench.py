@@ -477,6 +477,22 @@ def select(stil, count):
     kinds = [statement[1] if statement[0] == "Call" else statement[0] for statement in calls]
     if len(kinds) < 3 or kinds[-1] != "load_unload" or kinds != ["load_unload", "capture"] * (len(kinds) // 2) + ["load_unload"]:
         fail("the Pattern block is not load_unload and capture in turn, ending with load_unload")
+    # Data of the patterns left out: lengths and waveform characters
+    characters = {}
+    for signal in stil["signals"]:
+        sets = [set(table["waves"][signal]) for table in stil["tables"].values()]
+        characters[signal] = set.intersection(*sets)
+    for number, call in enumerate(calls):
+        lengths = set()
+        for name, data in call[2].items():
+            signals = stil["groups"].get(name, [name])
+            allowed = set.intersection(*(characters[signal] for signal in signals))
+            if set(data) - allowed:
+                fail(f"call {number} of the Pattern block: {name} holds an undefined waveform character")
+            lengths.add(len(data) if call[1] == "load_unload" else len(data) - len(signals))
+        if len(lengths) != 1 or call[1] == "capture" and lengths != {0}:
+            fail(f"call {number} of the Pattern block: data of unequal length")
+
     loads = calls[0::2]
     captures = calls[1::2]
     total = len(captures)
@@ -698,7 +714,8 @@ def main():
     emit("endmodule")
     with open(output, "w") as bench:
         bench.write("\n".join(lines_out) + "\n")
-    print(f"stil_bench: {len(chosen)} of {total} patterns ({', '.join(map(str, chosen))}), "
+    listed = ", ".join(map(str, chosen)) if len(chosen) <= 16 else f"{chosen[0]} to {chosen[-1]}"
+    print(f"stil_bench: {len(chosen)} of {total} patterns ({listed}), "
           f"{len(expander.cycles)} cycles, {lines} vector lines, bench {output}")
 
 
