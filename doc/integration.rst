@@ -372,8 +372,8 @@ STIL file alone and expands test_setup and the procedures into cycles. The
 STIL bench applies 8 patterns read from the STIL file to the routed netlist
 and compares every expected bit. On the routed netlist of R008 it compared
 105,476 bits in 6,903 cycles, all as expected, as many as the pattern bench
-compares. A run of 64 patterns spread over the set compared 845,331 bits,
-all as expected. ``make atpg-stil-bad``
+compares. All 2,948 patterns were also applied once from the STIL file in
+the same way, 38,980,487 bits in 2,261,883 cycles, all as expected. ``make atpg-stil-bad``
 inverts one expected bit in the STIL file, and the bench must fail on it.
 The file holds no CTL and no tester-specific statements, and its edges are
 those of the simulation rather than a tester's limits.
