@@ -475,7 +475,7 @@ def select(stil, count):
         fail("the Pattern block does not start with W and Macro")
     calls = body[2:]
     kinds = [statement[1] if statement[0] == "Call" else statement[0] for statement in calls]
-    if len(kinds) < 3 or kinds[-1] != "load_unload" or kinds != ["load_unload", "capture"] * (len(kinds) // 2) + ["load_unload"]:
+    if len(kinds) < 3 or kinds != ["load_unload", "capture"] * (len(kinds) // 2) + ["load_unload"]:
         fail("the Pattern block is not load_unload and capture in turn, ending with load_unload")
     # Data of the patterns left out: lengths and waveform characters
     characters = {}
@@ -635,9 +635,11 @@ def main():
     emit(f"  localparam int LINES   = {lines};")
     emit(f"  localparam string VECTORS = \"{vectors}\";")
     names = [order[number] for number in outputs]
-    emit(f"  localparam string NAME [OUTPUTS] = '{{{', '.join(chr(34) + name + chr(34) for name in names)}}};")
-    emit(f"  localparam string CHAIN [OUTPUTS] = '{{{', '.join(chr(34) + chain_of[name]['name'] + chr(34) if name in chain_of else chr(34) * 2 for name in names)}}};")
-    emit(f"  localparam int LENGTH [OUTPUTS] = '{{{', '.join(str(chain_of[name]['ScanLength']) if name in chain_of else '0' for name in names)}}};")
+    chain_names = [chain_of[name]["name"] if name in chain_of else "" for name in names]
+    lengths = [str(chain_of[name]["ScanLength"]) if name in chain_of else "0" for name in names]
+    emit(f"  localparam string NAME [OUTPUTS] = '{{{', '.join(f'{chr(34)}{name}{chr(34)}' for name in names)}}};")
+    emit(f"  localparam string CHAIN [OUTPUTS] = '{{{', '.join(f'{chr(34)}{name}{chr(34)}' for name in chain_names)}}};")
+    emit(f"  localparam int LENGTH [OUTPUTS] = '{{{', '.join(lengths)}}};")
     emit("")
     emit("  logic [INPUTS-1:0] drive = 'x;")
     emit("  wire  [OUTPUTS-1:0] observed;")
@@ -656,7 +658,8 @@ def main():
     emit("")
     emit("  function automatic string place(input int pattern, input int kind, input int shift, input int bit_index);")
     emit(f"    if (kind == {UNLOAD} && CHAIN[bit_index] != \"\")")
-    emit("      return $sformatf(\"pattern %0d chain %s position %0d\", pattern, CHAIN[bit_index], LENGTH[bit_index] - shift);")
+    emit("      return $sformatf(\"pattern %0d chain %s position %0d\", pattern, CHAIN[bit_index],")
+    emit("                       LENGTH[bit_index] - shift);")
     emit(f"    if (kind == {UNLOAD}) return $sformatf(\"pattern %0d unload shift %0d\", pattern, shift);")
     emit(f"    if (kind == {CAPTURE}) return $sformatf(\"pattern %0d capture\", pattern);")
     emit("    return \"test_setup\";")
