@@ -373,10 +373,11 @@ STIL bench applies 8 patterns read from the STIL file to the routed netlist
 and compares every expected bit. On the routed netlist of R008 it compared
 105,476 bits in 6,903 cycles, all as expected, as many as the pattern bench
 compares. All 2,948 patterns were also applied once from the STIL file in
-the same way, 38,980,487 bits in 2,261,883 cycles, all as expected. ``make atpg-stil-bad``
-inverts one expected bit in the STIL file, and the bench must fail on it.
-The file holds no CTL and no tester-specific statements, and its edges are
-those of the simulation rather than a tester's limits.
+the same way, 38,980,487 bits in 2,261,883 cycles, all as expected.
+``make atpg-stil-bad`` inverts one expected bit in the STIL file, and the
+bench must fail on it. The file holds no CTL and no tester-specific
+statements, and its edges are those of the simulation rather than a
+tester's limits.
 
 The figures rest on a capture model without timing, so they say nothing of
 transition faults. The chain flush covers the scan path, and the scan-enable
