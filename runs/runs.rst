@@ -21,6 +21,7 @@ R005  whole sign-off, PASS       9452fd1      +83.1     0         +10.8    0    
 R006  whole sign-off, PASS       4c1e069      +60.5     0         +14.0    0         0     42,487       8,121
 R007  whole sign-off, PASS       423ce7e      +96.5     0         +8.5     0         0     39,831       7,971
 R008  whole sign-off, PASS       a97eb46      +96.5     0         +8.5     0         0     39,831       7,971
+R009  whole sign-off, FAIL       trial        +70.4     0         -3.9     0         0     40,457       7,971
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -42,3 +43,6 @@ Each run that decided something has a short record.
 * :doc:`r008_tests` signs off R007's layout again with the macro access
   checks of the bench, the stuck-at pattern set and DRC on every window, and
   is release 1.2.
+* :doc:`r009_macro_clock_trial` tries delay buffers on the macro clock
+  feeds, which met the aim at the tree but missed hold at LIT 0 by the
+  sign-off's extraction, and was not adopted.
