@@ -377,7 +377,11 @@ the same way, 38,980,487 bits in 2,261,883 cycles, all as expected.
 ``make atpg-stil-bad`` inverts one expected bit in the STIL file, and the
 bench must fail on it. The file holds no CTL and no tester-specific
 statements, and its edges are those of the simulation rather than a
-tester's limits.
+tester's limits. The reader of the STIL bench and the writer were made
+together, and no other STIL reader has read the file. The scan data of the
+chains shorter than 766 flops are longer than their ScanLength, and the
+ScanCells are the flat netlist's instance names, which hold dots and
+brackets. A tool that reads either strictly may refuse the file.
 
 The figures rest on a capture model without timing, so they say nothing of
 transition faults. The chain flush covers the scan path, and the scan-enable
