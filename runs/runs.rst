@@ -22,6 +22,7 @@ R006  whole sign-off, PASS       4c1e069      +60.5     0         +14.0    0    
 R007  whole sign-off, PASS       423ce7e      +96.5     0         +8.5     0         0     39,831       7,971
 R008  whole sign-off, PASS       a97eb46      +96.5     0         +8.5     0         0     39,831       7,971
 R009  whole sign-off, FAIL       trial        +70.4     0         -3.9     0         0     40,457       7,971
+R010  whole sign-off, PASS       c20f85a      +96.5     0         +8.5     0         0     39,831       7,971
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -46,3 +47,5 @@ Each run that decided something has a short record.
 * :doc:`r009_macro_clock_trial` tries delay buffers on the macro clock
   feeds, which met the aim at the tree but missed hold at LIT 0 by the
   sign-off's extraction, and was not adopted.
+* :doc:`r010_tests` signs off R007's layout again with exact LIT read
+  counts in the bench and the stuck-at patterns written as STIL.

@@ -29,25 +29,26 @@ in [doc/design_review.rst](doc/design_review.rst), the power report is
 
 ## Status
 
-Release 1.2, commit 58a27b9, signed off in run R008. The layout is that of
-release 1.1 (commit ceafb96, run R007), built from a clean checkout of
-commit 34a13bc by make through GDS, the pictures and the hand-off views. For
-R008 that build folder was copied to a new checkout of commit 9ceff37, where
-make remade the stages up to placement, with a placed database equal byte
-for byte to R007's, and nothing later. In that checkout, moved to commit
-a97eb46, `make signoff SIGNOFF_ARGS=--record` made the power figures, ran the
-whole sign-off and then the own checks and figures: SIGNOFF PASS, 30 checks
-passed and all 19 faults of the configuration caught
-(runs/r008_signoff_report.txt). The figures it wrote to runs/signoff.csv
-equal R007's. The release run, `make signoff SIGNOFF_ARGS=--release` in the
-same checkout on commit 58a27b9, which adds the record, gave SIGNOFF PASS
-under the release bars with 31 checks passed, the record among them, and
-nothing open (runs/r008_release_report.txt). The later commits change
-documents only. The power figures are in [doc/power.rst](doc/power.rst), the
-worst paths in [runs/r007_paths.rst](runs/r007_paths.rst) (unchanged in
-R008), and the record of R008 in [runs/r008_tests.rst](runs/r008_tests.rst).
-Releases 1.1 and 1.0 (commit 83c2684, run R006) are described in the release
-notes.
+Run R010 signed off commit c20f85a: `make signoff SIGNOFF_ARGS=--record`
+gave SIGNOFF PASS with 30 checks passed and all 22 faults of the
+configuration caught, and then the own checks and figures passed
+(runs/r010_signoff_report.txt, [runs/r010_tests.rst](runs/r010_tests.rst)).
+The layout is that of release 1.1 (commit ceafb96, run R007), built from a
+clean checkout of commit 34a13bc by make through GDS, the pictures and the
+hand-off views, and copied since to the checkouts of R008 and R010, where
+make found every stage up to date. The figures R010 wrote to
+runs/signoff.csv equal R007's. R010 adds exact LIT read counts to the bench
+and writes the stuck-at patterns as STIL. Release 1.2 is commit 58a27b9
+(run R008), and releases 1.1 and 1.0 (commit 83c2684, run R006) are
+described in the release notes. The power figures are in
+[doc/power.rst](doc/power.rst) (R007) and the worst paths in
+[runs/r007_paths.rst](runs/r007_paths.rst), both unchanged since, as the
+layout is.
+
+Run R009 tried to bring the last two macros to the clock aim with delay
+buffers and was not adopted: the aim was met at the tree, but the sign-off
+found hold at FF 3.9 ps short at LIT 0
+([runs/r009_macro_clock_trial.rst](runs/r009_macro_clock_trial.rst)).
 
 The RTL is frozen at commit 9452fd1 with this outline, which the locked limits
 hold as a goal (die area at most 31,491 um2). The project's configuration no
@@ -74,7 +75,10 @@ These items stay open or are estimates:
 
 * Two macros lie 13 to 15 ps after the clock aim of the specification
   (history bank 2 and DFA 1), where no level of the tree came nearer without
-  delaying the registers on it.
+  delaying the registers on it. Delay buffers brought every macro within
+  7 ps of the aim at the tree in R009, but the sign-off's extraction reads
+  LIT 0's 190 um feed 20 ps later than the flow's, and hold there failed;
+  a repeater on long macro feeds would be tried next.
 * The bench counts macro accesses as totals at each drain, so an access in
   the wrong cycle but in the right number is not found. DFA reads are held
   only to a range, which allows up to 8 extra reads a job. The counters are
@@ -84,8 +88,8 @@ These items stay open or are estimates:
 * The stuck-at pattern set treats the macros' read data, the lock-up latches
   and the reset synchronizers as unknown, credits 102,964 faults to the chain
   flush and the scan-enable implication without simulating them, and covers
-  no transition faults. Its patterns are in the project's own text format,
-  not STIL.
+  no transition faults. Its STIL file has been read only by its own bench,
+  and a strict reader may refuse its padded short chains or its cell names.
 * The sign-off's rtl check rests 174 of its 41,636 compare points (the
   beat-vector buffer's entry bit counts) on 20,000 random cycles and says
   that this is not a full proof.
@@ -102,30 +106,30 @@ drop rest on the typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +96.5 ps (func, SS) | sign-off slack, R008 |
-| Hold, every mode at SS, TT, FF | >= 0 | +8.5 ps (FF) | sign-off slack, R008 |
-| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R008 |
-| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | 0.99% | sign-off ir, R008 |
-| Idle standard-cell power | <= 15% of full load | 7.2% (1.15 of 15.89 mW) | own figure, R008 |
-| Partial-load standard-cell power | <= 40% of full load | 36.8% (5.85 of 15.89 mW) | own figure, R008 |
-| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R008 |
-| SLVT share of cells | <= 32% | 0.36% | own figure, R008 |
-| Flops behind clock gates | >= 95% | 97.9% | own figure, R008 |
-| Utilization at the floorplan | 53% | 53.0% (58.5% routed) | own figure, R008 |
+| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +96.5 ps (func, SS) | sign-off slack, R010 |
+| Hold, every mode at SS, TT, FF | >= 0 | +8.5 ps (FF) | sign-off slack, R010 |
+| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R010 |
+| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | 0.99% | sign-off ir, R010 |
+| Idle standard-cell power | <= 15% of full load | 7.2% (1.15 of 15.89 mW) | own figure, R010 |
+| Partial-load standard-cell power | <= 40% of full load | 36.8% (5.85 of 15.89 mW) | own figure, R010 |
+| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R010 |
+| SLVT share of cells | <= 32% | 0.36% | own figure, R010 |
+| Flops behind clock gates | >= 95% | 97.9% | own figure, R010 |
+| Utilization at the floorplan | 53% | 53.0% (58.5% routed) | own figure, R010 |
 | Aspect ratio | <= 1.3 | 1.29 | floorplan check |
-| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R008 |
-| Placed cells (plan 48,000) | about 48,000 | 39,831, 176 of them spare cells | sign-off placement, R008 |
-| Hold buffers | by class, at the cause | 1,469 (R006: 4,141); register 1,095 (3,232), macro 65 (385) | own figure, R008 |
-| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 17.5 ps | sign-off clocks, R008 |
-| DRC and LVS | no marker beyond a stock block's | pass; DRC on all 336 windows over 30 draws | sign-off drc, lvs, R008; DRC seeds on R007's GDS |
-| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, R008 |
-| Coverage | 90% lines and branches | 99.5%, 99.1% | sign-off coverage, R008 |
-| Own checks and bench catch their faults | every check | 19 faults caught | sign-off faults, R008 |
-| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R008 |
-| Stuck-at patterns, simulated on the routed netlist | none set | 2,948 patterns, test coverage 92.69% (89.58% from capture alone), 8 patterns and 8 forced faults simulated | own check, R008 |
-| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R008 |
-| No unknown control output after reset | pass | pass, 14 outputs | own check, R008 |
-| Hand-off views equal the committed ones | LEF, Liberty | pass | sign-off rebuilt, R008 |
+| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R010 |
+| Placed cells (plan 48,000) | about 48,000 | 39,831, 176 of them spare cells | sign-off placement, R010 |
+| Hold buffers | by class, at the cause | 1,469 (R006: 4,141); register 1,095 (3,232), macro 65 (385) | own figure, R010 |
+| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 17.5 ps | sign-off clocks, R010 |
+| DRC and LVS | no marker beyond a stock block's | pass; DRC on all 336 windows over 30 draws | sign-off drc, lvs, R010; DRC seeds on R007's GDS |
+| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, R010 |
+| Coverage | 90% lines and branches | 99.5%, 99.1% | sign-off coverage, R010 |
+| Own checks and bench catch their faults | every check | 22 faults caught | sign-off faults, R010 |
+| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R010 |
+| Stuck-at patterns, simulated on the routed netlist | none set | 2,948 patterns, test coverage 92.69% (89.58% from capture alone), 8 patterns and 8 forced faults simulated; written as STIL, 8 patterns from the STIL file simulated | own check, R010 |
+| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R010 |
+| No unknown control output after reset | pass | pass, 14 outputs | own check, R010 |
+| Hand-off views equal the committed ones | LEF, Liberty | pass | sign-off rebuilt, R010 |
 
 ## Building
 
