@@ -299,8 +299,9 @@ resets inactive, and it is unloaded while the next pattern is loaded. The
 macros' read data is taken as unknown, so the patterns neither write nor
 read the macros, which the memory BIST covers. The faults are stuck-at 0 and
 1 on every signal pin of the kit cells, without the macro pins and the
-block's ports. The classes and coverage below are from run R008 on the
-routed netlist of R007, in faults before and after equivalence collapsing.
+block's ports. The classes and coverage below are from runs R008 and R010,
+which gave the same set on the routed netlist of R007, in faults before and
+after equivalence collapsing.
 
 =========================================================  =======  =========
 Class                                                      Faults   Collapsed
@@ -370,10 +371,11 @@ core_clk, ctl_clk  9          Fall of the pulse
 The STIL bench of ``make atpg-stil-validate`` takes the patterns from the
 STIL file alone and expands test_setup and the procedures into cycles. The
 STIL bench applies 8 patterns read from the STIL file to the routed netlist
-and compares every expected bit. On the routed netlist of R008 it compared
-105,476 bits in 6,903 cycles, all as expected, as many as the pattern bench
-compares. All 2,948 patterns were also applied once from the STIL file in
-the same way, 38,980,487 bits in 2,261,883 cycles, all as expected.
+and compares every expected bit. In run R010, on the routed netlist of R007,
+it compared 105,476 bits in 6,903 cycles, all as expected, as many as the
+pattern bench compares. All 2,948 patterns were also applied once from the
+STIL file to the same netlist, 38,980,487 bits in 2,261,883 cycles, all as
+expected.
 ``make atpg-stil-bad`` inverts one expected bit in the STIL file, and the
 bench must fail on it. The file holds no CTL and no tester-specific
 statements, and its edges are those of the simulation rather than a

@@ -2,7 +2,42 @@
 Jerash-SPF Release Notes
 ==============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of Jerash-SPF is commit 231cb04, signed off by the whole
+sign-off run under the release bars in a checkout whose layout was built by
+make from a clean checkout (run R010 in runs/). The RTL, the outline, the
+layout and the hand-off views are those of release 1.1, file for file. The
+figures of the release are in the README, the power report and the records
+of R007 and R010. Its open items and estimates are listed in the README
+under Status.
+
+2 Changes since release 1.2
+===========================
+
+The RTL and the layout are unchanged. The changes are given below.
+
+===========================  ===================================================
+Area                         Change
+===========================  ===================================================
+Testbench                    The 256 x 128 macro model counts LIT and DFA
+                             accesses apart, and the bench holds LIT reads
+                             exact at every drain, where LIT and DFA reads were
+                             one range before. Only DFA reads keep a range.
+Faults                       Two bench patches (an extra LIT read in 1 of 32
+                             lane-0 reads, a LIT replica without its name) and
+                             a STIL file with an inverted bit are faults of the
+                             sign-off configuration, 22 in all.
+Stuck-at patterns            ``make atpg-stil`` writes the pattern set as STIL,
+                             and ``make atpg-stil-validate`` applies 8 patterns
+                             read from the STIL file to the routed netlist.
+Macro clocks                 Delay buffers on the macro clock feeds were tried
+                             in run R009 and not adopted, since the sign-off
+                             then found hold 3.9 ps short at LIT 0.
+===========================  ===================================================
+
+3 Release 1.2
 =============
 
 Release 1.2 of Jerash-SPF is commit 58a27b9, signed off by the whole
@@ -13,7 +48,7 @@ figures of the release are in the README, the power report and the records
 of R007 and R008. Its open items and estimates are listed in the README
 under Status.
 
-2 Changes since release 1.1
+4 Changes since release 1.1
 ===========================
 
 The RTL and the layout are unchanged. The changes are given below.
@@ -37,7 +72,7 @@ DRC coverage                 The sign-off's own draw and 29 further seeds, 24
                              windows.
 ===========================  ===================================================
 
-3 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of Jerash-SPF is the layout of commit ceafb96, built from a
@@ -47,7 +82,7 @@ hand-off set are those of release 1.0. The figures of the release are in the
 README, the power report and the records of R007. Its open items and
 estimates are listed in the README under Status.
 
-4 Changes since release 1.0
+6 Changes since release 1.0
 ===========================
 
 The RTL is unchanged. The changes are given below.
@@ -78,7 +113,7 @@ Tools hooks                  The layout's repair commands moved into
 Views                        LEF and Liberty renewed from the new layout.
 ===========================  ===================================================
 
-5 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 of Jerash-SPF is the layout of commit 83c2684, built from
@@ -94,7 +129,7 @@ abstract and the Liberty models at SS, TT and FF, of which the LEF and the
 Liberty files are committed under views/) and the notes in the integration
 document.
 
-6 Changes since R005
+8 Changes since R005
 ====================
 
 The RTL is unchanged. The changes are given below.
@@ -132,7 +167,7 @@ Documents                    Power report, integration notes, BIST and counter
                              budget and the macro hold figures.
 ===========================  ===================================================
 
-7 Known limits of release 1.0
+9 Known limits of release 1.0
 =============================
 
 The open items and estimates of the release are listed in the README under

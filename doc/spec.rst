@@ -618,8 +618,9 @@ take scan_en on their test enable, and the macro wrappers hold the macro
 enables low during shift. A simulation shifts a pattern through every chain.
 A stuck-at pattern set with one capture pulse per pattern is made for the
 routed netlist and checked against its simulation, with the macros' read data
-taken as unknown. Its coverage is given in the Jerash-SPF Integration Notes,
-section 9.2.
+taken as unknown. The set is also written as STIL, which a bench applies to
+the routed netlist from the STIL file alone. Its coverage is given in the
+Jerash-SPF Integration Notes, section 9.2.
 
 Memory BIST is written in RTL and runs at core_clk. It runs a March C-
 sequence (10 operations per word) on every macro in parallel, covering every

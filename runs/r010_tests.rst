@@ -8,13 +8,19 @@ R010 Exact LIT reads and the stuck-at patterns as STIL
 R010 signs off the routed layout of R007 again, with a bench that counts
 LIT and DFA reads apart and with the stuck-at pattern set written as STIL.
 The RTL, the constraints and the layout scripts are those of R008. The build
-folder of R008 was copied to a new checkout of commit c20f85a, where make
-found every layout stage up to date, so that the final database, DEF, GDS,
+folder of R008 was copied to a new checkout of commit d6f202c, where a first
+record call was stopped in its power figures to leave the machine to the
+R009 trial. The checkout then moved to commit c20f85a, where make found
+every layout stage up to date, so that the final database, DEF, GDS,
 netlist and views are R007's files. ``make signoff SIGNOFF_ARGS=--record``
 made the power figures again with the new bench, ran the whole sign-off and
 then the own checks and figures. The sign-off gave SIGNOFF PASS with 30
 checks passed and 22 of 22 faults caught (r010_signoff_report.txt), and
-the figures it wrote to runs/signoff.csv equal R008's in every column.
+the figures it wrote to runs/signoff.csv equal R008's in every column. The
+record was committed as 231cb04, and ``make signoff SIGNOFF_ARGS=--release``
+in the same checkout on that commit gave SIGNOFF PASS under the release
+bars, 31 checks passed with the record among them and nothing open
+(r010_release_report.txt). This is release 1.3.
 
 2 Bench
 =======

@@ -48,4 +48,5 @@ Each run that decided something has a short record.
   feeds, which met the aim at the tree but missed hold at LIT 0 by the
   sign-off's extraction, and was not adopted.
 * :doc:`r010_tests` signs off R007's layout again with exact LIT read
-  counts in the bench and the stuck-at patterns written as STIL.
+  counts in the bench and the stuck-at patterns written as STIL, and is
+  release 1.3.

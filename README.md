@@ -23,27 +23,33 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 search function are in [doc/interface.rst](doc/interface.rst), the reviews are
 in [doc/design_review.rst](doc/design_review.rst), the power report is
 [doc/power.rst](doc/power.rst) and the notes for chip integration are
-[doc/integration.rst](doc/integration.rst). Releases 1.2, 1.1 and 1.0 are described in
+[doc/integration.rst](doc/integration.rst). Releases 1.3, 1.2, 1.1 and 1.0 are described in
 [doc/release_notes.rst](doc/release_notes.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
 ## Status
 
-Run R010 signed off commit c20f85a: `make signoff SIGNOFF_ARGS=--record`
-gave SIGNOFF PASS with 30 checks passed and all 22 faults of the
-configuration caught, and then the own checks and figures passed
-(runs/r010_signoff_report.txt, [runs/r010_tests.rst](runs/r010_tests.rst)).
-The layout is that of release 1.1 (commit ceafb96, run R007), built from a
-clean checkout of commit 34a13bc by make through GDS, the pictures and the
-hand-off views, and copied since to the checkouts of R008 and R010, where
-make found every stage up to date. The figures R010 wrote to
-runs/signoff.csv equal R007's. R010 adds exact LIT read counts to the bench
-and writes the stuck-at patterns as STIL. Release 1.2 is commit 58a27b9
-(run R008), and releases 1.1 and 1.0 (commit 83c2684, run R006) are
-described in the release notes. The power figures are in
-[doc/power.rst](doc/power.rst) (R007) and the worst paths in
-[runs/r007_paths.rst](runs/r007_paths.rst), both unchanged since, as the
-layout is.
+Release 1.3, commit 231cb04, signed off in run R010. The layout is that of
+release 1.1 (commit ceafb96, run R007), built from a clean checkout of
+commit 34a13bc by make through GDS, the pictures and the hand-off views.
+That build folder was copied to the checkout of R008, where make remade the
+stages up to placement with a placed database equal byte for byte to
+R007's and nothing later, and from there to the checkout of R010, where
+make found every stage up to date. In that checkout, on commit c20f85a,
+`make signoff SIGNOFF_ARGS=--record` made the power figures, ran the whole
+sign-off and then the own checks and figures: SIGNOFF PASS, 30 checks
+passed and all 22 faults of the configuration caught
+(runs/r010_signoff_report.txt). The figures it wrote to runs/signoff.csv
+equal R007's. The release run, `make signoff SIGNOFF_ARGS=--release` in the
+same checkout on commit 231cb04, which adds the record, gave SIGNOFF PASS
+under the release bars with 31 checks passed, the record among them, and
+nothing open (runs/r010_release_report.txt). The later commits change
+documents only. R010 adds exact LIT read counts to the bench and writes the
+stuck-at patterns as STIL ([runs/r010_tests.rst](runs/r010_tests.rst)).
+The power figures are in [doc/power.rst](doc/power.rst) (R007) and the
+worst paths in [runs/r007_paths.rst](runs/r007_paths.rst), both unchanged
+since, as the layout is. Releases 1.2 (commit 58a27b9, run R008), 1.1 and
+1.0 (commit 83c2684, run R006) are described in the release notes.
 
 Run R009 tried to bring the last two macros to the clock aim with delay
 buffers and was not adopted: the aim was met at the tree, but the sign-off
