@@ -19,7 +19,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # ---------------------------------------------------------------- sources
 # design.json lists the RTL and the bench; every stage reads them from there.
-design_field = $(shell $(PYTHON) -c "import json, shlex; d = json.load(open('design.json')); print($(1))")
+# The ECO's stages read the patched copy's list (eco/eco.mk).
+DESIGN       ?= design.json
+design_field = $(shell $(PYTHON) -c "import json, shlex; d = json.load(open('$(DESIGN)')); print($(1))")
 
 RTL_FILES   := $(call design_field,' '.join(d['files']))
 BENCH_TOP   := $(call design_field,d['bench']['top'])
@@ -66,6 +68,7 @@ endif
 
 include checks/checks.mk
 include checks/atpg.mk
+include eco/eco.mk
 include checks/root_gate.mk
 include flow/pictures.mk
 -include checks/figures.mk

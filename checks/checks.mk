@@ -5,7 +5,8 @@
 BUILD   ?= build
 TOP     ?= jerash_spf
 PYTHON  ?= python3
-RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN  ?= design.json
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 
 include tools/checks_tools.mk
 

@@ -241,7 +241,8 @@ Address      Name            Access  Fields
 0x00         ID              RO      0x4A535046
 0x04         CTRL            RW      [0] ENABLE, [1] TABLES_VALID
 0x08         STATUS          RO      [0] DRAINED, [1] RECORD_OPEN, [2] CORE_RESET,
-                                     [3] BIST_BUSY, [4] BIST_DONE, [5] BIST_PASS
+                                     [3] BIST_BUSY, [4] BIST_DONE, [5] BIST_PASS,
+                                     [6] BACKPRESSURE (section 5.7)
 0x0C         CONFIG          RO      [1:0] DFA_CONTEXTS
 0x10         TBL_SELECT      RW      [2:0] table code (section 4)
 0x14         TBL_ADDR        RW      [7:0] first row of the next commit
@@ -426,6 +427,54 @@ CNT_CONFIRMED   Confirmed candidate (section 3.3)       0 or 1
 CNT_MATCHES     Match record transferred on m_axis      0 or 1
 ==============  ======================================  =================
 
+5.7 Backpressure flag
+---------------------
+
+STATUS[6] BACKPRESSURE, read-only, is defined here as of release 1.4; in
+earlier releases the bit reads 0. It tells software, after a query, whether
+the engine refused a beat while it was enabled, since the throughput of
+section 7 holds only while no beat is refused.
+
+The bit is held in the core domain. It is set at a core_clk edge at which
+s_axis_tvalid = 1 and s_axis_tready = 0 while CTRL.ENABLE = 1,
+CTRL.TABLES_VALID = 1 and the core domain is out of reset, all as held just
+before that edge. Once set it stays set until one of the following clears it:
+
+* A write to CTRL that is answered OKAY. CTRL takes the written value at the
+  ctl_clk edge at which the write response rises. The write clears the bit at
+  that edge and at the core_clk edge one core cycle before it, the two core
+  edges of the control cycle in which the write is executed. A CTRL write
+  answered SLVERR (section 5.2) leaves the bit unchanged.
+* A core reset. The bit is 0 at every core_clk edge while the core domain is
+  in reset.
+* A control reset. It returns CTRL to 0 as a write would, and the bit is 0 at
+  every core_clk edge while the control domain is in reset.
+
+When a set condition and a clear meet at one core_clk edge, the clear wins
+and the bit is 0 after that edge. A refusal counts only from the first
+core_clk edge after CTRL has taken its new value. The bit is 0 when either
+reset ends, and a read of STATUS follows section 5.2.
+
+Ingress refuses a beat while enabled for any of the reasons of section 2.2,
+and every such refusal sets the bit, whatever its cause:
+
+* No credit is free. Credits return as beat vectors leave the filter and the
+  expander, so this happens when candidates exceed the bound of section 7,
+  or when m_axis_tready = 0 backs the match path up into the candidate queue.
+  Because tready is registered, it falls while the last credit is still
+  free.
+* The history ring has no room, while unresolved candidates and DFA jobs
+  hold bytes that a new beat would overwrite.
+* Start-up. tready is registered, so it rises at the first core_clk edge
+  after CTRL takes a value with ENABLE = 1 and TABLES_VALID = 1, and at the
+  first core_clk edge after a core reset ends. A beat offered in the core
+  cycle before that edge is refused and sets the bit. A stream whose first
+  beat is offered once tready is 1 is never refused for start-up.
+
+Ingress has no other refusal while enabled: the end of a record, and the
+stop after ENABLE or TABLES_VALID is cleared, refuse no beat with both bits
+at 1.
+
 6 Resets
 ========
 
@@ -443,15 +492,17 @@ while the core domain is in reset. The response codes s_axil_bresp and
 s_axil_rresp are defined only while their valid is 1.
 
 A core reset alone loses all work in flight and every match not yet
-transferred, and clears the counters and the BIST status. The tables, CLASS
+transferred, and clears the counters, the BIST status and
+STATUS.BACKPRESSURE (section 5.7). The tables, CLASS
 and ACCEPT included, keep their contents. The control domain keeps running,
 shows STATUS.CORE_RESET and refuses commits and BIST starts. After the reset
 ends, the next accepted beat starts a new record at offset 0, and with ENABLE
 and TABLES_VALID still 1 traffic resumes without a reload. A BIST run ends,
 leaving the macro contents undefined and TABLES_VALID at 0.
 
-A control reset alone returns every register to its reset value and drops an
-AXI4-Lite transfer in progress without a response. CTRL becomes 0, so ingress
+A control reset alone returns every register to its reset value, clears
+STATUS.BACKPRESSURE (section 5.7) and drops an AXI4-Lite transfer in
+progress without a response. CTRL becomes 0, so ingress
 stops at the next record end and the core drains. Software sets ENABLE and
 TABLES_VALID again, with no reload. The counters and BIST status are held in
 the core domain and keep their values. A commit in progress leaves the rows
