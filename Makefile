@@ -97,11 +97,14 @@ equiv: $(BUILD)/equiv/place/pass
 SIGNOFF_ARGS ?=
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 
+# The base's sign-off comes first, then the ECO's (eco/eco.mk), one whole
+# sign-off at a time; either failing fails the target.
 signoff: final gds picture clock-picture views
 	$(MAKE) figures-power
 	status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) checks-final figures PATHS_SPEF_SS=$(SIGNOFF_SPEF)/SS.spef PATHS_SPEF_FF=$(SIGNOFF_SPEF)/FF.spef \
 	  || status=$$((status ? status : 1)); \
+	$(MAKE) eco-signoff || status=$$((status ? status : 1)); \
 	exit $$status
 
 # ---------------------------------------------------------------- DRC coverage
@@ -136,6 +139,8 @@ drc-coverage:
 # database and the floorplan and scan targets. Any failure stops it.
 ci: tools-check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/ci/eco_function
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv

@@ -22,11 +22,53 @@ ECO_MAKE          = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO
 eco-src: $(ECO_DESIGN)
 
 # The copy is made again whenever a source or a patch changes.
-$(ECO_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) eco/design.py
+$(ECO_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) eco/design.py
 	@test -s $(ECO_RTL_PATCH) || { echo "eco: $(ECO_RTL_PATCH) is missing or empty" >&2; exit 1; }
 	@test -s $(ECO_BENCH_PATCH) || { echo "eco: $(ECO_BENCH_PATCH) is missing or empty" >&2; exit 1; }
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_SRC)/
+	@cp --parents design.json $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(ECO_SRC)/
 	patch --batch --forward -p1 -d $(ECO_SRC) -i $(abspath $(ECO_RTL_PATCH))
 	patch --batch --forward -p1 -d $(ECO_SRC) -i $(abspath $(ECO_BENCH_PATCH))
 	$(PYTHON) eco/design.py $(ECO_SRC)
+
+# ---------------------------------------------------------------- stages
+# The ECO's layout starts from the base's routed database, so the base's
+# final stage must have run.
+.PHONY: eco-final eco-build eco-checks eco-gatesim eco-signoff
+eco-final: eco-src
+	@test -s $(BUILD)/layout/6_final.odb || { echo "eco: the base's routed database is missing" >&2; exit 1; }
+	$(ECO_MAKE) final gds
+
+eco-build: eco-final
+	$(ECO_MAKE) synth picture views
+
+# ---------------------------------------------------------------- own checks
+# Scan shift, memory BIST, the reset check and the idle enables on the ECO's
+# routed netlist, its power figures, the patched bench's own runs on that
+# netlist and its equivalence with the patched RTL.
+ECO_GATE_RUNS ?= workload resets
+
+eco-checks: eco-src
+	$(ECO_MAKE) checks-final figures-power eco-gatesim equiv-final
+
+eco-gatesim: $(POWER_BENCH)
+	@mkdir -p $(FIGURES_DIR)/gatesim
+	@for run in $(ECO_GATE_RUNS); do \
+	  status=0; timeout 1800 $(POWER_BENCH) +verilator+seed+1 +verilator+rand+reset+2 +test=$$run +period_ns=1 \
+	    > $(FIGURES_DIR)/gatesim/$$run.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(FIGURES_DIR)/gatesim/$$run.log \
+	     && ! grep -qE '^(BENCH FAIL|%Error)' $(FIGURES_DIR)/gatesim/$$run.log; then \
+	    echo "eco-gatesim: $$run passes on $(POWER_NETLIST)"; \
+	  else \
+	    echo "eco-gatesim: $$run FAILS on $(POWER_NETLIST), exit $$status, see $(FIGURES_DIR)/gatesim/$$run.log" >&2; exit 1; \
+	  fi; \
+	done
+
+# ---------------------------------------------------------------- sign-off
+ECO_SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)-eco1/parasitics
+
+eco-signoff: eco-build
+	$(ECO_MAKE) figures-power
+	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) eco-checks || status=$$((status ? status : 1)); \
+	exit $$status
