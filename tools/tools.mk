@@ -106,6 +106,12 @@ $(BUILD)/equiv/$(1)/pass: $(BUILD)/stamps/eqcheck_$(1).sha256
 	@touch $$@
 endef
 
+# The routed netlist, for the ECO's change against the patched RTL
+$(eval $(call equiv_job,final,$(BUILD)/layout/6_final.v))
+
+.PHONY: equiv-final
+equiv-final: $(BUILD)/equiv/final/pass
+
 # ---------------------------------------------------------------- presence
 # The tools come with the machine, not from a package registry.
 .PHONY: tools-check
