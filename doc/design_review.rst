@@ -250,3 +250,296 @@ M5    low       Chip enable of HASH3 stuck at 1     The macro models sample ever
                                                     status and in the idle run's
                                                     2,000-cycle window.
 ====  ========  ==================================  ==================================  ==================
+
+6 Release 1.4 change review
+===========================
+
+Release 1.4 adds STATUS.BACKPRESSURE by a metal-only change of the release
+1.3 layout (Jerash-SPF Interface, section 5.7, and Jerash-SPF Specification,
+section 12). The findings below come from reading section 5.7 of the
+interface with sections 2.2, 5.1, 5.2, 6 and 7, sections 3, 10 and 12 of the
+specification, the RTL patch and the top level, control unit, ingress and
+reset synchronizer that it touches, the ECO stage and its tap finder, the
+spare-cell settings, the three mode constraint files and the ECO's sign-off
+configuration. The patched RTL was linted and gave no warning on the
+design's own files. No simulation, layout, timing, power or sign-off run was
+made for the review, so every slack, slew, power and coverage effect below is
+an estimate or is left to those runs.
+
+Severity is must-fix where sign-off should wait for the fix, should-fix where
+the design, its text or its checks fall short with no wrong result on
+silicon shown, and note otherwise. Every fix and test below is proposed, and
+none has been made or run. The run ``backpressure`` named below does not
+exist yet.
+
+The review points and their outcome are given below.
+
+==========================  ==============================================================
+Point                       Outcome
+==========================  ==============================================================
+Interface text              Complete on the set condition, the three clears, the shared
+                            edge and the start-up refusals, but the edges of section 5.2
+                            disagree with section 5.7 and the RTL (R2), and the first edge
+                            of a reset is ambiguous (R3).
+RTL patch against the text  Matches section 5.7 (R4), except at the first edge of a reset
+                            (R3) and in the shape of the clear strobe (R5).
+Timing of the new paths     Every path is a timed single-cycle path in func and bist mode.
+                            The margins are not known and cannot be repaired by sizing
+                            (R6, R7).
+Reset and unknown states    The flop is 0 in either reset. The own reset check does not
+                            see it (R8).
+Clock net                   The whole leaf is routed again with a new sink (R9).
+Idle power                  No effect of note (R10).
+Scan and test               The 1.3 pattern set no longer fits the netlist (R11). Shift is
+                            unaffected (R12). The routed-netlist equivalence has not been
+                            seen to pass (R13).
+What users expect           The bit is lost at the end of a query (R14) and set at the
+                            start of one (R15).
+==========================  ==============================================================
+
+The findings are given below. A time such as H + 1 ns names the core_clk edge
+that follows the ctl_clk edge H by that much.
+
+====  ==========  ========================================  ==================================  ========================
+ID    Severity    Failing case                              Fix (proposed)                      Test (proposed)
+====  ==========  ========================================  ==================================  ========================
+R1    must-fix    The ECO's build names a testbench patch   Add the testbench patch, with the   A new run
+                  that the change does not hold, so making  flag in the reference model as      ``backpressure`` on the
+                  the patched copy stops at once and no     Interface section 5.7 gives it and  RTL and the ECO's routed
+                  ECO stage, simulation or sign-off can     STATUS reads compared on bits 6:0.  netlist, with the cases
+                  run. Without it the bench compares                                            of R2, R3, R14 and R15,
+                  STATUS reads on bits 5:0 only, so no run                                      refusals as in
+                  checks bit 6 or any rule of Interface                                         ``out_stall`` and
+                  section 5.7.                                                                  ``history``, CTRL writes
+                                                                                                answered SLVERR (wstrb
+                                                                                                4'b0111, and during
+                                                                                                BIST) and each reset
+                                                                                                alone. A bad input that
+                                                                                                drops the clear by a
+                                                                                                CTRL write must make it
+                                                                                                fail.
+R2    must-fix    AW and W complete their handshakes at     In section 5.2, a write takes       ``backpressure`` with a
+                  ctl_clk edge H, writing CTRL = 3.         effect at the edge at which its     refusal at each core
+                  Interface section 5.2 has CTRL take the   write response valid rises, and a   edge from H - 1 ns to H
+                  value at H, so a checker expects the      read returns the values held        + 3 ns around a CTRL
+                  clear at the core edges H - 1 ns and H.   before the edge at which its read   write and around a
+                  The RTL, like section 5.7, changes CTRL   valid rises. Section 5.7 then       STATUS read.
+                  at the edge at which bvalid rises, H + 2  refers to these edges alone.
+                  ns at the earliest and later while a
+                  commit or BIST acknowledge is still
+                  high, and clears at H + 1 ns and H + 2
+                  ns. A STATUS read whose AR handshake is
+                  at H returns the values held before H +
+                  2 ns, the edge at which rvalid rises, so
+                  a refusal at H + 1 ns reads as 1 where
+                  section 5.2 gives 0.
+R3    must-fix    A core reset begins at core edge C, one   State that the bit is 0 after       ``backpressure`` with a
+                  core cycle before a ctl_clk edge, and a   every core_clk edge before which    refusal in the cycle
+                  beat is refused with ENABLE =             the domain's reset was already      before a core reset
+                  TABLES_VALID = 1 in the cycle before C.   asserted, that the set rule still   begins, at both phases
+                  The set rule reads the reset as held      applies at the edge at which a      of ctl_clk, and STATUS
+                  before C, so the RTL sets the bit at C    reset begins, and that one STATUS   reads at the next three
+                  and clears it at C + 1 ns. A STATUS read  read can show both bits at 1.       ctl_clk edges.
+                  whose rvalid rises at C + 1 ns returns    Specification section 12.3 should
+                  CORE_RESET = 1 with BACKPRESSURE = 1,     say the same.
+                  which the rule that the bit is 0 at
+                  every core_clk edge while the core
+                  domain is in reset forbids. A control
+                  reset has the same first edge, which no
+                  read can show.
+R4    note        None found beyond R2, R3 and R5. The      None.                               ``backpressure`` (R1)
+                  patch was read against section 5.7 for                                        and the routed-netlist
+                  the set term, the clear by a CTRL write                                       equivalence (R13).
+                  answered OKAY (no strobe for a wstrb
+                  other than 4'b1111 or for BIST_BUSY =
+                  1), the clear winning at a shared edge,
+                  the control reset through the strobe,
+                  the core reset through the data input,
+                  and the start-up refusals after an
+                  enable and after a core reset, which
+                  follow from the registered tready. The
+                  mapping of specification section 12.2
+                  gives keep & (flag | refused) at QN and
+                  read data 6 | (STATUS decode & flag) at
+                  the read-data register, and the tap
+                  functions equal the patch, test_mode
+                  bypass included.
+R5    note        The strobe holds three core-domain terms  Name the core-launched sources and  A bench assertion that
+                  (BIST_BUSY and the commit and BIST        their paths in section 12.4. With   ENABLE = 0 holds the bit
+                  acknowledges), which can change at the    R14's fix, either state in section  at 0, and a CTRL write
+                  core edge inside a control cycle. A CTRL  5.7 that the earlier clear edge is  queued behind a commit
+                  write held back by a commit acknowledge   not given or take the clear from a  in ``backpressure``.
+                  that falls at that edge has the strobe    term that only control registers
+                  in the second core cycle only, so it      drive.
+                  clears at one edge, not two. This is not
+                  visible now, because commits and BIST
+                  starts are accepted only with ENABLE =
+                  0, and ENABLE = 0 holds the bit at 0.
+                  With the fix of R14 the bit outlives
+                  ENABLE = 0, and a STATUS read at the
+                  CTRL edge would return 1 where section
+                  5.7 gives 0. Specification section 12.4
+                  names only control registers as sources
+                  of the clear, though these three launch
+                  on core_clk and cross the control unit
+                  and both spare groups in 1 ns.
+R6    should-fix  No new path is untimed or under an        Correct section 12.4. Accept the    Sign-off timing of the
+                  exception in func or bist mode. The       mapping only with the setup and     ECO in every mode at SS
+                  clear is a ctl_clk to core_clk path of 1  hold slack at SS and FF of the      and FF, and a
+                  ns to the core edge inside the control    paths that the ECO stage reports    before-and-after table
+                  cycle, with hold at the shared edge, and  and of the existing paths through   of the worst slack on
+                  the read a core_clk to ctl_clk path of 1  the seven tapped nets. If the       the s_axis inputs,
+                  ns. The margins are not known, and a      tvalid margin is short, remap so    s_axis_tready and the
+                  miss cannot be repaired by sizing or      that tvalid passes three gates,     three new paths in the
+                  buffering. The set path from              with flag | (tvalid & x) as         ECO's run record.
+                  s_axis_tvalid crosses five spare gates,   NAND(flag_n, NAND(tvalid, x)).
+                  not the four of specification section
+                  12.4, inside the 570 ps left after the
+                  400 ps input delay, and the tapped
+                  tvalid and tready nets gain a load and
+                  new wires on the block's port paths.
+R7    note        In shift mode the clear and read paths    Extend the written reason of the    Sign-off timing in shift
+                  start or end at registers on the control  hold waiver on the reset pins to    mode on the ECO layout.
+                  unit's gated clock, which the shift       the test_mode bypass, which the
+                  timing leaves unconstrained (Jerash-SPF   tester holds static during shift.
+                  Integration Notes, section 11). Neither
+                  path has a function in shift. The raw
+                  reset pins reach the flag's D through
+                  the test_mode bypass under the 5,000 ps
+                  bound, with hold waived for a reason
+                  (the synchronizer takes any arrival)
+                  that does not hold on the bypass, as for
+                  every synchronous reset in test_mode.
+                  The capture cycle (test_mode 1, scan_en
+                  0) is timed by no mode, as before the
+                  change.
+R8    should-fix  The flop is 0 after the first core edge   State in Interface section 6 that   The extended four-state
+                  with either synchronized reset high, so   both resets are applied after       check on the RTL and the
+                  each reset alone clears it at the         power-up. Extend the check to read  ECO's routed netlist,
+                  specified length. In test_mode a reset    STATUS after both resets and after  with a bad input that
+                  pin clears it at the first core edge      each reset alone, requiring bit 6   drops the core reset
+                  after the pin falls, through the bypass   known and 0.                        from the clear.
+                  that the tap functions include. The own
+                  four-state reset check watches only
+                  ready, valid and response outputs, which
+                  the flag does not reach, so a flag left
+                  unknown after reset passes it. After
+                  power-up a core reset alone leaves the
+                  flag unknown once it ends, because the
+                  strobe stays unknown until the control
+                  domain has been reset, so the rule that
+                  the bit is 0 when either reset ends
+                  needs both resets after power-up.
+R9    should-fix  The flop joins the ungated leaf of the    Keep the leaf's wire and route      The insertion-delay and
+                  ingress acceptance register. The ECO      only the new branch. Pick the       skew figure and the
+                  stage deletes that leaf's whole wire and  ungated core_clk leaf nearest the   sign-off's clock
+                  routes it again with the signal router,   flag group, trace it to the clock   transition checks on the
+                  with one more sink in the spare group,    root to show that it is ungated,    ECO layout, with the
+                  which can lie tens of microns from the    and record the latency and slew of  leaf's before-and-after
+                  other sinks, and no clock buffer can be   every sink of the leaf before and   table in the run record.
+                  added or resized. Every register on the   after.
+                  leaf gets a new latency, and the leaf's
+                  slew can pass the 60 ps clock limit. The
+                  check that the leaf is ungated looks
+                  only at its driver, so a leaf behind a
+                  buffer below a clock gate would pass. In
+                  shift mode scan_clk reaches the flop on
+                  the same leaf with no other change.
+R10   note        None found. At idle the flop's clock pin  None.                               The ECO's power figures
+                  toggles every cycle and its D is still,                                       for the three load cases
+                  since no beat is offered and CTRL is not                                      and the gated-flop share
+                  written. The clock pin and the added                                          on the ECO layout.
+                  leaf wire are estimated at under 10 uW,
+                  against 1.15 mW of standard-cell power
+                  at idle on R007 and a limit of 15% of
+                  full load. The flop adds one ungated
+                  flop against the 95% gated share.
+R11   must-fix    The ECO's checks make no stuck-at         Make the pattern set, its           ``atpg-validate``,
+                  pattern set for its netlist. In the 1.3   validation, its fault injection,    ``atpg-inject`` and
+                  set, a pattern that loads ar_addr = 0x08  the STIL file and the STIL bench    ``atpg-stil-validate``
+                  with a read pending expects 0 from        on the ECO's routed netlist, with   on the ECO netlist. The
+                  read-data register bit 6, which STATUS    the flag as an unknown source, and  1.3 STIL file applied to
+                  bit 6 drove in 1.3. On a 1.4 die the      update Integration Notes sections   the ECO netlist with the
+                  flag starts at its power-up value, since  9.1 and 9.2 (five flops off the     flag at 1 should fail,
+                  the test setup pulses no reset, and the   chains and the new coverage).       which shows the case.
+                  shifted and captured states then set or
+                  clear it in ways that the 1.3 set does
+                  not model, so a die whose flag is 1 at
+                  such a capture fails the pattern. How
+                  many such patterns the set holds was not
+                  counted.
+R12   note        None found. In shift the flag changes     None.                               ``check-scan-final`` on
+                  only when the shifted state forms a                                           the ECO netlist, which
+                  refusal or a CTRL write, and the read                                         the ECO's checks run.
+                  path also with the shifted address. Both
+                  reach only the functional input of
+                  read-data register bit 6, which the scan
+                  mux ignores while scan_en = 1, and no
+                  port. The shift check lists scan flops
+                  only, and the spare flop was a DFFHQN in
+                  1.3 as well. In capture the pattern
+                  model takes the flag as an unknown
+                  source, and the faults of the ten cells
+                  fall in its non-scan class.
+R13   should-fix  The equivalence of a routed netlist is    Prove the 1.3 routed netlist        The routed-netlist
+                  new with this change and has not been     against the 1.3 RTL first, then     equivalence on both
+                  seen to pass, for the base or the ECO.    the ECO netlist against the         netlists, then the fault
+                  The flag is a spare flop under another    patched RTL, and settle each of     case.
+                  name that stores the complement, the      the three points in the job's
+                  netlist holds 31 unused spare flops with  settings in tools/.
+                  no reset that nothing reads, and
+                  test_mode is left free. The fault case
+                  eco_spare_input_open expects equivalence
+                  to fail, which it would also do for any
+                  of these reasons, so it shows nothing
+                  until the good ECO netlist passes.
+R14   should-fix  A query runs with m_axis_tready low long  Clear on a CTRL write answered      ``backpressure`` with a
+                  enough for tready to fall, so the bit     OKAY only when the written ENABLE   stall, a stop, a drain
+                  sets. Software then stops ingress as in   is 1, and on either reset. This     and a STATUS read, then
+                  Interface section 5.5 (CTRL.ENABLE = 0,   takes two or three more taps (the   a new enable and a read.
+                  then DRAINED polled) and reads STATUS,    written ENABLE bit and the control
+                  which returns BACKPRESSURE = 0. The       reset) and about two more gates,
+                  write that ends a query clears the        from the free cells of the read
+                  record of it, and refusals in the rest    group and a neighbouring group.
+                  of an open record after ENABLE = 0 are    Otherwise state in section 5.7
+                  never recorded.                           that STATUS must be read before
+                                                            the CTRL write that stops ingress.
+R15   should-fix  A source asserts tvalid before ENABLE is  Count a refusal only once a beat    ``backpressure`` with a
+                  set, as AXI4-Stream allows, since a       has been accepted since the last    stream offered before
+                  source must not wait for tready. Its      clear, with the flag group's free   ENABLE and one offered
+                  first beat is refused in the cycle after  spare flop holding that state on    after tready rises, each
+                  CTRL takes 3 and the bit sets, although   the same leaf and about four more   also after a core reset.
+                  no beat after the first accepted one is   gates. Otherwise state in sections
+                  refused and the figure of section 7,      5.7 and 7 that the bit includes
+                  counted from the first accepted beat, is  start-up refusals, which do not
+                  met. The same follows every core reset    lower the figure of section 7.
+                  with a beat waiting, so the bit is 1
+                  after nearly every query and says
+                  nothing about the rate.
+R16   note        Specification section 12.3 gives 12,908   Correct the count, state that the   Documentation, and the
+                  scan flops, where Integration Notes       groups are those the ECO stage      sign-off's comparison of
+                  section 9.1 counts 13,260 on the chains.  chose and logs, update the          committed and rebuilt
+                  Specification section 12.2 names the      documents and commit the views      views.
+                  groups spare_r2c2 and spare_r3c2, which   from the ECO's run.
+                  the ECO stage picks at run time by
+                  distance. Integration Notes sections
+                  9.1, 9.2 and 10, the power figures and
+                  the release notes do not yet describe
+                  release 1.4, and the 1.4 views that the
+                  sign-off configuration compares are not
+                  committed.
+R17   note        Interface section 5.1 ignores address     Correct section 5.1 for release     ``tables`` with
+                  bits 1:0, but the control unit decodes    1.4, since the RTL is frozen, or    unaligned addresses.
+                  all eight bits, so a CTRL write to 0x05   decode bits 7:2 in a later
+                  is answered SLVERR and does not clear     release.
+                  the bit, and a STATUS read at 0x09 is
+                  answered SLVERR. This is in the base,
+                  outside the change, and the tap
+                  functions follow the RTL.
+====  ==========  ========================================  ==================================  ========================
+
+What was not checked: no build of the base was at hand, so the place of the
+ingress acceptance register, the distances to the spare groups, the nets that
+the ECO stage taps and the slack of every path are not known. The testbench
+and the reference model were read only for their STATUS masks and their
+stream driver. The 1.3 pattern set was not searched for the patterns of R11.
