@@ -232,7 +232,8 @@ ACCEPT, which are held in flops.
 ----------------
 
 The registers are 32 bits wide, at the byte addresses below, on ctl_clk.
-Address bits 1:0 are ignored. Unlisted bits read 0 and ignore writes, and
+All eight address bits are decoded, so an access whose address bits 1:0 are
+not 0 is to an unmapped address. Unlisted bits read 0 and ignore writes, and
 every writable field resets to 0.
 
 ===========  ==============  ======  ================================================
@@ -283,11 +284,12 @@ Read of TBL_COMMIT or BIST_START               OKAY      0
 Any other read                                 OKAY      Register value
 =============================================  ========  ==============
 
-A write to a RW register takes effect at the edge that completes the later of
-its AW and W handshakes. A read returns the value held before the edge that
-accepts it. When a read and a write of the same register are accepted at one
-edge, the read returns the old value, and a read accepted at a later edge
-returns the new one.
+A write to a RW register takes effect at the ctl_clk edge at which its write
+response valid rises, one or more control cycles after the later of its AW
+and W handshakes. A read returns the values held before the edge at which its
+read valid rises. When that edge is also the edge at which a write of the same
+register takes effect, the read returns the old value, and a read whose valid
+rises at a later edge returns the new one.
 
 5.3 Draining
 ------------
@@ -441,19 +443,29 @@ CTRL.TABLES_VALID = 1 and the core domain is out of reset, all as held just
 before that edge. Once set it stays set until one of the following clears it:
 
 * A write to CTRL that is answered OKAY. CTRL takes the written value at the
-  ctl_clk edge at which the write response rises. The write clears the bit at
-  that edge and at the core_clk edge one core cycle before it, the two core
-  edges of the control cycle in which the write is executed. A CTRL write
-  answered SLVERR (section 5.2) leaves the bit unchanged.
-* A core reset. The bit is 0 at every core_clk edge while the core domain is
-  in reset.
-* A control reset. It returns CTRL to 0 as a write would, and the bit is 0 at
-  every core_clk edge while the control domain is in reset.
+  ctl_clk edge at which the write response rises (section 5.2), and the write
+  clears the bit at that edge. It also clears it at the core_clk edge one core
+  cycle before, unless the write was still waiting at that edge for a table
+  commit or BIST handshake to end, or for a BIST run to end. A CTRL write
+  answered SLVERR leaves the bit unchanged.
+* A core reset. The bit is 0 after every core_clk edge before which the core
+  domain was already in reset. At the edge at which the reset begins the set
+  condition still applies, so for one core cycle a STATUS read can show
+  CORE_RESET = 1 together with BACKPRESSURE = 1.
+* A control reset. It returns CTRL to 0 as a write would, and the bit is 0
+  after every core_clk edge before which the control domain was already in
+  reset.
 
 When a set condition and a clear meet at one core_clk edge, the clear wins
 and the bit is 0 after that edge. A refusal counts only from the first
 core_clk edge after CTRL has taken its new value. The bit is 0 when either
-reset ends, and a read of STATUS follows section 5.2.
+reset ends, and a read of STATUS follows section 5.2. After power-up it is
+unknown until both resets have been applied.
+
+Since the CTRL write that stops ingress clears the bit, software reads STATUS
+at the end of a query before that write. Refusals after ENABLE or
+TABLES_VALID is cleared are not recorded, also while ingress finishes an open
+record.
 
 Ingress refuses a beat while enabled for any of the reasons of section 2.2,
 and every such refusal sets the bit, whatever its cause:
@@ -469,7 +481,9 @@ and every such refusal sets the bit, whatever its cause:
   after CTRL takes a value with ENABLE = 1 and TABLES_VALID = 1, and at the
   first core_clk edge after a core reset ends. A beat offered in the core
   cycle before that edge is refused and sets the bit. A stream whose first
-  beat is offered once tready is 1 is never refused for start-up.
+  beat is offered once tready is 1 is never refused for start-up. A start-up
+  refusal comes before the first accepted beat, so it does not lower the
+  figure of section 7, which is counted from that beat.
 
 Ingress has no other refusal while enabled: the end of a record, and the
 stop after ENABLE or TABLES_VALID is cleared, refuse no beat with both bits

@@ -706,7 +706,8 @@ r3c2 inv_0         read data 6, inv.     read data bit 6                     dat
 r3c2 nand2_1       merged read data 6    data_n, select_n                    merged
 =================  ====================  ==================================  ====================
 
-The flag's group (spare_r2c2) is the one nearest the ingress acceptance
+The ECO script picks both groups at run time. The flag's group (spare_r2c2
+on the release 1.3 layout) is the one nearest the ingress acceptance
 register, which drives s_axis_tready. The read group (spare_r3c2) is the one
 nearest the read-data register of bit 6, beside the control registers that
 drive ctl_write and the STATUS decode. The merged read data replaces the read
@@ -731,18 +732,21 @@ ends. From power-up until the first core reset it is unknown.
 The flop is left off the scan chains. A spare flop has no scan input, and a
 scan flop would take a new cell in its place, which a metal-only change
 cannot give. In test it is an unscanned flop: its output is unknown to the
-stuck-at patterns, and the faults of the ten cells are not counted as
-detected. The design then has 12,908 scan flops and one functional flop off
-the chains, besides the four reset-synchronizer flops.
+stuck-at patterns, which are made again for the ECO's netlist, and faults
+that only it can observe are not counted as detected. The chains are those of
+release 1.3, and the flag joins the four reset-synchronizer flops as a fifth
+functional flop off them.
 
 12.4 Timing
 -----------
 
 The new paths are single-cycle paths of the existing clocks. The set path
-runs from the s_axis_tvalid input (400 ps external delay) and from the
-ingress acceptance register through four gates to the flop. The clear runs
-from the control registers, launched at a ctl_clk edge, through two gates to
-the flop at the next core_clk edge, 1 ns later. The read runs from the flop
+runs from the s_axis_tvalid input (400 ps external delay) through five gates
+to the flop, and from the ingress acceptance register through four. The
+clear runs from the control registers, launched at a ctl_clk edge, and from
+the core-domain BIST busy and commit and BIST acknowledge registers, through
+the control unit's strobe and two spare gates to the flop at the next
+core_clk edge, 1 ns later. The read runs from the flop
 through two gates and the read-data load mux to the read-data register at
 the next ctl_clk edge, at least 1 ns later. Hold on the clear is checked at
 the shared edge of core_clk and ctl_clk.
