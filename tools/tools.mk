@@ -63,6 +63,10 @@ $(SIM_RESULT): $(SIM_STAMP)
 # one level below.
 EQ_BUDGET_S := 3600
 
+# The ECO's routed netlist keeps the base's cells and names, so its proof
+# takes the hints of the base's synthesis.
+EQUIV_HINTS := $(if $(ECO_BASE),$(ECO_BASE)/synth/hints,$(SYNTH_DIR)/hints)
+
 # equiv_job NAME NETLIST
 define equiv_job
 $(BUILD)/stamps/eqcheck_$(1).sha256: $(2) FORCE
@@ -77,7 +81,7 @@ $(BUILD)/equiv/$(1)/pass: $(BUILD)/stamps/eqcheck_$(1).sha256
 	  -o $(BUILD)/equiv/$(1)/in/ref.v $(RTL_FILES) > $(BUILD)/equiv/$(1)/ref.log 2>&1 \
 	  || { tail -20 $(BUILD)/equiv/$(1)/ref.log; exit 1; }
 	@$(PYTHON) tools/drop_ports.py $(2) $(BUILD)/equiv/$(1)/in/net.v $(TOP) scan_out
-	@cp -r $(SYNTH_DIR)/hints $(BUILD)/equiv/$(1)/in/hints
+	@cp -r $(EQUIV_HINTS) $(BUILD)/equiv/$(1)/in/hints
 	@golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(BUILD)/equiv/$(1)/in/ref.found; then golden_x=dont_care; fi; \
 	{ echo "input_paths:"; \

@@ -105,8 +105,11 @@ views-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_SS.lib
 	@echo "views-check-bad: both bad inputs refused"
 
 # The committed abstract and timing views, renewed from the build
+# The ECO's views are committed beside the base's, in views/eco1
+VIEWS_COMMITTED ?= views
+
 views-commit: $(VIEWS_LEF) $(VIEWS_LIB) $(VIEWS_PASS)
-	@mkdir -p views
-	cp $(VIEWS_LEF) $(VIEWS_LIB) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_LEF) $(VIEWS_LIB) $(VIEWS_COMMITTED)/
 
 .PHONY: views views-check-bad views-commit
