@@ -686,10 +686,10 @@ bit 6.
 -----------------------------
 
 The spare flops have only QN, so the flop's D takes the complement of the
-next value and QN is the flag. The logic takes the two spare groups given
-below. The ECO script finds every net that it taps by function in the base's
-routed netlist and takes, of the nets that carry it, the one whose driver is
-nearest its gate.
+next value and QN is the flag. The logic takes eleven cells of the two spare
+groups given below. The ECO script finds every net that it taps by function
+in the base's routed netlist and takes, of the nets that carry it, the one
+whose driver is nearest its gate.
 
 =================  ====================  ==================================  ====================
 Spare cell         Function              Inputs                              Output
@@ -700,7 +700,8 @@ r2c2 nor2_1        flag and no refusal   refused, flag                       idl
 r2c2 inv_0         flag or refusal       idle_n                              hold
 r2c2 nand2_1       next value, inverted  keep, hold                          next_n
 r2c2 dff_0         flag flop             next_n, clock leaf                  flag (QN)
-r3c2 nor2_0        no clear              core reset, ctl_write               keep
+r3c2 nor2_0        no clear              core reset, ctl_write               keep_near
+r3c2 buf_0         clear to flag group   keep_near                           keep
 r3c2 nand2_0       STATUS bit 6, inv.    STATUS decode, flag                 select_n
 r3c2 inv_0         read data 6, inv.     read data bit 6                     data_n
 r3c2 nand2_1       merged read data 6    data_n, select_n                    merged
@@ -710,8 +711,10 @@ The ECO script picks both groups at run time. The flag's group (spare_r2c2
 on the release 1.3 layout) is the one nearest the ingress acceptance
 register, which drives s_axis_tready. The read group (spare_r3c2) is the one
 nearest the read-data register of bit 6, beside the control registers that
-drive ctl_write and the STATUS decode. The merged read data replaces the read
-data bit 6 at the only load of that net, the read-data register's load mux,
+drive ctl_write and the STATUS decode. The clear term crosses to the flag's group
+behind a spare buffer, since the NOR2xp33 alone drove the 50 um wire with a
+428 ps slew, over the kit's 320 ps limit, in a first trial. The merged read
+data replaces the read data bit 6 at the only load of that net, the read-data register's load mux,
 so every other register keeps its read value.
 
 12.3 Clock, reset and scan

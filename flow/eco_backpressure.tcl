@@ -153,6 +153,7 @@ set hold_gate    [spare $flag_group inv 0]
 set next_gate    [spare $flag_group nand2 1]
 set flag_flop    [spare $flag_group dff 0]
 set keep_gate    [spare $read_group nor2 0]
+set keep_buffer  [spare $read_group buf 0]
 set select_gate  [spare $read_group nand2 0]
 set data_gate    [spare $read_group inv 0]
 set merge_gate   [spare $read_group nand2 1]
@@ -180,7 +181,9 @@ puts "eco: flag flop on [$clock_net getName]"
 
 # ---------------------------------------------------------------- wiring
 # next = !core_rst & !ctl_write & (flag | tvalid & enabled & !tready); the
-# flop has only QN, so its D takes the complement and QN is the flag.
+# flop has only QN, so its D takes the complement and QN is the flag. The
+# clear term crosses between the groups behind a buffer, since the NOR2xp33
+# alone gave a 428 ps slew at the far gate, over the kit's 320 ps.
 global_route -start_incremental
 
 set flag      [new_net eco_backpressure]
@@ -188,6 +191,7 @@ set offered_n [new_net eco_backpressure_offered_n]
 set refused   [new_net eco_backpressure_refused]
 set idle_n    [new_net eco_backpressure_idle_n]
 set hold      [new_net eco_backpressure_hold]
+set keep_near [new_net eco_backpressure_keep_near]
 set keep      [new_net eco_backpressure_keep]
 set next_n    [new_net eco_backpressure_next_n]
 set select_n  [new_net eco_status_backpressure_n]
@@ -207,7 +211,9 @@ attach $hold_gate    A $idle_n
 attach $hold_gate    Y $hold
 attach $keep_gate    A $core_rst
 attach $keep_gate    B $ctl_write
-attach $keep_gate    Y $keep
+attach $keep_gate    Y $keep_near
+attach $keep_buffer  A $keep_near
+attach $keep_buffer  Y $keep
 attach $next_gate    A $keep
 attach $next_gate    B $hold
 attach $next_gate    Y $next_n
@@ -287,6 +293,7 @@ set_layer_rc -layer M9 -resistance $m9_resistance -capacitance $m9_capacitance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_spef $results_dir/6_final.spef
 report_stage final
+report_check_types -max_slew -max_capacitance -violators
 foreach {label through} [list flag $next_n read $merged clear $keep] {
   report_checks -path_delay max -through [get_nets [$through getName]] -format full_clock_expanded
   report_checks -path_delay min -through [get_nets [$through getName]] -format full_clock_expanded

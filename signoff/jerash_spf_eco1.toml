@@ -39,12 +39,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The ten new nets, the seven tapped nets, the read-data net that gives up
-# its load, the clock leaf that gains the flop and the two tie nets that
+# The eleven new nets, the seven tapped nets, the read-data net that gives
+# up its load, the clock leaf that gains the flop and the two tie nets that
 # lose their spare inputs
 [[goal]]
 figure = "nets_rerouted"
-max    = 20
+max    = 21
 
 # ---------------------------------------------------------------- macros
 # Own simulation models: writes replace the word under the mask
