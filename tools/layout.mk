@@ -103,7 +103,9 @@ else
 include tools/eco.mk
 endif
 
+# The recipe makes make look at the files again after the stage has run
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
+	@test -s $@
 
 # ---------------------------------------------------------------- hand-off views
 # Sign-off reads the DEF and the GDS from build/final.
