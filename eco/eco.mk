@@ -72,3 +72,29 @@ eco-signoff: eco-build
 	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) eco-checks || status=$$((status ? status : 1)); \
 	exit $$status
+
+# ---------------------------------------------------------------- figures
+# Slack through each path of the change in every mode at SS and FF, on the
+# sign-off's own parasitics of the ECO's layout
+ECO_SLACK_SPEF ?= $(BUILD)/signoff/$(TOP)-eco1/parasitics
+
+.PHONY: eco-slack eco-slack-bad
+eco-slack:
+	@mkdir -p $(ECO_BUILD)/figures/eco_slack
+	@for mode in func bist shift; do for corner in SS FF; do \
+	  name=$(ECO_BUILD)/figures/eco_slack/$${mode}_$$corner; \
+	  LAYOUT=$(ECO_BUILD)/layout/6_final.def SPEF=$(ECO_SLACK_SPEF)/$$corner.spef SDC=constraints/$(TOP)_$$mode.sdc \
+	    CORNER=$$corner RESULT=$$name.txt $(FIGURES_STA) checks/power/eco_slack.tcl > $$name.log 2>&1 \
+	    || { tail -5 $$name.log; exit 1; }; \
+	  cat $$name.txt; \
+	done; done
+
+# A layout without the change must stop the script
+eco-slack-bad:
+	@mkdir -p $(ECO_BUILD)/figures/eco_slack
+	@if LAYOUT=tests/cases/figures_bad.def SPEF=tests/cases/figures_empty.spef SDC=tests/cases/figures_one_clock.sdc \
+	  CORNER=SS RESULT=$(ECO_BUILD)/figures/eco_slack/bad.txt $(FIGURES_STA) checks/power/eco_slack.tcl \
+	  > $(ECO_BUILD)/figures/eco_slack/bad.log 2>&1; then \
+	  echo "eco-slack-bad: the layout without the change passed" >&2; exit 1; fi
+	@grep -m 1 'eco_slack: no net' $(ECO_BUILD)/figures/eco_slack/bad.log
+	@echo "eco-slack-bad: failed as it must"
