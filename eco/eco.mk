@@ -22,11 +22,11 @@ ECO_MAKE          = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN=$(ECO
 eco-src: $(ECO_DESIGN)
 
 # The copy is made again whenever a source or a patch changes.
-$(ECO_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) eco/design.py
+$(ECO_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) eco/design.py
 	@test -s $(ECO_RTL_PATCH) || { echo "eco: $(ECO_RTL_PATCH) is missing or empty" >&2; exit 1; }
 	@test -s $(ECO_BENCH_PATCH) || { echo "eco: $(ECO_BENCH_PATCH) is missing or empty" >&2; exit 1; }
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp --parents design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_SRC)/
+	@cp --parents design.json $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(ECO_SRC)/
 	patch --batch --forward -p1 -d $(ECO_SRC) -i $(abspath $(ECO_RTL_PATCH))
 	patch --batch --forward -p1 -d $(ECO_SRC) -i $(abspath $(ECO_BENCH_PATCH))
 	$(PYTHON) eco/design.py $(ECO_SRC)
