@@ -30,3 +30,5 @@ $(ECO_DESIGN): design.json $(RTL_FILES) $(BENCH_FILES) tb/README.rst $(ECO_RTL_P
 	patch --batch --forward -p1 -d $(ECO_SRC) -i $(abspath $(ECO_RTL_PATCH))
 	patch --batch --forward -p1 -d $(ECO_SRC) -i $(abspath $(ECO_BENCH_PATCH))
 	$(PYTHON) eco/design.py $(ECO_SRC)
+
+include eco/mutants.mk
