@@ -8,12 +8,15 @@
 # FAIL, and a survivor not argued below fail the target.
 #
 # Argued survivors. strobe_bist_busy_dropped lets a CTRL write refused while
-# BIST runs clear the flag. A BIST start is accepted only with CTRL.ENABLE
-# at 0, and a CTRL write is refused from the start to the end of the run, so
-# ENABLE stays 0 throughout. ENABLE was cleared by a CTRL write answered
-# OKAY or by a control reset, both of which clear the flag, and no refusal
-# counts while ENABLE is 0. The flag is therefore 0 whenever BIST_BUSY is 1,
-# and the extra clear changes no output.
+# BIST runs clear the flag, and lets a CTRL write that waits for the run to
+# end clear it one core edge before its response, where the interface leaves
+# it alone. A BIST start is accepted only with CTRL.ENABLE at 0, and a CTRL
+# write is refused from the start to the end of the run, so ENABLE stays 0
+# throughout and until the response of the next CTRL write answered OKAY.
+# ENABLE was cleared by a CTRL write answered OKAY or by a control reset,
+# both of which clear the flag, and no refusal counts while ENABLE is 0. The
+# flag is therefore 0 whenever BIST_BUSY is 1 and at the edge before that
+# response, and both extra clears change no output.
 
 ECO_MUTANT_DIR     := $(ECO_BUILD)/mutants
 ECO_MUTANT_SUMMARY := $(ECO_MUTANT_DIR)/summary.txt
