@@ -98,3 +98,5 @@ eco-slack-bad:
 	  echo "eco-slack-bad: the layout without the change passed" >&2; exit 1; fi
 	@grep -m 1 'eco_slack: no net' $(ECO_BUILD)/figures/eco_slack/bad.log
 	@echo "eco-slack-bad: failed as it must"
+
+include eco/mutants.mk
