@@ -30,6 +30,19 @@ module reset_x_tb;
     end
   end
 
+  // STATUS read after a reset: every bit known, and BACKPRESSURE (bit 6,
+  // from release 1.4) clear
+  task automatic status_after(input string reset_name);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if ($isunknown(status)) begin
+      check_fail($sformatf("STATUS unknown after %s: %b", reset_name, status));
+    end
+    if (status[6] !== 1'b0) begin
+      check_fail($sformatf("STATUS.BACKPRESSURE set after %s", reset_name));
+    end
+  endtask
+
   initial begin
     // Synchronizer output from the second edge, registers reset at the third
     ctl_step(3);
@@ -39,7 +52,20 @@ module reset_x_tb;
     ctl_rst_n  = 1'b1;
     ctl_step(AFTER_CTL_CYCLES);
     watching = 1'b0;
-    $display("CHECK PASS reset_x: %0d samples of %0d control outputs known, in reset and %0d control cycles after",
+    status_after("both resets");
+
+    // Each reset alone
+    core_rst_n = 1'b0;
+    ctl_step(RESET_CTL_CYCLES);
+    core_rst_n = 1'b1;
+    ctl_step(4);
+    status_after("a core reset");
+    ctl_rst_n = 1'b0;
+    ctl_step(RESET_CTL_CYCLES);
+    ctl_rst_n = 1'b1;
+    ctl_step(4);
+    status_after("a control reset");
+    $display("CHECK PASS reset_x: %0d samples of %0d control outputs known, in reset and %0d control cycles after; STATUS known after both resets and each alone",
              samples, $bits(control), AFTER_CTL_CYCLES);
     $finish;
   end

@@ -49,7 +49,8 @@ eco-build: eco-final
 ECO_GATE_RUNS ?= workload resets
 
 eco-checks: eco-src
-	$(ECO_MAKE) checks-final figures-power eco-gatesim equiv-final
+	$(ECO_MAKE) checks-rtl checks-final figures-power eco-gatesim equiv-final
+	$(MAKE) eco-reset-x-bad eco-slack-bad
 
 eco-gatesim: $(POWER_BENCH)
 	@mkdir -p $(FIGURES_DIR)/gatesim
@@ -100,3 +101,17 @@ eco-slack-bad:
 	@echo "eco-slack-bad: failed as it must"
 
 include eco/mutants.mk
+
+# ---------------------------------------------------------------- bad input
+# The four-state reset check on the patched RTL with a flag that no reset
+# clears must fail on its STATUS read.
+ECO_RESET_X_BAD := $(ECO_BUILD)/reset_x_bad
+
+.PHONY: eco-reset-x-bad
+eco-reset-x-bad: eco-src
+	@rm -rf $(ECO_RESET_X_BAD) && mkdir -p $(ECO_RESET_X_BAD)
+	@cp -r $(ECO_SRC)/rtl $(ECO_RESET_X_BAD)/
+	@patch --batch --forward --silent -p1 -d $(ECO_RESET_X_BAD) -i $(abspath tests/cases/reset_x_flag_never_cleared.patch)
+	@status=0; \
+	$(call check_sim,reset_x_tb,$(CHECK_MACROS) tb/models/kit_cells.v $(addprefix $(ECO_RESET_X_BAD)/,$(RTL_FILES)) checks/reset_x_tb.sv,,$(ECO_RESET_X_BAD)/reset_x.log) || status=$$?; \
+	checks/verdict.sh fail "STATUS unknown after both resets" $(ECO_RESET_X_BAD)/reset_x.log $$status

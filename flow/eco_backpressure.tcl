@@ -172,12 +172,24 @@ set read_data   [tap read_data6 true $read_place]
 # The flop joins the ungated core_clk leaf of the acceptance register: the
 # flag must see every edge, also while the ingress clock gate is closed.
 set clock_net [[$ingress_register findITerm CLK] getNet]
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    error "eco: [$clock_net getName] is a gated clock"
+set net $clock_net
+set levels 0
+while {[llength [$net getBTerms]] == 0} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || [incr levels] > 32} {
+    error "eco: [$clock_net getName] does not reach a clock port through buffers alone"
+  }
+  set net [[$driver findITerm A] getNet]
 }
-puts "eco: flag flop on [$clock_net getName]"
+if {[[lindex [$net getBTerms] 0] getName] ne "core_clk"} {
+  error "eco: [$clock_net getName] comes from [[lindex [$net getBTerms] 0] getName], not core_clk"
+}
+puts "eco: flag flop on [$clock_net getName], $levels buffers below core_clk"
 
 # ---------------------------------------------------------------- wiring
 # next = !core_rst & !ctl_write & (flag | tvalid & enabled & !tready); the
