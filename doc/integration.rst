@@ -13,9 +13,12 @@ registers and search function are given in the Jerash-SPF Interface.
 =================
 
 The die is 156.762 x 200.880 um and the core 152.442 x 196.560 um. Signals
-route on M1 to M7, and the supply mesh runs up to M9. The hand-off views are
-built by ``make views`` from the routed layout and are listed below. The LEF
-abstract and the Liberty views are also committed in views/.
+route on M1 to M7, and the supply mesh runs up to M9. Release 1.4 is the
+release 1.3 layout with a metal-only change (section 12). Its hand-off views
+are built by ``make eco-build`` from the changed layout into build/eco/views,
+and those of the unchanged layout by ``make views`` into build/views. Both
+sets hold the files listed below. The LEF abstract and the Liberty views of
+release 1.4 are committed in views/eco1, and those of release 1.3 in views/.
 
 ================================  ==================================================
 File                              Content
@@ -263,8 +266,8 @@ in the Jerash-SPF Power.
 
 Every functional flop is a scan flop (SDFHx1) in one of 18 chains, with
 core_clk and ctl_clk flops on separate chains. The four reset synchronizer
-flops and the 32 spare flops of section 10 are the only flops outside the
-chains. The chains were stitched after the clock tree, leaf clock net by
+flops, the STATUS.BACKPRESSURE flop of release 1.4 (section 12) and the
+other spare flops of section 10 are the only flops outside the chains. The chains were stitched after the clock tree, leaf clock net by
 leaf net, and where a chain moves to a leaf net that the clock reaches later,
 a lock-up latch (DLLx1, scan_lockup_N, 132 in all on R007) on the launching clock
 passes the bit on the low phase. A latch adds no shift cycle. Each flop's
@@ -281,10 +284,12 @@ core_clk  766     1, 3, 5, 7, 9, 12, 14, 16, 17
 ctl_clk   246     10
 ========  ======  ==============================================
 
-The chains hold 13,260 of the 13,264 functional flops (99.97%). The four
-left off are the two stages of each reset synchronizer, which a chain must
-not join, since a scan bit shifted into a first stage would be a crossing
-that the synchronizer cannot guard. A load takes 766 shift cycles (7.66 us
+The chains hold 13,260 of the 13,264 functional flops of release 1.3
+(99.97%), and of the 13,265 of release 1.4 (99.96%). The four left off in
+both are the two stages of each reset synchronizer, which a chain must not
+join, since a scan bit shifted into a first stage would be a crossing that
+the synchronizer cannot guard. Release 1.4 adds the STATUS.BACKPRESSURE flop,
+a spare flop that has no scan input. A load takes 766 shift cycles (7.66 us
 at 10 ns). During shift every clock gate passes the clock on its test enable
 and the macros are held disabled. A pattern is shifted through every chain
 of the routed netlist by ``make check-scan-final``.
@@ -470,3 +475,38 @@ The views do not carry the items listed below:
   edge, so the shift mode file leaves the gated registers untimed there
   (24,474 unconstrained endpoints).
 * The netlist holds no tap, decap or filler cells and no supply connections.
+
+12 Release 1.4 change
+=====================
+
+Release 1.4 adds STATUS[6] BACKPRESSURE (Jerash-SPF Interface, section 5.7)
+by a metal-only change of the release 1.3 layout. No cell was added, removed,
+moved or resized, and ports, pins, outline and every base layer are those of
+release 1.3. The change is wired from eleven spare cells of two groups, and
+21 nets were routed again: the eleven new nets, the seven nets that it taps,
+the read data net that gave up its load, the core_clk leaf that the new flop
+joins and the tie nets of the two groups. The mapping is given in the
+Jerash-SPF Specification, section 12.
+
+The new flop is spare_r2c2_dff_0, on the ungated core_clk leaf
+clknet_leaf_28_core_clk. It has no reset pin and no scan input, so it is on
+no chain. A core reset or a control reset clears it through its data input,
+and after power-up it is unknown until both resets have been applied. In
+test it is an unscanned flop, and the stuck-at pattern set of release 1.4 is
+made for the changed netlist with its output unknown.
+
+The spare cells left after the change are given below. Every other group
+keeps its ten cells and its tie cell.
+
+===========  ==========================================  ====================
+Group        Cells left                                  Used by the change
+===========  ==========================================  ====================
+spare_r2c2   dff_1, inv_1, buf_0, buf_1, tie             nand2_0, nand2_1,
+                                                         nor2_0, nor2_1,
+                                                         inv_0, dff_0
+spare_r3c2   dff_0, dff_1, nor2_1, inv_1, buf_1, tie     nor2_0, nand2_0,
+                                                         nand2_1, inv_0, buf_0
+===========  ==========================================  ====================
+
+Of the 176 spare cells, 165 remain: 31 flops, 28 NAND2, 29 NOR2, 30
+inverters, 31 buffers and the 16 tie cells.

@@ -121,3 +121,14 @@ eco-reset-x-bad: eco-src
 	@status=0; \
 	$(call check_sim,reset_x_tb,$(CHECK_MACROS) tb/models/kit_cells.v $(addprefix $(ECO_RESET_X_BAD)/,$(RTL_FILES)) checks/reset_x_tb.sv,,$(ECO_RESET_X_BAD)/reset_x.log) || status=$$?; \
 	checks/verdict.sh fail "STATUS unknown after both resets" $(ECO_RESET_X_BAD)/reset_x.log $$status
+
+# ---------------------------------------------------------------- picture
+# The rerouted nets over the macros and the spare cells
+ECO_PICTURE := $(ECO_BUILD)/final/$(TOP)_eco.png
+
+$(ECO_PICTURE): $(ECO_BUILD)/layout/6_final.def flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd lef_dir=$(PLATFORM_DIR)/lef -rd def_file=$< \
+	  -rd nets_file=$(ECO_BUILD)/layout/6_final.out -rd png=$@ -rd width=600 -r flow/eco_picture.py
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
