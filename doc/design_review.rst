@@ -543,3 +543,73 @@ ingress acceptance register, the distances to the spare groups, the nets that
 the ECO stage taps and the slack of every path are not known. The testbench
 and the reference model were read only for their STATUS masks and their
 stream driver. The 1.3 pattern set was not searched for the patterns of R11.
+
+6.1 Disposition
+---------------
+
+The findings were taken up as given below before the change was signed off.
+Where the text changed, the testbench follows the new text.
+
+====  ===========================================  ========================================
+ID    Done                                         Covered by
+====  ===========================================  ========================================
+R1    Testbench patch added. The model follows     Every run checks bit 6 at every STATUS
+      section 5.7, and every STATUS read is        read. out_stall, tables, resets and
+      checked on bit 6. The flag's cases are       bist hold the flag's cases. The patched
+      folded into the twelve runs, since the       bench fails out_stall, tables and
+      sign-off takes twelve at most.               resets on the base RTL. 13 of 14 ECO
+                                                   mutants are caught, and the fourteenth
+                                                   is argued in eco/mutants.mk.
+R2    Section 5.2 gives the edge at which a        tables: edge trials around CTRL writes
+      write takes effect and a read samples as     and STATUS reads, each planned by the
+      the rise of its response or read valid.      rise of the read valid.
+R3    Section 5.7 states that the set rule         tables and resets: a refusal at the
+      applies at the edge at which a reset         edge at which a core reset begins, read
+      begins, and that one read can show           as CORE_RESET = 1 with BACKPRESSURE = 1.
+      CORE_RESET and BACKPRESSURE both 1.
+R4    No change.                                   As R1, and the sign-off's equiv and rtl
+                                                   checks on the ECO's layout.
+R5    Section 5.7 exempts the earlier clear        Not exercised: no run makes a CTRL write
+      edge where the write waited for a            wait at that edge, which the ports do
+      handshake or a BIST run, and the             not show, and the flag is 0 there. The
+      specification names the core-domain          testbench's limits list it.
+      sources of the clear.
+R6    Specification section 12.4 counts five       The sign-off's slack in every mode at
+      gates on the tvalid path.                    SS, TT and FF on the ECO's layout, and
+                                                   the slack through each path of the
+                                                   change (make eco-slack), in run R011.
+R7    No change. The capture cycle and the         Sign-off timing of the shift mode.
+      reset bypass in shift are as in release
+      1.3.
+R8    Section 5.7 states that the flag is          The reset check reads STATUS after both
+      unknown after power-up until both resets     resets and after each alone on the RTL
+      have been applied.                           and the routed netlists. It fails on a
+                                                   flag that no reset clears
+                                                   (make eco-reset-x-bad).
+R9    The ECO script traces the leaf through       The sign-off's clocks and electrical
+      buffers to core_clk and stops on any         checks on the ECO's layout. The leaf is
+      other cell. The leaf is routed whole         routed again, as the finding says, and
+      again, as the router gives no other way.     its latencies are not compared sink by
+                                                   sink.
+R10   No change.                                   The ECO's power figures (run R011).
+R11   The ECO's own checks make the stuck-at       make eco-checks: atpg, atpg-validate,
+      pattern set, its STIL file and their         atpg-inject, atpg-stil and
+      benches for the changed netlist.             atpg-stil-validate on the ECO netlist.
+R12   No change.                                   check-scan-final on the ECO netlist.
+R13   The equivalence checker was run on the       Open: the checker gave no proof on the
+      routed netlist of the ECO and of the base    routed netlists (run R011). The
+      with several settings.                       sign-off's equiv and rtl checks prove
+                                                   the ECO's netlist.
+R14   Section 5.7 tells software to read STATUS    out_stall reads STATUS before the CTRL
+      before the CTRL write that stops ingress.    write that clears the flag.
+      The clear on every CTRL write answered
+      OKAY is the flag's definition and stays.
+R15   Section 5.7 states that a start-up           tables: nine start-up trials.
+      refusal sets the flag and does not lower
+      the figure of section 7.
+R16   Documents updated for release 1.4, and the   The sign-off's rebuilt check on
+      views of release 1.4 committed in            views/eco1.
+      views/eco1.
+R17   Section 5.1 states that all eight address    out_stall: CTRL and STATUS accesses at
+      bits are decoded.                            unaligned addresses answered SLVERR.
+====  ===========================================  ========================================
