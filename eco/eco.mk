@@ -53,7 +53,7 @@ ECO_GATE_RUNS ?= workload resets tables
 .PHONY: eco-equiv
 eco-checks: eco-src
 	$(ECO_MAKE) checks-rtl checks-final figures-power eco-gatesim
-	$(MAKE) eco-reset-x-bad eco-slack-bad eco-mutants
+	$(MAKE) eco-slack eco-reset-x-bad eco-slack-bad eco-mutants
 
 eco-equiv: eco-src
 	$(ECO_MAKE) equiv-final
