@@ -82,7 +82,9 @@ eco-signoff: eco-build
 
 # ---------------------------------------------------------------- figures
 # Slack through each path of the change in every mode at SS and FF, on the
-# sign-off's own parasitics of the ECO's layout
+# sign-off's own parasitics of the ECO's layout. In shift the read path ends
+# at a register behind the control unit's clock gate, which the shift mode
+# leaves untimed (Integration Notes, section 11).
 ECO_SLACK_SPEF ?= $(BUILD)/signoff/$(TOP)-eco1/parasitics
 
 .PHONY: eco-slack eco-slack-bad
@@ -90,8 +92,9 @@ eco-slack:
 	@mkdir -p $(ECO_BUILD)/figures/eco_slack
 	@for mode in func bist shift; do for corner in SS FF; do \
 	  name=$(ECO_BUILD)/figures/eco_slack/$${mode}_$$corner; \
+	  untimed=; test $$mode = shift && untimed=read; \
 	  LAYOUT=$(ECO_BUILD)/layout/6_final.def SPEF=$(ECO_SLACK_SPEF)/$$corner.spef SDC=constraints/$(TOP)_$$mode.sdc \
-	    CORNER=$$corner RESULT=$$name.txt $(FIGURES_STA) checks/power/eco_slack.tcl > $$name.log 2>&1 \
+	    CORNER=$$corner UNTIMED=$$untimed RESULT=$$name.txt $(FIGURES_STA) checks/power/eco_slack.tcl > $$name.log 2>&1 \
 	    || { tail -5 $$name.log; exit 1; }; \
 	  cat $$name.txt; \
 	done; done

@@ -11,6 +11,10 @@ set sdc_file    $::env(SDC)
 set corner      $::env(CORNER)
 set result_file $::env(RESULT)
 
+# Paths that the mode leaves untimed, printed as such; any other path
+# without a timed path stops the script
+set untimed [expr {[info exists ::env(UNTIMED)] ? $::env(UNTIMED) : ""}]
+
 # Each path of the change by a net that only it crosses
 set paths {
   set     eco_backpressure_refused
@@ -51,8 +55,12 @@ foreach {path net_name} $paths {
   }
   set setup [worst -through $net -path_delay max]
   set hold  [worst -through $net -path_delay min]
-  if {$setup eq "none" || $hold eq "none"} {
+  if {($setup eq "none" || $hold eq "none") && $path ni $untimed} {
     error "eco_slack: no timed path through $net_name"
+  }
+  if {$setup eq "none" && $hold eq "none"} {
+    set setup untimed
+    set hold  untimed
   }
   puts $channel [format "%-6s %-28s %10s %10s" $path $net_name $setup $hold]
 }
