@@ -45,9 +45,8 @@ eco-build: eco-final
 # ---------------------------------------------------------------- own checks
 # Scan shift, memory BIST, the reset check and the idle enables on the ECO's
 # routed netlist, its power figures and the patched bench's own runs on that
-# netlist. The equivalence checker's proof of the routed netlist (eco-equiv)
-# is not among them: on this flow's routed netlists, the base's as well, it
-# ends without a proof, and it is listed as open.
+# netlist. eco-equiv proves the patched synthesis netlist against the patched
+# RTL and the routed netlist against that synthesis netlist.
 ECO_GATE_RUNS ?= workload resets tables
 
 .PHONY: eco-equiv
@@ -56,7 +55,7 @@ eco-checks: eco-src
 	$(MAKE) eco-slack eco-reset-x-bad eco-slack-bad eco-mutants
 
 eco-equiv: eco-src
-	$(ECO_MAKE) equiv-final
+	$(ECO_MAKE) equiv-synth equiv-routed
 
 eco-gatesim: $(POWER_BENCH)
 	@mkdir -p $(FIGURES_DIR)/gatesim
