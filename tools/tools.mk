@@ -159,6 +159,16 @@ $(BUILD)/equiv/routed/pass: $(BUILD)/stamps/eqcheck_routed.sha256
 
 equiv-routed: $(BUILD)/equiv/routed/pass
 
+# The proof copy must refuse a lock-up latch that also feeds logic
+.PHONY: proof-netlist-bad
+proof-netlist-bad:
+	@mkdir -p $(BUILD)/equiv
+	@if $(PYTHON) tools/proof_netlist.py tests/cases/proof_latch_drives_logic.v $(BUILD)/equiv/proof_bad.v \
+	  > $(BUILD)/equiv/proof_bad.log 2>&1; then \
+	  echo "proof-netlist-bad: the latch that feeds logic was replaced" >&2; exit 1; fi
+	@grep -m 1 'also drives logic_0/A' $(BUILD)/equiv/proof_bad.log
+	@echo "proof-netlist-bad: refused as it must"
+
 # ---------------------------------------------------------------- presence
 # The tools come with the machine, not from a package registry.
 .PHONY: tools-check
