@@ -596,10 +596,14 @@ R11   The ECO's own checks make the stuck-at       make eco-checks: atpg, atpg-v
       pattern set, its STIL file and their         atpg-inject, atpg-stil and
       benches for the changed netlist.             atpg-stil-validate on the ECO netlist.
 R12   No change.                                   check-scan-final on the ECO netlist.
-R13   The equivalence checker was run on the       Open: the checker gave no proof on the
-      routed netlist of the ECO and of the base    routed netlists (run R011). The
-      with several settings.                       sign-off's equiv and rtl checks prove
-                                                   the ECO's netlist.
+R13   The proof reads a copy of the routed         make equiv-final proves the base's
+      netlist with the lock-up latches as wires    routed netlist against its RTL. make
+      and the clock tree's copies of clock gates   eco-equiv proves the patched synthesis
+      joined to their originals, each shown to     netlist against the patched RTL and the
+      be safe first. The ECO's netlist is proved   ECO's routed netlist against that
+      in two steps, through the patched            netlist from a reset (run R011). The
+      synthesis netlist.                           fault case is caught by the sign-off's
+                                                   equiv check.
 R14   Section 5.7 tells software to read STATUS    out_stall reads STATUS before the CTRL
       before the CTRL write that stops ingress.    write that clears the flag.
       The clear on every CTRL write answered

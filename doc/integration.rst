@@ -493,7 +493,11 @@ clknet_leaf_28_core_clk. It has no reset pin and no scan input, so it is on
 no chain. A core reset or a control reset clears it through its data input,
 and after power-up it is unknown until both resets have been applied. In
 test it is an unscanned flop, and the stuck-at pattern set of release 1.4 is
-made for the changed netlist with its output unknown.
+made for the changed netlist with its output unknown. On the routed netlist
+of release 1.4, run R011 made 2,923 patterns with a test coverage of 92.68%
+(capture test coverage 89.57%), against 2,948 and 92.69% for release 1.3,
+and simulated 8 of them, 8 forced faults and 8 patterns from the STIL file
+as section 9.2 describes.
 
 The spare cells left after the change are given below. Every other group
 keeps its ten cells and its tie cell.

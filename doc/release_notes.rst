@@ -2,7 +2,58 @@
 Jerash-SPF Release Notes
 ==============================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 of Jerash-SPF is commit 6fba40c: the release 1.3 layout with a
+metal-only change that adds STATUS[6] BACKPRESSURE (Jerash-SPF Interface,
+section 5.7). It is signed off by two whole sign-off runs under the release
+bars, one of the unchanged layout (configuration jerash_spf) and one of the
+changed layout (jerash_spf-eco1), both made by ``make signoff`` (run R011
+in runs/). The RTL
+of release 1.3 stays as released; the change is a patch of it and of the
+testbench, applied to a copy. The figures of the release are in the README
+and the record of R011, and its open items and estimates are listed in the
+README under Status.
+
+2 Changes since release 1.3
+===========================
+
+The base layers, the ports and pins, the outline and every cell's place are
+unchanged. The changes are given below.
+
+===========================  ===================================================
+Area                         Change
+===========================  ===================================================
+Function                     STATUS[6] BACKPRESSURE, read-only and sticky: set
+                             when a beat is refused while ingress is enabled,
+                             cleared by a CTRL write answered OKAY and by
+                             either reset (Interface, section 5.7). Sections
+                             5.1 and 5.2 now give the address decoding and the
+                             edges of a write and a read as the control unit
+                             has them.
+Layout                       Eleven spare cells of two groups wired on metal
+                             alone, with 21 nets routed again; no cell added,
+                             removed, moved or resized (Specification, section
+                             12; Integration Notes, section 12).
+Testbench                    The model holds the flag, every STATUS read checks
+                             bit 6, and the flag's cases run in out_stall,
+                             tables, resets and bist. 14 mutants of the changed
+                             lines, 13 caught and one argued.
+Own checks                   The reset check reads STATUS after both resets
+                             and each alone. The scan, BIST, reset, idle-enable
+                             and stuck-at checks, the power figures and the
+                             slack through the change run on the changed
+                             netlist too.
+Sign-off                     A second configuration, jerash_spf-eco1, holds
+                             the release 1.3 layout frozen as the start of the
+                             change, with a fault that leaves one spare input
+                             on its tie net.
+Views                        LEF and Liberty of release 1.4 in views/eco1; the
+                             LEF equals release 1.3's.
+===========================  ===================================================
+
+3 Release 1.3
 =============
 
 Release 1.3 of Jerash-SPF is commit 231cb04, signed off by the whole
@@ -13,7 +64,7 @@ figures of the release are in the README, the power report and the records
 of R007 and R010. Its open items and estimates are listed in the README
 under Status.
 
-2 Changes since release 1.2
+4 Changes since release 1.2
 ===========================
 
 The RTL and the layout are unchanged. The changes are given below.
@@ -37,7 +88,7 @@ Macro clocks                 Delay buffers on the macro clock feeds were tried
                              then found hold 3.9 ps short at LIT 0.
 ===========================  ===================================================
 
-3 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 of Jerash-SPF is commit 58a27b9, signed off by the whole
@@ -48,7 +99,7 @@ figures of the release are in the README, the power report and the records
 of R007 and R008. Its open items and estimates are listed in the README
 under Status.
 
-4 Changes since release 1.1
+6 Changes since release 1.1
 ===========================
 
 The RTL and the layout are unchanged. The changes are given below.
@@ -72,7 +123,7 @@ DRC coverage                 The sign-off's own draw and 29 further seeds, 24
                              windows.
 ===========================  ===================================================
 
-5 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 of Jerash-SPF is the layout of commit ceafb96, built from a
@@ -82,7 +133,7 @@ hand-off set are those of release 1.0. The figures of the release are in the
 README, the power report and the records of R007. Its open items and
 estimates are listed in the README under Status.
 
-6 Changes since release 1.0
+8 Changes since release 1.0
 ===========================
 
 The RTL is unchanged. The changes are given below.
@@ -113,7 +164,7 @@ Tools hooks                  The layout's repair commands moved into
 Views                        LEF and Liberty renewed from the new layout.
 ===========================  ===================================================
 
-7 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 of Jerash-SPF is the layout of commit 83c2684, built from
@@ -129,8 +180,8 @@ abstract and the Liberty models at SS, TT and FF, of which the LEF and the
 Liberty files are committed under views/) and the notes in the integration
 document.
 
-8 Changes since R005
-====================
+10 Changes since R005
+=====================
 
 The RTL is unchanged. The changes are given below.
 
@@ -167,8 +218,8 @@ Documents                    Power report, integration notes, BIST and counter
                              budget and the macro hold figures.
 ===========================  ===================================================
 
-9 Known limits of release 1.0
-=============================
+11 Known limits of release 1.0
+==============================
 
 The open items and estimates of the release are listed in the README under
 Status. The main ones are the register and macro-input hold buffer classes,

@@ -23,6 +23,7 @@ R007  whole sign-off, PASS       423ce7e      +96.5     0         +8.5     0    
 R008  whole sign-off, PASS       a97eb46      +96.5     0         +8.5     0         0     39,831       7,971
 R009  whole sign-off, FAIL       trial        +70.4     0         -3.9     0         0     40,457       7,971
 R010  whole sign-off, PASS       c20f85a      +96.5     0         +8.5     0         0     39,831       7,971
+R011  whole sign-off, PASS       7aafdf7      +96.5     0         +8.5     0         0     39,831       7,971
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -50,3 +51,7 @@ Each run that decided something has a short record.
 * :doc:`r010_tests` signs off R007's layout again with exact LIT read
   counts in the bench and the stuck-at patterns written as STIL, and is
   release 1.3.
+* :doc:`r011_eco` adds STATUS.BACKPRESSURE to R007's layout by a
+  metal-only change from spare cells, signs off the changed layout as the
+  configuration jerash_spf-eco1 beside the unchanged one, and is release
+  1.4.
