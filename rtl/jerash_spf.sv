@@ -155,6 +155,23 @@ module jerash_spf #(
 
   assign s_axis_tready = ingress_ready;
 
+  // STATUS.BACKPRESSURE
+  // Set by a beat offered and refused while enabled with valid tables,
+  // cleared by a core reset and by the CTRL update strobe, which wins over a
+  // set at the same edge.
+  logic backpressure;
+  logic ctl_write;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      backpressure <= 1'b0;
+    end else if (ctl_write) begin
+      backpressure <= 1'b0;
+    end else if (s_axis_tvalid & !s_axis_tready & ctl_enable & ctl_tables_valid) begin
+      backpressure <= 1'b1;
+    end
+  end
+
   // Control registers
   jspf_ctl_regs #(
     .DFA_CONTEXTS (DFA_CONTEXTS)
@@ -181,6 +198,7 @@ module jerash_spf #(
     .s_axil_rready    (s_axil_rready),
     .ctl_enable       (ctl_enable),
     .ctl_tables_valid (ctl_tables_valid),
+    .ctl_write        (ctl_write),
     .tbl_select       (tbl_select),
     .tbl_addr         (tbl_addr),
     .tbl_count        (tbl_count),
@@ -197,6 +215,7 @@ module jerash_spf #(
     .bist_busy        (bist_busy),
     .bist_done        (bist_done),
     .bist_pass        (bist_pass),
+    .backpressure     (backpressure),
     .bist_result      (bist_result),
     .count_beats      (count_beats),
     .count_candidates (count_candidates),

@@ -34,6 +34,7 @@ module jspf_ctl_regs
   // Control levels to the core
   output logic         ctl_enable,
   output logic         ctl_tables_valid,
+  output logic         ctl_write,
   output logic [2:0]   tbl_select,
   output logic [7:0]   tbl_addr,
   output logic [7:0]   tbl_count,
@@ -54,6 +55,7 @@ module jspf_ctl_regs
   input  logic         bist_busy,
   input  logic         bist_done,
   input  logic         bist_pass,
+  input  logic         backpressure,
   input  logic [12:0]  bist_result,
   input  logic [31:0]  count_beats,
   input  logic [31:0]  count_candidates,
@@ -199,7 +201,8 @@ module jspf_ctl_regs
     case (ar_addr)
       ADDR_ID:             read_data = ID_VALUE;
       ADDR_CTRL:           read_data = {30'd0, ctl_tables_valid, ctl_enable};
-      ADDR_STATUS:         read_data = {26'd0, bist_pass, bist_done, bist_busy, core_rst, record_open, drained};
+      ADDR_STATUS:         read_data = {25'd0, backpressure, bist_pass, bist_done, bist_busy, core_rst, record_open,
+                                        drained};
       ADDR_CONFIG:         read_data = {30'd0, 2'(DFA_CONTEXTS)};
       ADDR_TBL_SELECT:     read_data = {29'd0, tbl_select};
       ADDR_TBL_ADDR:       read_data = {24'd0, tbl_addr};
@@ -220,6 +223,11 @@ module jspf_ctl_regs
   end
 
   assign read_start = ar_full & !rvalid_reg;
+
+  // CTRL update strobe, high through the control cycle that ends at the edge
+  // where CTRL takes a written value (a CTRL write answered OKAY) and through
+  // every cycle of a control reset. It clears STATUS.BACKPRESSURE.
+  assign ctl_write = rst | (write_start & w_strobe_ok & (aw_addr == ADDR_CTRL) & !bist_busy);
 
   // Handshake registers
   always_ff @(posedge clk) begin

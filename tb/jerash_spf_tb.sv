@@ -42,6 +42,7 @@ module jerash_spf_tb;
   localparam int STATUS_BIST_BUSY   = 3;
   localparam int STATUS_BIST_DONE   = 4;
   localparam int STATUS_BIST_PASS   = 5;
+  localparam int STATUS_BACKPRESSURE = 6;
 
   // output ready modes
   localparam int OUT_ALWAYS = 0;
@@ -204,6 +205,138 @@ module jerash_spf_tb;
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
           s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
         fail("AXI4-Lite ready or valid high during control reset");
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  //  STATUS.BACKPRESSURE, checked at every STATUS read
+  // ------------------------------------------------------------------------
+  // The monitor samples the ports at each core_clk edge before the edge acts,
+  // follows the reset synchronizers and the CTRL writes answered OKAY, and
+  // steps the model. A read returns the flag held before the edge at which
+  // its valid rises. That rise is seen one core edge later, together with a
+  // CTRL response raised at the same edge, so the value is final by then.
+  jspf_backpressure backpressure = new();
+  logic [1:0]  core_sync = 2'b00;
+  logic [1:0]  ctl_sync = 2'b00;
+  bit          monitor_bvalid = 1'b0;
+  bit          monitor_rvalid = 1'b0;
+  logic [7:0]  monitor_write_address = '0;
+  logic [31:0] monitor_write_data = '0;
+  bit          monitor_read_pending = 1'b0;
+  logic [7:0]  monitor_read_address = '0;
+  int          monitor_read_expected = FLAG_LOST;
+  longint      status_reads_checked = 0;
+  longint      status_reads_flagged = 0;
+  longint      read_accept_edge = -1;
+  longint      read_valid_edge = -1;
+  longint      write_response_edge = -1;
+  longint      write_accept_edge = -1;
+  longint      core_reset_begin_edge = -1;
+  longint      core_reset_end_edge = -1;
+  bit          bist_may_run = 1'b0;
+  bit          monitor_aw_taken = 1'b0;
+  bit          monitor_w_taken = 1'b0;
+  logic [4:0]  outputs_at_negedge = '0;
+
+  always @(posedge core_clk) core_sync <= {core_sync[0], core_rst_n};
+  always @(posedge ctl_clk) ctl_sync <= {ctl_sync[0], ctl_rst_n};
+
+  always @(negedge core_clk) begin
+    outputs_at_negedge = {s_axis_tready, s_axil_bvalid, s_axil_rvalid, s_axil_arready, s_axil_awready};
+  end
+
+  always @(posedge core_clk) begin
+    longint edge_number;
+    bit     ctl_edge;
+    bit     core_in_reset;
+    bit     ctl_in_reset;
+    bit     core_reset_after;
+    edge_number = cycle + 1;
+    ctl_edge = (ctl_clk === 1'b1);
+    core_in_reset = test_mode ? !core_rst_n : !core_sync[1];
+    core_reset_after = test_mode ? !core_rst_n : !core_sync[0];
+    ctl_in_reset = test_mode ? !ctl_rst_n : !ctl_sync[1];
+    if (!core_in_reset && core_reset_after) core_reset_begin_edge = edge_number;
+    if (core_in_reset && !core_reset_after) core_reset_end_edge = edge_number;
+    if (core_in_reset) bist_may_run = 1'b0;
+
+    // outputs must not have moved yet
+    if (checks_on && outputs_at_negedge !== {s_axis_tready, s_axil_bvalid, s_axil_rvalid, s_axil_arready,
+                                             s_axil_awready})
+      fail("monitor: outputs changed between the falling edge and the sampling edge");
+
+    // write response raised at the previous edge
+    if (s_axil_bvalid === 1'b1 && !monitor_bvalid && !ctl_in_reset) begin
+      write_response_edge = edge_number - 1;
+      if (ctl_edge) fail("monitor: write response raised between ctl_clk edges");
+      if (s_axil_bresp === OKAY && monitor_write_address == ADDR_CTRL)
+        backpressure.ctrl_written(edge_number - 1, monitor_write_data,
+                                  write_response_edge == write_accept_edge + 2 && !bist_may_run);
+      else if (s_axil_bresp === OKAY && monitor_write_address == ADDR_BIST_START && monitor_write_data[0]) begin
+        backpressure.bist_started();
+        bist_may_run = 1'b1;
+      end
+    end
+    monitor_bvalid = (s_axil_bvalid === 1'b1);
+
+    backpressure.core_edge(edge_number, s_axis_tvalid === 1'b1, s_axis_tready === 1'b1, core_in_reset,
+                           ctl_in_reset);
+
+    // read valid raised at the previous edge
+    if (s_axil_rvalid === 1'b1 && !monitor_rvalid && !ctl_in_reset) begin
+      read_valid_edge = edge_number - 1;
+      if (ctl_edge) fail("monitor: read valid raised between ctl_clk edges");
+      if (monitor_read_pending && monitor_read_address == ADDR_STATUS) begin
+        monitor_read_expected = backpressure.value_after(edge_number - 2);
+        if (monitor_read_expected == FLAG_LOST) fail("monitor: flag history lost before a STATUS read was resolved");
+        if (monitor_read_expected == FLAG_UNDECIDED)
+          fail($sformatf("monitor: STATUS read valid raised at edge %0d, one core edge after a CTRL write that may still have been waiting",
+                         read_valid_edge));
+        if (s_axil_rdata[STATUS_BIST_BUSY] === 1'b0) bist_may_run = 1'b0;
+      end
+    end
+    monitor_rvalid = (s_axil_rvalid === 1'b1);
+
+    if (ctl_edge && ctl_in_reset) begin
+      monitor_read_pending = 1'b0;
+      monitor_aw_taken = 1'b0;
+      monitor_w_taken = 1'b0;
+    end
+    else if (ctl_edge) begin
+      if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+        monitor_write_address = s_axil_awaddr;
+        monitor_aw_taken = 1'b1;
+      end
+      if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+        monitor_write_data = s_axil_wdata;
+        monitor_w_taken = 1'b1;
+      end
+      if (monitor_aw_taken && monitor_w_taken) begin
+        write_accept_edge = edge_number;
+        monitor_aw_taken = 1'b0;
+        monitor_w_taken = 1'b0;
+      end
+      if (s_axil_rvalid === 1'b1 && s_axil_rready && monitor_read_pending) begin
+        monitor_read_pending = 1'b0;
+        if (monitor_read_address == ADDR_STATUS) begin
+          if (monitor_read_expected == FLAG_LOST) fail("monitor: STATUS data before the flag was resolved");
+          if (monitor_read_expected == FLAG_UNKNOWN ? $isunknown(s_axil_rdata[STATUS_BACKPRESSURE])
+              : s_axil_rdata[STATUS_BACKPRESSURE] !== 1'(monitor_read_expected))
+            fail($sformatf("STATUS.BACKPRESSURE reads %b, expected %0d: read taken at edge %0d, valid raised at edge %0d, last refusal at edge %0d, last set at edge %0d, last CTRL write answered OKAY at edge %0d",
+                           s_axil_rdata[STATUS_BACKPRESSURE], monitor_read_expected, read_accept_edge,
+                           read_valid_edge, backpressure.last_refusal_edge, backpressure.last_set_edge,
+                           backpressure.last_ctrl_edge));
+          status_reads_checked++;
+          if (monitor_read_expected == 1) status_reads_flagged++;
+        end
+      end
+      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+        monitor_read_pending = 1'b1;
+        monitor_read_address = s_axil_araddr;
+        monitor_read_expected = FLAG_LOST;
+        read_accept_edge = edge_number;
+      end
     end
   end
 
@@ -823,7 +956,11 @@ module jerash_spf_tb;
   task automatic read_expect(input logic [7:0] address, output logic [31:0] data, input int expected,
                              input string what);
     logic [1:0] response;
+    longint     checked;
+    checked = status_reads_checked;
     axil_read(address, data, response);
+    if (address == ADDR_STATUS && !ctl_abort && status_reads_checked != checked + 1)
+      fail($sformatf("%s: STATUS read without a BACKPRESSURE check", what));
     if (expected != ANY_RESPONSE && response != 2'(expected))
       fail($sformatf("%s: read of %h gave response %b, expected %b", what, address, response, 2'(expected)));
   endtask
@@ -2626,6 +2763,759 @@ module jerash_spf_tb;
     drain_and_check("guard");
   endtask
 
+  // ---------------------------------------------------------------- backpressure
+  task automatic expect_flag(input bit value, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[STATUS_BACKPRESSURE] !== value)
+      fail($sformatf("%s: STATUS %h, BACKPRESSURE expected %b", what, status, value));
+  endtask
+
+  function automatic void present_beat(input beat_t beat);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = beat.data;
+    s_axis_tkeep = beat.keep;
+    s_axis_tlast = beat.last;
+    s_axis_tuser = beat.user;
+  endfunction
+
+  // ingress driven by hand from here, between beats
+  task automatic take_over_ingress();
+    wait (!driver_holding && beat_queue.size() == 0);
+    @(negedge core_clk);
+    driver_manual = 1'b1;
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  // A beat is offered only while tready is 1, so none is refused, until
+  // tready has stayed low for the given number of cycles.
+  task automatic stall_ingress(ref beat_t beats [$], input int quiet_cycles, input string what);
+    int quiet;
+    int steps;
+    quiet = 0;
+    steps = 0;
+    while (quiet < quiet_cycles) begin
+      @(negedge core_clk);
+      if (s_axis_tready === 1'b1) begin
+        if (beats.size() == 0) fail($sformatf("%s: beats ran out before ingress stalled", what));
+        present_beat(beats[0]);
+        take_beat(beats.pop_front());
+        quiet = 0;
+      end
+      else begin
+        s_axis_tvalid = 1'b0;
+        quiet++;
+      end
+      steps++;
+      if (steps > 40000) fail($sformatf("%s: ingress did not stall", what));
+    end
+  endtask
+
+  // hand the held beat to the engine once tready rises
+  task automatic release_ingress(input beat_t beat, input bit held, input string what);
+    int steps;
+    steps = 0;
+    while (held) begin
+      @(negedge core_clk);
+      if (s_axis_tready === 1'b1) begin
+        take_beat(beat);
+        held = 0;
+      end
+      steps++;
+      if (steps > 20000) fail($sformatf("%s: held beat not taken", what));
+    end
+    @(negedge core_clk);
+    s_axis_tvalid = 1'b0;
+    driver_manual = 1'b0;
+  endtask
+
+  // STATUS read offered at a ctl_clk point, taken when arready allows
+  task automatic hand_status_read(output logic [31:0] status);
+    int steps;
+    read_busy = 1'b1;
+    s_axil_araddr = ADDR_STATUS;
+    s_axil_arvalid = 1'b1;
+    steps = 0;
+    while (s_axil_arready !== 1'b1) begin
+      ctl_step();
+      steps++;
+      if (steps > axil_timeout) fail("hand read of STATUS not taken");
+    end
+    ctl_step();
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    while (s_axil_rvalid !== 1'b1) begin
+      ctl_step();
+      steps++;
+      if (steps > axil_timeout) fail("no data for the hand read of STATUS");
+    end
+    status = s_axil_rdata;
+    ctl_step();
+    s_axil_rready = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // Edges from the completion of a CTRL write to its response and from the
+  // acceptance of a read to its valid, measured once
+  longint ctrl_response_lag = -1;
+  longint read_valid_lag = -1;
+
+  task automatic measure_ctrl_response(input logic [31:0] data);
+    logic [31:0] status;
+    write_expect(ADDR_CTRL, data, OKAY, "CTRL");
+    ctrl_response_lag = write_response_edge - write_accept_edge;
+    read_status(status);
+    read_valid_lag = read_valid_edge - read_accept_edge;
+    note($sformatf("CTRL write completed at edge %0d, response raised at edge %0d; STATUS read taken at edge %0d, valid raised at edge %0d",
+                   write_accept_edge, write_response_edge, read_accept_edge, read_valid_edge));
+    if (ctrl_response_lag < 2 || ctrl_response_lag % 2 != 0 || ctrl_response_lag > 8)
+      fail($sformatf("CTRL response raised %0d edges after the write", ctrl_response_lag));
+    if (read_valid_lag < 2 || read_valid_lag % 2 != 0 || read_valid_lag > 8)
+      fail($sformatf("read valid raised %0d edges after the read was taken", read_valid_lag));
+  endtask
+
+  // A CTRL write whose response rises at write_edge, a ctl_clk edge, with a
+  // beat offered from the cycle before write_edge + offset on. If asked, a
+  // STATUS read whose valid rises at write_edge + read_offset, and a core
+  // reset that begins at write_edge + reset_offset. ready_seen holds tready
+  // after the edges write_edge - 2 to write_edge + 1.
+  task automatic flag_trial(input logic [31:0] data, input logic [3:0] strobe, input beat_t beat, input int offset,
+                            input bit with_read, input int read_offset, input bit with_reset, input int reset_offset,
+                            output logic [1:0] response, output logic [31:0] status, output longint write_edge,
+                            output logic [3:0] ready_seen, output bit held);
+    longint accept_edge;
+    longint read_edge;
+    longint read_accept;
+    longint offer_edge;
+    longint reset_edge;
+    bit     offered;
+    bit     beat_taken;
+    bit     write_done;
+    bit     read_done;
+    bit     b_seen;
+    bit     r_seen;
+    int     steps;
+    if (ctrl_response_lag < 0 || read_valid_lag < 0) fail("flag trial: response lags not measured");
+    ctl_step();
+    accept_edge = cycle + 12;
+    write_edge = accept_edge + ctrl_response_lag;
+    offer_edge = write_edge + offset;
+    read_edge = write_edge + read_offset;
+    read_accept = read_edge - read_valid_lag;
+    reset_edge = write_edge + reset_offset;
+    if (with_read && (read_offset % 2 != 0 || read_accept < accept_edge - 8)) fail("flag trial: read offset");
+    if (offer_edge < accept_edge - 8) fail("flag trial: offer offset");
+    if (with_reset && reset_edge < accept_edge) fail("flag trial: reset offset");
+    write_busy = 1'b1;
+    read_busy = with_read;
+    s_axil_awaddr = ADDR_CTRL;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_araddr = ADDR_STATUS;
+    offered = 0;
+    beat_taken = 0;
+    write_done = 0;
+    read_done = !with_read;
+    b_seen = 0;
+    r_seen = 0;
+    ready_seen = '0;
+    response = 2'b11;
+    status = '0;
+    steps = 0;
+    while (!(write_done && read_done && cycle > write_edge + 2 && cycle > read_edge + 2)) begin
+      // stream side
+      if (beat_taken) s_axis_tvalid = 1'b0;
+      else begin
+        if (cycle == offer_edge - 1) begin
+          present_beat(beat);
+          offered = 1;
+        end
+        if (offered && s_axis_tready === 1'b1) begin
+          take_beat(beat);
+          beat_taken = 1;
+        end
+      end
+      if (cycle >= write_edge - 2 && cycle <= write_edge + 1) ready_seen[cycle - (write_edge - 2)] = (s_axis_tready === 1'b1);
+
+      // core reset pin, two synchronizer edges ahead
+      if (with_reset && cycle == reset_edge - 2) start_reset_core();
+
+      // control side, ready one ctl_clk cycle after valid
+      if (cycle == accept_edge - 4) begin
+        if (ctl_clk !== 1'b1) fail("flag trial: write edge is not a ctl_clk edge");
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+      end
+      if (cycle == accept_edge - 2 && (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1))
+        fail("flag trial: write not ready at the planned edge");
+      if (cycle == accept_edge) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b1;
+      end
+      if (with_read && cycle == read_accept - 4) s_axil_arvalid = 1'b1;
+      if (with_read && cycle == read_accept - 2 && s_axil_arready !== 1'b1)
+        fail("flag trial: read not ready at the planned edge");
+      if (with_read && cycle == read_accept) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b1;
+      end
+      if (cycle >= accept_edge && ctl_clk === 1'b1) begin
+        if (b_seen) begin
+          s_axil_bready = 1'b0;
+          write_done = 1;
+        end
+        else if (s_axil_bvalid === 1'b1) begin
+          response = s_axil_bresp;
+          b_seen = 1;
+        end
+      end
+      if (with_read && cycle >= read_accept && ctl_clk === 1'b1) begin
+        if (r_seen) begin
+          s_axil_rready = 1'b0;
+          read_done = 1;
+        end
+        else if (s_axil_rvalid === 1'b1) begin
+          status = s_axil_rdata;
+          r_seen = 1;
+        end
+      end
+      @(negedge core_clk);
+      steps++;
+      if (steps > 2 * axil_timeout) fail("flag trial: no response");
+    end
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    held = offered && !beat_taken;
+    if (!offered) fail("flag trial: beat not offered");
+    if (write_accept_edge != accept_edge)
+      fail($sformatf("flag trial: CTRL write completed at edge %0d, planned %0d", write_accept_edge, accept_edge));
+    if (write_response_edge != write_edge)
+      fail($sformatf("flag trial: CTRL response raised at edge %0d, planned %0d", write_response_edge, write_edge));
+    if (with_read && (read_accept_edge != read_accept || read_valid_edge != read_edge))
+      fail($sformatf("flag trial: STATUS read taken at edge %0d with valid raised at edge %0d, planned %0d and %0d",
+                     read_accept_edge, read_valid_edge, read_accept, read_edge));
+    if (with_reset && core_reset_begin_edge != reset_edge)
+      fail($sformatf("flag trial: core reset began at edge %0d, planned %0d", core_reset_begin_edge, reset_edge));
+  endtask
+
+  // one beat record of bytes with no literal
+  function automatic beat_t plain_beat(jspf_literal_builder builder, input logic [15:0] tag);
+    beat_t beat;
+    builder.begin_record(tag);
+    builder.push_random(4);
+    builder.end_record();
+    beat = builder.beats.pop_back();
+    return beat;
+  endfunction
+
+  // Candidates under and over the bound of the specification's throughput
+  // section, each stream started once tready is 1.
+  task automatic run_flag_bounds();
+    jspf_simple_builder builder;
+    int     plan [$];
+    longint total;
+    longint refusals;
+    logic [1:0] response;
+    builder = new(64'(seed) + 64'd2101, 0);
+    builder.replay_choices = '{0, 64};
+    builder.noise_literal_percent = 30;
+
+    // under the bound: three candidates in one beat of four, then bursts of
+    // 40 beats at two candidates a beat
+    builder.add_even_record(256, 16'h6100, 15, 64, 170);
+    for (int beat = 0; beat < 96; beat++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (beat % 4 == 0 && lane < 3) plan.push_back(PLAN_NOISE);
+        else plan.push_back(PLAN_BACKGROUND);
+      end
+    end
+    builder.add_planned_record(plan, 16'h6101, 1);
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      plan.delete();
+      for (int beat = 0; beat < 81; beat++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (beat < 40 && (lane == 0 || lane == 2)) plan.push_back((beat == 20 && lane == 2) ? PLAN_LITERAL : PLAN_NOISE);
+          else plan.push_back(PLAN_BACKGROUND);
+        end
+      end
+      builder.add_planned_record(plan, 16'h6102 + 16'(repeat_index), 2);
+    end
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    while (s_axis_tready !== 1'b1) @(negedge core_clk);
+    refusals = backpressure.refusals;
+    total = accepted_beats + builder.beats.size();
+    send_beats(builder.beats);
+    builder.beats.delete();
+    expect_flag(1'b0, "stream under the bound, while it runs");
+    wait_sent(total, 20000, "flag stream under the bound");
+    core_steps(200);
+    if (builder.plan_misses != 0) fail($sformatf("flag bound plan missed %0d candidates", builder.plan_misses));
+    if (backpressure.refusals != refusals)
+      fail($sformatf("%0d beats refused in a stream under the bound", backpressure.refusals - refusals));
+    expect_flag(1'b0, "stream under the bound");
+
+    // over the bound
+    plan.delete();
+    for (int beat = 0; beat < 160; beat++) begin
+      for (int lane = 0; lane < 4; lane++) plan.push_back((beat % 10 == 5 && lane == 3) ? PLAN_LITERAL : PLAN_NOISE);
+    end
+    builder.add_planned_record(plan, 16'h6110, 3);
+    total = accepted_beats + builder.beats.size();
+    send_beats(builder.beats);
+    builder.beats.delete();
+    wait_sent(total, 20000, "flag stream over the bound");
+    core_steps(400);
+    if (backpressure.refusals == refusals) fail("no beat refused in a stream over the bound");
+    note($sformatf("flag bounds: %0d beats refused over the bound", backpressure.refusals - refusals));
+    expect_flag(1'b1, "stream over the bound");
+    core_steps(1000);
+    expect_flag(1'b1, "stream over the bound, 1,000 cycles later");
+
+    // writes that leave the flag set
+    write_expect(ADDR_CTRL, 32'h3, SLVERR, "CTRL with wstrb 0111", 4'b0111);
+    expect_flag(1'b1, "after a CTRL write with wstrb 0111");
+    write_expect(ADDR_CTRL, 32'h3, SLVERR, "CTRL with wstrb 0000", 4'b0000);
+    expect_flag(1'b1, "after a CTRL write with wstrb 0000");
+    write_expect(ADDR_CTRL + 8'd1, 32'h3, SLVERR, "CTRL + 1, an unmapped address");
+    expect_flag(1'b1, "after a write to CTRL + 1");
+    write_expect(ADDR_CTRL + 8'd3, 32'h3, SLVERR, "CTRL + 3, an unmapped address");
+    expect_flag(1'b1, "after a write to CTRL + 3");
+    begin
+      logic [31:0] value;
+      read_expect(ADDR_STATUS + 8'd1, value, SLVERR, "STATUS + 1, an unmapped address");
+      if (value !== 32'h0) fail($sformatf("STATUS + 1 reads %h", value));
+    end
+    write_expect(ADDR_TBL_DATA0, 32'h5A5A_0001, OKAY, "TBL_DATA0 while the flag is set");
+    forget_shadow();
+    expect_flag(1'b1, "after a TBL_DATA0 write");
+    write_expect(ADDR_STATUS, 32'h0, SLVERR, "write to STATUS");
+    expect_flag(1'b1, "after a write to STATUS");
+    write_expect(ADDR_BIST_START, 32'h0, OKAY, "BIST_START write of 0");
+    expect_flag(1'b1, "after a BIST_START write of 0");
+    write_expect(ADDR_BIST_START, 32'h1, SLVERR, "BIST start while enabled");
+    commit_rows(TABLE_CLASS, 0, 0, '0, SLVERR, "commit while enabled", response);
+    expect_flag(1'b1, "after refused BIST start and commit");
+    read_check(ADDR_CTRL, 32'h3, 32'h3, "CTRL with the flag set");
+    expect_flag(1'b1, "after a CTRL read");
+
+    // a CTRL write answered OKAY clears it
+    set_ctrl(1'b1, 1'b1);
+    expect_flag(1'b0, "after a CTRL write of the same value");
+    core_steps(300);
+    expect_flag(1'b0, "300 cycles after the CTRL write");
+  endtask
+
+  // m_axis_tready low until the match path backs up into ingress
+  task automatic run_flag_out_stall();
+    jspf_simple_builder builder;
+    longint total;
+    longint refusals;
+    longint limit;
+    builder = new(64'(seed) + 64'd2201, 0);
+    builder.start_choices = '{1, 1, 0, 2};
+    builder.replay_choices = '{0, 64};
+    for (int r = 0; r < 8; r++) builder.add_even_record(512, 16'h6200 + 16'(r), 15, 64, 48);
+    set_ctrl(1'b0, 1'b1);
+    wait_drained(40000, "flag out_stall start");
+    load_tables(builder.tables);
+    set_ctrl(1'b1, 1'b1);
+    while (s_axis_tready !== 1'b1) @(negedge core_clk);
+    out_mode = OUT_STALL;
+    refusals = backpressure.refusals;
+    total = accepted_beats + builder.beats.size();
+    send_beats(builder.beats);
+    expect_flag(1'b0, "output stalled, ingress still open");
+    limit = cycle + 40000;
+    while (backpressure.refusals == refusals) begin
+      @(negedge core_clk);
+      if (cycle > limit) fail("output stall did not reach ingress");
+    end
+    note($sformatf("flag out_stall: first refusal at edge %0d, %0d beats taken", backpressure.last_refusal_edge,
+                   accepted_beats));
+    expect_flag(1'b1, "output stall backed up into ingress");
+    core_steps(500);
+    out_mode = OUT_ALWAYS;
+    wait_sent(total, 60000, "flag out_stall stream");
+    core_steps(400);
+    expect_flag(1'b1, "after the stall, with the output open again");
+    drain_and_check("flag out_stall");
+    expect_flag(1'b0, "after the drain");
+  endtask
+
+  // Refusals placed around the edge W at which a CTRL write is answered.
+  // Each trial gives CTRL data, wstrb, the edge of the first offer, the edge
+  // at which the valid of a STATUS read rises and the edge at which a core
+  // reset begins, all relative to W (9 where there is none), then the flag
+  // that read must give and the flag after the trial. A trial with a core
+  // reset must come last, since the reset empties the stall.
+  typedef int flag_trials_t [$][7];
+
+  // Edge offset with its sign, for trial names (Verilator has no %+d)
+  function automatic string edge_offset(input int offset);
+    return (offset < 0) ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
+  endfunction
+
+  task automatic run_flag_edges(input flag_trials_t trials, input string what);
+    jspf_literal_builder builder;
+    int          minimum [8];
+    beat_t       stall_beats [$];
+    beat_t       beat;
+    logic [1:0]  response;
+    logic [31:0] status;
+    longint      write_edge;
+    logic [3:0]  ready_seen;
+    bit          held;
+    bit          with_reset;
+    string       name;
+
+    builder = new(64'(seed) + 64'd2301);
+    minimum = '{4, 4, 4, 4, 4, 4, 4, 4};
+    builder.build_tight(minimum, 2, 3, 0);
+    for (int r = 0; r < 1200 * trials.size() / 10 + 600; r++) begin
+      builder.begin_record(16'h6300 + 16'(r % 256));
+      builder.plant(builder.pick_length(4));
+      builder.end_record();
+    end
+    foreach (builder.beats[i]) stall_beats.push_back(builder.beats[i]);
+    builder.beats.delete();
+    set_ctrl(1'b0, 1'b1);
+    wait_drained(40000, {what, " start"});
+    load_tables(builder.tables);
+    measure_ctrl_response(32'h3);
+    out_mode = OUT_STALL;
+    take_over_ingress();
+
+    foreach (trials[t]) begin
+      with_reset = (trials[t][4] != 9);
+      if (with_reset && t != trials.size() - 1) fail({what, ": a core reset trial is not the last"});
+      name = $sformatf("%s trial %0d (CTRL %0d, wstrb %b, beat from W%s, read valid at W%s, core reset from W%s)",
+                       what, t, trials[t][0], 4'(trials[t][1]), edge_offset(trials[t][2]),
+                       edge_offset(trials[t][3]), edge_offset(trials[t][4]));
+      stall_ingress(stall_beats, 64, name);
+      set_ctrl(1'b1, 1'b1);
+      expect_flag(1'b0, {name, ": ingress stalled with no beat offered"});
+      if (s_axis_tready !== 1'b0) fail({name, ": stall lost before the trial"});
+      beat = plain_beat(builder, 16'h6400 + 16'(t));
+      flag_trial(32'(trials[t][0]), 4'(trials[t][1]), beat, trials[t][2], trials[t][3] != 9, trials[t][3], with_reset,
+                 trials[t][4], response, status, write_edge, ready_seen, held);
+      name = {name, $sformatf(", W = %0d", write_edge)};
+      if (response != ((trials[t][1] == 15) ? OKAY : SLVERR)) fail($sformatf("%s: CTRL write answered %b", name, response));
+      if (ready_seen != 4'b0000 || !held) fail({name, ": stall ended during the trial"});
+      if (trials[t][3] != 9 && status[STATUS_BACKPRESSURE] !== 1'(trials[t][5]))
+        fail($sformatf("%s: STATUS read gives %h, BACKPRESSURE expected %0d", name, status, trials[t][5]));
+      if (trials[t][3] != 9 && status[STATUS_CORE_RESET] !== 1'(with_reset && trials[t][3] > trials[t][4]))
+        fail($sformatf("%s: STATUS read gives %h, CORE_RESET expected %0d", name, status,
+                       with_reset && trials[t][3] > trials[t][4]));
+      expect_flag(1'(trials[t][6]), {name, ": flag after the trial"});
+      if (with_reset) begin
+        while (cycle - core_fall_cycle < 8) @(negedge core_clk);
+        end_reset_core();
+      end
+      if (trials[t][0] == 2) set_ctrl(1'b1, 1'b1);
+      out_mode = OUT_ALWAYS;
+      release_ingress(beat, held, name);
+      driver_manual = 1'b1;
+      core_steps(200);
+      out_mode = OUT_STALL;
+    end
+    driver_manual = 1'b0;
+    out_mode = OUT_ALWAYS;
+    drain_and_check(what);
+    expect_flag(1'b0, {what, ": after the trials"});
+  endtask
+
+  // The reads fall on both sides of the clears at W - 1 and W and of the
+  // sets around them, so a read that returned the flag held before the edge
+  // that takes it, or one ctl_clk cycle after its valid rises, gives another
+  // value in at least one of them.
+  task automatic run_flag_write_edges();
+    flag_trials_t trials;
+    trials = '{
+      '{2, 15, -1, 9, 9, 0, 0},
+      '{2, 15,  0, 9, 9, 0, 0},
+      '{2, 15,  1, 9, 9, 0, 0},
+      '{2, 15, -3, 9, 9, 0, 0},
+      '{2, 15, -3, -2, 9, 1, 0},
+      '{2, 15, -3, 0, 9, 0, 0},
+      '{2, 15, -1, 0, 9, 0, 0},
+      '{3, 15, -1, 0, 9, 0, 1},
+      '{3, 15, -1, 2, 9, 1, 1},
+      '{3, 15,  0, 2, 9, 1, 1},
+      '{3, 15,  1, 2, 9, 1, 1},
+      '{3, 15,  2, 2, 9, 0, 1},
+      '{3,  7, -1, 9, 9, 0, 1},
+      '{3, 14,  0, 9, 9, 0, 1},
+      '{3,  7, -3, -2, 9, 1, 1},
+      '{3,  7, -1, 0, 9, 1, 1},
+      '{3,  7, -1, 2, 9, 1, 1},
+      '{3, 15,  1, 2, 1, 1, 0}};
+    run_flag_edges(trials, "flag edges");
+  endtask
+
+  // tready rises at the first edge after CTRL opens ingress, so a beat
+  // offered before it is refused. Each trial gives CTRL before the write, the
+  // edge of the first offer and the edge at which the valid of a STATUS read
+  // rises, relative to the edge W that answers the write (no read where 9),
+  // then the flag the read must give and the flag after the trial.
+  task automatic run_flag_startup();
+    jspf_literal_builder builder;
+    beat_t       beat;
+    logic [1:0]  response;
+    logic [31:0] status;
+    longint      write_edge;
+    logic [3:0]  ready_seen;
+    bit          held;
+    string       name;
+    int          trials [9][5] = '{
+      '{2, -1, 9, 0, 1},
+      '{2,  1, 9, 0, 1},
+      '{2,  2, 9, 0, 0},
+      '{1, -1, 9, 0, 1},
+      '{1,  0, 0, 0, 1},
+      '{1, -8, -2, 0, 1},
+      '{2, -8, -2, 0, 1},
+      '{2, -1, 2, 1, 1},
+      '{2,  2, 2, 0, 0}};
+
+    builder = new(64'(seed) + 64'd2401);
+    measure_ctrl_response(32'h2);
+    wait_drained(40000, "flag start-up");
+    foreach (trials[t]) begin
+      name = $sformatf("start-up trial %0d (CTRL %0d to 3, beat from W%s, read valid at W%s)", t,
+                       trials[t][0], edge_offset(trials[t][1]), edge_offset(trials[t][2]));
+      write_expect(ADDR_CTRL, 32'(trials[t][0]), OKAY, "CTRL before a start-up trial");
+      expect_flag(1'b0, {name, ": ingress closed"});
+      take_over_ingress();
+      beat = plain_beat(builder, 16'h6500 + 16'(t));
+      flag_trial(32'h3, 4'b1111, beat, trials[t][1], trials[t][2] != 9, trials[t][2], 1'b0, 0, response, status,
+                 write_edge, ready_seen, held);
+      name = {name, $sformatf(", W = %0d", write_edge)};
+      if (response != OKAY) fail($sformatf("%s: CTRL write answered %b", name, response));
+      if (ready_seen != 4'b1000)
+        fail($sformatf("%s: tready after edges W-2 to W+1 was %b, expected low until W+1", name, ready_seen));
+      if (trials[t][2] != 9 && status[STATUS_BACKPRESSURE] !== 1'(trials[t][3]))
+        fail($sformatf("%s: STATUS read gives %h, BACKPRESSURE expected %0d", name, status, trials[t][3]));
+      release_ingress(beat, held, name);
+      expect_flag(1'(trials[t][4]), {name, ": flag after the trial"});
+      set_ctrl(1'b0, 1'b1);
+    end
+    drain_and_check("flag start-up");
+  endtask
+
+  // CTRL writes refused while BIST runs leave the flag as it is, which is 0
+  // since ENABLE has been 0 since the last CTRL write answered OKAY
+  task automatic run_flag_bist();
+    logic [31:0] status;
+    logic [1:0]  response;
+    longint      limit;
+    set_ctrl(1'b0, 1'b1);
+    wait_drained(40000, "flag BIST");
+    write_expect(ADDR_BIST_START, 32'h1, OKAY, "BIST start");
+    model.tables.clear();
+    tables_known = 1'b0;
+    read_status(status);
+    if (!status[STATUS_BIST_BUSY]) fail($sformatf("flag BIST: STATUS %h, BIST not busy", status));
+    write_expect(ADDR_CTRL, 32'h3, SLVERR, "CTRL while BIST runs");
+    expect_flag(1'b0, "after a CTRL write refused while BIST runs");
+    read_check(ADDR_CTRL, 32'h3, 32'h0, "CTRL after a write refused while BIST runs");
+    limit = cycle + 20000;
+    forever begin
+      read_status(status);
+      if (status[STATUS_BIST_DONE]) break;
+      if (cycle > limit) fail("flag BIST did not finish");
+      ctl_steps(32);
+    end
+    if (!status[STATUS_BIST_PASS]) fail($sformatf("flag BIST result: STATUS %h", status));
+  endtask
+
+  // ---------------------------------------------------------------- backpressure resets
+  // Each reset alone, with the flag set by a stalled output, the beat held or
+  // not, and a STATUS read taken at the first ctl_clk edge after the reset ends.
+  task automatic flag_stalled_stream(input beat_t beats [$], input string what);
+    longint refusals;
+    longint limit;
+    set_ctrl(1'b1, 1'b1);
+    pause_after_beats = -1;
+    out_mode = OUT_STALL;
+    refusals = backpressure.refusals;
+    send_beats(beats);
+    limit = cycle + 40000;
+    while (backpressure.refusals < refusals + 20) begin
+      @(negedge core_clk);
+      if (cycle > limit) fail($sformatf("%s: output stall did not reach ingress", what));
+    end
+    expect_flag(1'b1, {what, ": output stall backed up into ingress"});
+  endtask
+
+  // records with a confirmed literal every 48 bytes, one batch per trial
+  function automatic void flag_batches(jspf_simple_builder builder, input int count, input logic [15:0] tag,
+                                       ref beat_t batches [4][$]);
+    for (int batch = 0; batch < count; batch++) begin
+      builder.beats.delete();
+      for (int r = 0; r < 6; r++) builder.add_even_record(400, tag + 16'(batch * 16 + r), 15, 64, 48);
+      batches[batch] = builder.beats;
+    end
+    builder.beats.delete();
+  endfunction
+
+  // the driver stops between beats with the flag still set
+  task automatic flag_pause_stream(input string what);
+    longint limit;
+    pause_after_beats = accepted_beats + 4;
+    out_mode = OUT_ALWAYS;
+    limit = cycle + 20000;
+    while (driver_holding || accepted_beats < pause_after_beats) begin
+      @(negedge core_clk);
+      if (cycle > limit) fail($sformatf("%s: stream did not pause", what));
+    end
+    core_steps(2);
+    if (s_axis_tvalid !== 1'b0) fail($sformatf("%s: tvalid high with the stream paused", what));
+  endtask
+
+  // A STATUS read offered at a ctl_clk edge, with the core reset pin moved so
+  // that the reset begins or ends one or two core edges before the read
+  // valid rises, which makes that rise the first ctl_clk edge after it.
+  task automatic placed_reset_read(input bit assert_reset, input bit on_ctl_edge, output logic [31:0] status,
+                                   output longint valid_edge, output longint reset_edge, input string what);
+    longint accept_edge;
+    if (test_mode) fail({what, ": placed reset read in test_mode"});
+    if (read_valid_lag < 0) fail({what, ": read lag not measured"});
+    do @(negedge core_clk); while (ctl_clk !== 1'b1);
+    accept_edge = cycle + 4;
+    valid_edge = accept_edge + read_valid_lag;
+    reset_edge = on_ctl_edge ? valid_edge - 2 : valid_edge - 1;
+    fork
+      hand_status_read(status);
+      begin
+        while (cycle < reset_edge - 2) @(negedge core_clk);
+        if (assert_reset) start_reset_core();
+        else end_reset_core();
+      end
+    join
+    if (read_accept_edge != accept_edge || read_valid_edge != valid_edge)
+      fail($sformatf("%s: STATUS read taken at edge %0d with valid raised at edge %0d, planned %0d and %0d", what,
+                     read_accept_edge, read_valid_edge, accept_edge, valid_edge));
+    if ((assert_reset ? core_reset_begin_edge : core_reset_end_edge) != reset_edge)
+      fail($sformatf("%s: core reset %s at edge %0d, planned %0d", what, assert_reset ? "began" : "ended",
+                     assert_reset ? core_reset_begin_edge : core_reset_end_edge, reset_edge));
+  endtask
+
+  // Trial bits: 0 beat held, 1 reset ending on a ctl_clk edge, 2 reset
+  // beginning on a ctl_clk edge
+  task automatic run_flag_core_resets(input int trials [$]);
+    jspf_simple_builder builder;
+    beat_t       batches [4][$];
+    logic [31:0] status;
+    longint      reset_edge;
+    longint      valid_edge;
+    bit          expected;
+    string       what;
+    builder = new(64'(seed) + 64'd2501, 0);
+    builder.replay_choices = '{0, 64};
+    builder.start_choices = '{1, 1, 0, 2};
+    flag_batches(builder, trials.size(), 16'h6700, batches);
+    measure_ctrl_response(32'h2);
+    wait_drained(40000, "core reset trials start");
+    load_tables(builder.tables);
+
+    foreach (trials[index]) begin
+      bit hold_beat;
+      bit end_on_edge;
+      bit begin_on_edge;
+      int trial;
+      trial = trials[index];
+      hold_beat = trial[0];
+      end_on_edge = trial[1];
+      begin_on_edge = trial[2];
+      what = $sformatf("core reset trial %0d (beat %s, reset beginning %s and ending %s a ctl_clk edge)", trial,
+                       hold_beat ? "held" : "not offered", begin_on_edge ? "on" : "between",
+                       end_on_edge ? "on" : "between");
+      flag_stalled_stream(batches[index], what);
+      if (!hold_beat) flag_pause_stream(what);
+      else if (!driver_holding) fail($sformatf("%s: no beat held", what));
+      expect_flag(1'b1, {what, ": before the reset"});
+
+      // first ctl_clk edge after the reset begins
+      placed_reset_read(1'b1, begin_on_edge, status, valid_edge, reset_edge, what);
+      expected = !begin_on_edge;
+      if (status[STATUS_CORE_RESET] !== 1'b1 || status[STATUS_BACKPRESSURE] !== expected)
+        fail($sformatf("%s: STATUS read valid at edge %0d, reset began at edge %0d, reads %h, CORE_RESET expected 1, BACKPRESSURE %b",
+                       what, valid_edge, reset_edge, status, expected));
+      core_steps(6);
+      read_check(ADDR_STATUS, 32'h44, 32'h04, {what, ": during the reset"});
+      out_mode = OUT_ALWAYS;
+      while (cycle - core_fall_cycle < 12) @(negedge core_clk);
+
+      // first ctl_clk edge after the reset ends
+      placed_reset_read(1'b0, end_on_edge, status, valid_edge, reset_edge, what);
+      expected = hold_beat && end_on_edge;
+      if (status[STATUS_CORE_RESET] !== 1'b0 || status[STATUS_BACKPRESSURE] !== expected)
+        fail($sformatf("%s: STATUS read valid at edge %0d, reset ended at edge %0d, reads %h, CORE_RESET expected 0, BACKPRESSURE %b",
+                       what, valid_edge, reset_edge, status, expected));
+      expect_flag(hold_beat, {what, ": after the reset"});
+      pause_after_beats = -1;
+      set_ctrl(1'b1, 1'b1);
+      drain_and_check(what);
+    end
+  endtask
+
+  task automatic run_flag_ctl_resets();
+    jspf_simple_builder builder;
+    beat_t       batches [4][$];
+    logic [31:0] status;
+    string       what;
+    builder = new(64'(seed) + 64'd2601, 0);
+    builder.replay_choices = '{0, 64};
+    builder.start_choices = '{1, 1, 0, 2};
+    flag_batches(builder, 2, 16'h6900, batches);
+    set_ctrl(1'b0, 1'b1);
+    wait_drained(40000, "control reset trials start");
+    load_tables(builder.tables);
+
+    for (int trial = 0; trial < 2; trial++) begin
+      bit hold_beat;
+      hold_beat = trial[0];
+      what = $sformatf("control reset trial %0d (beat %s)", trial, hold_beat ? "held" : "not offered");
+      flag_stalled_stream(batches[trial], what);
+      if (!hold_beat) flag_pause_stream(what);
+      expect_flag(1'b1, {what, ": before the reset"});
+
+      // no transfer in progress
+      ctl_step();
+      ctl_rst_n = 1'b0;
+      ctl_fall_cycle = ctl_cycle;
+      forget_shadow();
+      ctl_steps(6);
+      ctl_rst_n = 1'b1;
+      ctl_steps(2);
+      hand_status_read(status);
+      if (status[STATUS_BACKPRESSURE] !== 1'b0)
+        fail($sformatf("%s: first STATUS read after the reset reads %h, BACKPRESSURE expected 0", what, status));
+      read_check(ADDR_CTRL, 32'h3, 32'h0, {what, ": CTRL"});
+
+      // refused beats with CTRL at 0 do not count
+      core_steps(300);
+      expect_flag(1'b0, {what, ": output still stalled"});
+      out_mode = OUT_ALWAYS;
+      if (hold_beat) begin
+        while (!(driver_holding && holding_first)) @(negedge core_clk);
+        expect_held(100, {what, ": next record"});
+        expect_flag(1'b0, {what, ": ingress stopped at the record end"});
+        set_ctrl(1'b1, 1'b1);
+        expect_flag(1'b1, {what, ": start-up refusal of the held beat"});
+      end
+      else begin
+        set_ctrl(1'b1, 1'b1);
+        pause_after_beats = -1;
+        core_steps(100);
+        expect_flag(1'b0, {what, ": stream resumed once tready was 1"});
+      end
+      drain_and_check(what);
+    end
+  endtask
+
   // ------------------------------------------------------------------------
   //  Run groups, one process each, which keeps every process short to build
   // ------------------------------------------------------------------------
@@ -2648,6 +3538,8 @@ module jerash_spf_tb;
     if (test_name == "out_stall") begin
       run_out_stall();
       run_arbitration();
+      run_flag_bounds();
+      run_flag_out_stall();
       run_finished = 1'b1;
     end
   end
@@ -2679,6 +3571,8 @@ module jerash_spf_tb;
       run_drain();
       run_drain_race();
       run_drained_status();
+      run_flag_write_edges();
+      run_flag_startup();
       run_finished = 1'b1;
     end
   end
@@ -2687,6 +3581,8 @@ module jerash_spf_tb;
     wait (run_started);
     if (test_name == "resets") begin
       run_resets();
+      run_flag_core_resets('{4, 5, 2, 3});
+      run_flag_ctl_resets();
       run_finished = 1'b1;
     end
   end
@@ -2695,6 +3591,7 @@ module jerash_spf_tb;
     wait (run_started);
     if (test_name == "bist") begin
       run_bist();
+      run_flag_bist();
       run_finished = 1'b1;
     end
   end
@@ -2748,6 +3645,8 @@ module jerash_spf_tb;
     check_counts_seen();
     if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
+      note($sformatf("STATUS reads: %0d with BACKPRESSURE checked, %0d of them set; %0d refusals while enabled",
+                     status_reads_checked, status_reads_flagged, backpressure.refusals));
       note($sformatf("DFA reads beyond the minimum: at most %0d, with %0d allowed", dfa_extra_max,
                      dfa_extra_allowed));
       $display("%s: %0d beats, %0d match records, %0d commits", test_name, accepted_beats, records_received, commits_done);

@@ -370,4 +370,109 @@ package jspf_model_pkg;
     endfunction
   endclass
 
+  // ==========================================================================
+  //  STATUS.BACKPRESSURE, one step per core_clk edge
+  // ==========================================================================
+  localparam int FLAG_HISTORY   = 64;
+  localparam int FLAG_LOST      = -1;
+  localparam int FLAG_UNKNOWN   = 2;
+  localparam int FLAG_UNDECIDED = 3;
+
+  // History values are 0, 1, FLAG_UNKNOWN before both resets have been
+  // applied, and FLAG_UNDECIDED where the ports do not tell whether a CTRL
+  // write was still waiting one core edge before its response.
+  class jspf_backpressure;
+    // CTRL as the engine holds it
+    bit     enable;
+    bit     tables_valid;
+
+    int     flag;
+    int     flag_after [FLAG_HISTORY];
+    longint flag_edge [FLAG_HISTORY];
+    longint last_edge;
+    bit     core_reset_seen;
+    bit     ctl_reset_seen;
+
+    longint refusals;
+    longint last_refusal_edge;
+    longint last_set_edge;
+    longint last_ctrl_edge;
+    longint undecided_edges;
+
+    function new();
+      enable = 0;
+      tables_valid = 0;
+      flag = FLAG_UNKNOWN;
+      last_edge = 0;
+      core_reset_seen = 0;
+      ctl_reset_seen = 0;
+      refusals = 0;
+      last_refusal_edge = -1;
+      last_set_edge = -1;
+      last_ctrl_edge = -1;
+      undecided_edges = 0;
+      foreach (flag_edge[i]) begin
+        flag_after[i] = FLAG_UNKNOWN;
+        flag_edge[i] = -1;
+      end
+    endfunction
+
+    function void store(input longint edge_number, input int value);
+      flag_after[edge_number % FLAG_HISTORY] = value;
+      flag_edge[edge_number % FLAG_HISTORY] = edge_number;
+    endfunction
+
+    // inputs as held just before the edge
+    function void core_edge(input longint edge_number, input bit valid, input bit ready, input bit core_in_reset,
+                            input bit ctl_in_reset);
+      bit refused;
+      if (core_in_reset) core_reset_seen = 1;
+      if (ctl_in_reset) begin
+        ctl_reset_seen = 1;
+        enable = 0;
+        tables_valid = 0;
+      end
+      refused = valid && !ready && enable && tables_valid && !core_in_reset;
+      if (refused) begin
+        refusals++;
+        last_refusal_edge = edge_number;
+      end
+      if (core_in_reset || ctl_in_reset) flag = 0;
+      else if (!(core_reset_seen && ctl_reset_seen)) flag = FLAG_UNKNOWN;
+      else if (refused) begin
+        if (flag != 1) last_set_edge = edge_number;
+        flag = 1;
+      end
+      last_edge = edge_number;
+      store(edge_number, flag);
+    endfunction
+
+    // CTRL write answered OKAY, its response raised at a ctl_clk edge and
+    // seen one core edge later, so its clears go into the history. The clear
+    // one core edge before the response is left out where the write may still
+    // have been waiting there, and a flag of 1 at that edge is then undecided.
+    function void ctrl_written(input longint edge_number, input logic [31:0] data, input bit executing_before);
+      enable = data[0];
+      tables_valid = data[1];
+      last_ctrl_edge = edge_number;
+      if (executing_before || value_after(edge_number - 1) == 0) store(edge_number - 1, 0);
+      else begin
+        store(edge_number - 1, FLAG_UNDECIDED);
+        undecided_edges++;
+      end
+      store(edge_number, 0);
+      if (last_edge == edge_number) flag = 0;
+    endfunction
+
+    function void bist_started();
+      tables_valid = 0;
+    endfunction
+
+    // value held after an edge, FLAG_LOST once it has left the history
+    function int value_after(input longint edge_number);
+      if (flag_edge[edge_number % FLAG_HISTORY] != edge_number) return FLAG_LOST;
+      return flag_after[edge_number % FLAG_HISTORY];
+    endfunction
+  endclass
+
 endpackage
