@@ -19,7 +19,6 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # ---------------------------------------------------------------- sources
 # design.json lists the RTL and the bench; every stage reads them from there.
-# The ECO's stages read the patched copy's list (eco/eco.mk).
 DESIGN       ?= design.json
 design_field = $(shell $(PYTHON) -c "import json, shlex; d = json.load(open('$(DESIGN)')); print($(1))")
 
@@ -68,7 +67,6 @@ endif
 
 include checks/checks.mk
 include checks/atpg.mk
-include eco/eco.mk
 include checks/root_gate.mk
 include flow/pictures.mk
 -include checks/figures.mk
@@ -97,14 +95,11 @@ equiv: $(BUILD)/equiv/place/pass
 SIGNOFF_ARGS ?=
 SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 
-# The base's sign-off comes first, then the ECO's (eco/eco.mk), one whole
-# sign-off at a time; either failing fails the target.
 signoff: final gds picture clock-picture views
 	$(MAKE) figures-power
 	status=0; signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) checks-final figures PATHS_SPEF_SS=$(SIGNOFF_SPEF)/SS.spef PATHS_SPEF_FF=$(SIGNOFF_SPEF)/FF.spef \
 	  || status=$$((status ? status : 1)); \
-	$(MAKE) eco-signoff || status=$$((status ? status : 1)); \
 	exit $$status
 
 # ---------------------------------------------------------------- DRC coverage
@@ -139,8 +134,6 @@ drc-coverage:
 # database and the floorplan and scan targets. Any failure stops it.
 ci: tools-check
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
-	$(MAKE) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/ci/eco_function
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv
