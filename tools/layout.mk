@@ -92,16 +92,10 @@ $(4): $(call LAYOUT_STAMP,$(1))
 $(1): $(4)
 endef
 
-# In the ECO's make (ECO_BASE set) the final database comes from the base's
-# routed one by the metal-only change of tools/eco.mk instead.
-ifeq ($(ECO_BASE),)
 $(eval $(call late_stage,cts,$(LAYOUT_DIR)/2_4_place.odb,flow/cts.tcl,$(LAYOUT_DIR)/3_cts.odb,^cts: (setup|[0-9]+ cells|mean)))
 $(eval $(call late_stage,route,$(LAYOUT_DIR)/3_cts.odb,flow/route.tcl,$(LAYOUT_DIR)/5_route.odb,^(groute|route): (setup|[0-9]+ (cells|routing))))
 $(eval $(call late_stage,eco,$(LAYOUT_DIR)/5_route.odb,flow/eco.tcl,$(LAYOUT_DIR)/5_2_eco.odb,^eco: ))
 $(eval $(call late_stage,final,$(LAYOUT_DIR)/5_2_eco.odb,flow/final.tcl,$(LAYOUT_DIR)/6_final.odb,^final: |period_min))
-else
-include tools/eco.mk
-endif
 
 # The recipe makes make look at the files again after the stage has run
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb

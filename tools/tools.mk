@@ -111,53 +111,11 @@ endef
 # lock-up latches replaced by wires and the clock tree's copies of clock gates
 # joined to their originals (proof_netlist.py), since eqcheck pairs no
 # register with either. The hints name the cells of the synthesis that the
-# layout started from, so this serves the base, not the ECO.
+# layout started from.
 $(eval $(call equiv_job,final,$(BUILD)/layout/6_final.v))
 
-.PHONY: equiv-final equiv-routed
+.PHONY: equiv-final
 equiv-final: $(BUILD)/equiv/final/pass
-
-# The ECO's routed netlist keeps the base's cell names, which the hints of
-# the patched synthesis do not know. It is proved against the patched
-# synthesis netlist instead, netlist to netlist and from a reset of both
-# domains, and that netlist against the patched RTL by equiv-synth.
-EQ_RESET_CYCLES := 8
-
-$(BUILD)/stamps/eqcheck_routed.sha256: $(BUILD)/layout/6_final.v FORCE
-	$(call content_stamp,$(BUILD)/layout/6_final.v $(SYNTH_NETLIST) tools/proof_netlist.py,$(EQCHECK) --version;)
-
-$(BUILD)/equiv/routed/pass: $(BUILD)/stamps/eqcheck_routed.sha256
-	@rm -rf $(BUILD)/equiv/routed
-	@mkdir -p $(BUILD)/equiv/routed/in
-	@echo "eqcheck routed: $(BUILD)/layout/6_final.v against $(SYNTH_NETLIST)"
-	@$(PYTHON) tools/drop_ports.py $(SYNTH_NETLIST) $(BUILD)/equiv/routed/in/synth.v $(TOP) scan_out
-	@$(PYTHON) tools/drop_ports.py $(BUILD)/layout/6_final.v $(BUILD)/equiv/routed/in/net.v $(TOP) scan_out
-	@$(PYTHON) tools/proof_netlist.py $(BUILD)/equiv/routed/in/net.v $(BUILD)/equiv/routed/in/net.v
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/synth.v']"; \
-	  echo "  - ['in/net.v']"; \
-	  echo "verilog_design1_top: $(TOP)"; \
-	  echo "verilog_design2_top: $(TOP)"; \
-	  echo "liberty_files: [$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, | sed 's/,/, /g')]"; \
-	  echo "mode: reset"; \
-	  echo "reset: {'core_rst_n': 0, 'ctl_rst_n': 0}"; \
-	  echo "reset_cycles: $(EQ_RESET_CYCLES)"; \
-	  echo "clock: ['core_clk', 'ctl_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "constants: {'scan_en': 0}"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; \
-	} > $(BUILD)/equiv/routed/job.yaml
-	@cd $$(realpath $(BUILD)/equiv/routed); \
-	status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ]; then tail -30 run.log; echo "eqcheck routed: exit $$status, not proved equal" >&2; exit 1; fi
-	@tail -5 $(BUILD)/equiv/routed/run.log
-	@touch $@
-
-equiv-routed: $(BUILD)/equiv/routed/pass
 
 # The proof copy must refuse a lock-up latch that also feeds logic
 .PHONY: proof-netlist-bad

@@ -105,7 +105,6 @@ views-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_SS.lib
 	@echo "views-check-bad: both bad inputs refused"
 
 # The committed abstract and timing views, renewed from the build
-# The ECO's views are committed beside the base's, in views/eco1
 VIEWS_COMMITTED ?= views
 
 views-commit: $(VIEWS_LEF) $(VIEWS_LIB) $(VIEWS_PASS)
