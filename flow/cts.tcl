@@ -21,58 +21,430 @@ set dbu   [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $clock_estimate_layer
 
 # ---------------------------------------------------------------- root gates
-# Each unit's root gate and its enable register sit just inside the clock
-# entry, so that the gate sees the clock at the pin and the enable is launched
-# by the same edge. They are stacked in rows north of their clock pin.
-proc port_x {name} {
-  set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2}]
+# Each unit's root gate stands at the centroid of the registers behind it, so
+# that its gated net is a short local tree, and its enable register beside it
+# takes the same tap of the trunk. A gate's registers are those on its output
+# net and behind the leaf gates there.
+set core    [$block getCoreArea]
+set row_dbu [expr {round($row_height * $dbu)}]
+
+proc gated_registers {gate} {
+  set registers {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[[$inst getMaster] isSequential]} {
+          lappend registers $inst
+        }
+      }
+    }
+    set front $next
+  }
+  return $registers
 }
 
-set core [$block getCoreArea]
-set row_dbu [expr {round($row_height * $dbu)}]
-set root_cells {}
-foreach clock_port {core_clk ctl_clk} {
-  set clock_net [[$block findBTerm $clock_port] getNet]
-  set gates {}
-  foreach iterm [$clock_net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {[string match *root_gate.u_gate.u_cell $name]} {
-      lappend gates [$iterm getInst]
-    }
+proc centroid {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
   }
-  set pin_x [port_x $clock_port]
-  set gap [expr {round($root_pair_gap * $dbu)}]
-  set slot 0
-  foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-    set unit [string range [$gate getName] 0 end-[string length .u_gate.u_cell]]
-    set enable [get_cells -quiet "$unit.enable*"]
-    if {[llength $enable] != 1} {
-      error "cts: [llength $enable] enable registers beside [$gate getName]"
-    }
-    set enable [$block findInst [get_full_name $enable]]
-    set gate_width [[$gate getMaster] getWidth]
-    set y [expr {[$core yMin] + $root_row_offset * $row_dbu + ($slot / 2) * $row_dbu}]
-    if {$slot % 2 == 0} {
-      set x [expr {$pin_x - $gate_width - $gap}]
-      set enable_x [expr {$x - [[$enable getMaster] getWidth]}]
-    } else {
-      set x [expr {$pin_x + $gap}]
-      set enable_x [expr {$x + $gate_width}]
-    }
-    $gate setLocation $x $y
-    $enable setLocation $enable_x $y
-    lappend root_cells $gate $enable
-    incr slot
-  }
-  puts "cts: $slot root gates of $clock_port beside its pin"
+  set count [llength $insts]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
+
+set root_cells {}
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {![string match *root_gate.u_gate.u_cell [$inst getName]]} {
+    continue
+  }
+  set unit [string range [$inst getName] 0 end-[string length .u_gate.u_cell]]
+  set enable [get_cells -quiet "$unit.enable*"]
+  if {[llength $enable] != 1} {
+    error "cts: [llength $enable] enable registers beside [$inst getName]"
+  }
+  set enable [$block findInst [get_full_name $enable]]
+  set registers [gated_registers $inst]
+  if {[llength $registers] == 0} {
+    error "cts: no register behind [$inst getName]"
+  }
+  lassign [centroid $registers] x y
+  $inst setLocation $x $y
+  $enable setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  lappend root_cells $inst $enable
+  lappend root_gates [list $inst $enable]
+}
+puts "cts: [llength $root_gates] root gates at the centroids of their registers"
+
+# ---------------------------------------------------------------- gate copies
+# A root gate with more loads than one gate drives alone is copied, one copy
+# for each cluster of its loads, and each copy stands at its cluster's
+# centroid with the gate's enable and test enable. Its leaf gates and
+# registers then hang directly on a gate a few microns away, where a tree of
+# buffers across the whole unit would add two or three levels.
+proc cluster_loads {iterms count} {
+  set points {}
+  foreach iterm $iterms {
+    lappend points [concat [[$iterm getInst] getLocation] [list $iterm]]
+  }
+  set points [lsort -integer -index 1 $points]
+  set centers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set point [lindex $points [expr {int(($index + 0.5) * [llength $points] / $count)}]]
+    lappend centers [lrange $point 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance -1
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centers $index] center_x center_y
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centers {}
+    foreach group $groups {
+      if {[llength $group] == 0} {
+        lappend centers {0 0}
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+      }
+      lappend centers [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  set result {}
+  foreach group $groups center $centers {
+    if {[llength $group] == 0} {
+      continue
+    }
+    set members {}
+    foreach point $group {
+      lappend members [lindex $point 2]
+    }
+    lappend result [list $center $members]
+  }
+  return $result
+}
+
+# as few clusters as keep each within the load count and the span
+proc split_loads {iterms limit span} {
+  set count [expr {int(ceil([llength $iterms] / double($limit)))}]
+  while {1} {
+    set clusters [cluster_loads $iterms $count]
+    set fits 1
+    foreach cluster $clusters {
+      lassign $cluster center members
+      lassign $center center_x center_y
+      if {[llength $members] > $limit} {
+        set fits 0
+      }
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $center_x) + abs($y - $center_y) > $span} {
+          set fits 0
+        }
+      }
+    }
+    if {$fits || $count >= [llength $iterms]} {
+      return $clusters
+    }
+    incr count
+  }
+}
+
+set gate_master [[ord::get_db] findMaster $root_gate_master]
+set copies 0
+foreach pair $root_gates {
+  lassign $pair gate enable
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set clusters [split_loads $loads $root_gate_loads [expr {round($clock_cluster_span * $dbu)}]]
+  if {[llength $clusters] < 2} {
+    continue
+  }
+  set index 0
+  foreach cluster $clusters {
+    lassign $cluster center members
+    if {$index == 0} {
+      $gate setLocation {*}$center
+      $enable setLocation [expr {[lindex $center 0] + [$gate_master getWidth]}] [lindex $center 1]
+      incr index
+      continue
+    }
+    set name "[$gate getName]_copy_$index"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}$center
+    $copy setPlacementStatus PLACED
+    lappend root_cells $copy
+    incr index
+    incr copies
+  }
+}
+puts "cts: $copies copies of root gates beside their clusters"
 
 # ---------------------------------------------------------------- port buffers
 # Every switching port gets a buffer of its own between it and the logic.
 buffer_ports -inputs -outputs
 detailed_placement
 foreach inst $root_cells {
+  $inst setPlacementStatus LOCKED
+}
+
+# ---------------------------------------------------------------- clock trunks
+# Each clock port drives one buffered trunk branch to each region of units.
+# A region's tap buffer stands at the centroid of its root gates and drives
+# them, their enable registers and the region's ungated registers. Every
+# branch has the same number of repeaters, spaced evenly along a path that
+# keeps clear of the macros, so the taps see the clock at nearly one time.
+proc port_x {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+}
+
+proc region_of {name} {
+  global clock_regions
+  dict for {region prefixes} $clock_regions {
+    foreach prefix [lrange $prefixes 1 end] {
+      if {[string first $prefix $name] == 0} {
+        return $region
+      }
+    }
+  }
+  return ""
+}
+
+proc over_macro {x y} {
+  global block dbu macro_halo
+  set halo [expr {round(2 * $macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# points at equal steps along an L-shaped path, upright leg first or second,
+# whichever keeps every point off the macros; else along the straight line
+proc trunk_points {from to count} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  foreach order {upright level} {
+    set points {}
+    set clear 1
+    for {set step 1} {$step <= $count} {incr step} {
+      set run [expr {$length * $step / ($count + 1.0)}]
+      if {$order eq "upright"} {
+        set leg [expr {abs($y1 - $y0)}]
+        if {$run <= $leg} {
+          set point [list $x0 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $run}]]
+        } else {
+          set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($run - $leg)}] $y1]
+        }
+      } else {
+        set leg [expr {abs($x1 - $x0)}]
+        if {$run <= $leg} {
+          set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $run}] $y0]
+        } else {
+          set point [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($run - $leg)}]]
+        }
+      }
+      set point [list [expr {round([lindex $point 0])}] [expr {round([lindex $point 1])}]]
+      if {[over_macro {*}$point]} {
+        set clear 0
+      }
+      lappend points $point
+    }
+    if {$clear} {
+      return $points
+    }
+  }
+  set points {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {$step / ($count + 1.0)}]
+    lappend points [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+  }
+  return $points
+}
+
+proc place_buffer {master name input_net location} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# sinks of each region: root gates with their enable registers, then every
+# other register on the port's net by the nearest tap
+set region_sinks {}
+set region_gates {}
+foreach inst $root_cells {
+  set region [region_of [$inst getName]]
+  if {$region eq ""} {
+    error "cts: [$inst getName] is in no clock region"
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend region_gates $region $inst
+  }
+  dict lappend region_sinks $region [$inst findITerm CLK]
+}
+
+set tap_nets {}
+set trunk_cells {}
+foreach clock_port {core_clk ctl_clk} {
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set regions {}
+  dict for {region entry} $clock_regions {
+    if {[lindex $entry 0] eq $clock_port} {
+      lappend regions $region
+    }
+  }
+
+  # tap places and the repeater count of the longest branch
+  set pin [port_location $clock_port]
+  set taps {}
+  set longest 0
+  foreach region $regions {
+    if {![dict exists $region_gates $region]} {
+      error "cts: clock region $region has no root gate"
+    }
+    set tap [centroid [dict get $region_gates $region]]
+    dict set taps $region $tap
+    set longest [expr {max($longest, abs([lindex $tap 0] - [lindex $pin 0]) + abs([lindex $tap 1] - [lindex $pin 1]))}]
+  }
+  set repeaters [expr {max(0, int(ceil(double($longest) / ($clock_trunk_pitch * $dbu))) - 1)}]
+
+  # other registers on the port's net go to the nearest tap
+  set sinks $region_sinks
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *root_gate.* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach region $regions {
+      lassign [dict get $taps $region] tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $region
+        set nearest_distance $distance
+      }
+    }
+    dict lappend sinks $nearest $iterm
+  }
+
+  # root buffer at the pin, then each branch
+  set root_location [list [lindex $pin 0] [expr {[$core yMin] + $root_row_offset * $row_dbu}]]
+  set trunk_net [place_buffer $clock_trunk_root ${clock_port}_trunk_root $port_net $root_location]
+  lappend trunk_cells [$block findInst ${clock_port}_trunk_root]
+  foreach region $regions {
+    set net $trunk_net
+    set index 0
+    foreach point [trunk_points $root_location [dict get $taps $region] $repeaters] {
+      set net [place_buffer $clock_trunk_repeater ${clock_port}_trunk_${region}_$index $net $point]
+      lappend trunk_cells [$block findInst ${clock_port}_trunk_${region}_$index]
+      incr index
+    }
+    set tap_net [place_buffer $clock_trunk_tap ${clock_port}_tap_$region $net [dict get $taps $region]]
+    lappend trunk_cells [$block findInst ${clock_port}_tap_$region]
+
+    # The region's gates and enable registers hang in clusters on branch
+    # buffers of the tap. Its ungated registers get a branch of their own,
+    # which the builder grows into a tree.
+    set gate_sinks {}
+    set free_sinks {}
+    foreach iterm [dict get $sinks $region] {
+      if {[string match *root_gate.* [[$iterm getInst] getName]]} {
+        lappend gate_sinks $iterm
+      } else {
+        lappend free_sinks $iterm
+      }
+    }
+    set index 0
+    foreach cluster [split_loads $gate_sinks $clock_branch_loads [expr {round($clock_branch_span * $dbu)}]] {
+      lassign $cluster center members
+      set branch_net [place_buffer $clock_branch_buffer ${clock_port}_branch_${region}_$index $tap_net $center]
+      lappend trunk_cells [$block findInst ${clock_port}_branch_${region}_$index]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      incr index
+    }
+    if {[llength $free_sinks]} {
+      set free_net [place_buffer $clock_branch_buffer ${clock_port}_free_$region $tap_net [dict get $taps $region]]
+      lappend trunk_cells [$block findInst ${clock_port}_free_$region]
+      foreach iterm $free_sinks {
+        $iterm disconnect
+        $iterm connect $free_net
+      }
+      lappend tap_nets $free_net
+    }
+    puts [format "cts: %s region %s, tap at %.1f %.1f um, %d repeaters, %d gate branches, %d ungated registers" \
+      $clock_port $region [expr {[lindex [dict get $taps $region] 0] / double($dbu)}] \
+      [expr {[lindex [dict get $taps $region] 1] / double($dbu)}] $repeaters $index [llength $free_sinks]]
+  }
+  if {[llength [$port_net getITerms]] != 1} {
+    error "cts: $clock_port still drives [expr {[llength [$port_net getITerms]] - 1}] sinks besides its trunk"
+  }
+}
+detailed_placement
+foreach inst $trunk_cells {
   $inst setPlacementStatus LOCKED
 }
 
@@ -105,7 +477,28 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # ---------------------------------------------------------------- clock trees
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# The builder grows a tree below each ungated branch and below each clock gate with
+# more loads than a leaf gate drives alone, and leaves the trunks as placed.
+# A leaf gate (ICGx5) drives its cluster of registers directly, where a tree
+# of its own would add a buffer, a level and its power to every leaf.
+set tree_nets {}
+foreach net $tap_nets {
+  lappend tree_nets [$net getName]
+}
+set direct_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] - 1 > $clock_direct_loads} {
+    lappend tree_nets [$net getName]
+  } else {
+    incr direct_gates
+  }
+}
+puts "cts: [llength $tree_nets] nets get a tree, $direct_gates clock gates drive their loads directly"
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts
 

@@ -65,10 +65,28 @@ set shift_sdc_file        [file join [file dirname $sdc_file] ${design_name}_shi
 set clock_estimate_layer  M5
 set clock_root_buffer     BUFx16f_ASAP7_75t_R
 set clock_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_trunk_root      BUFx16f_ASAP7_75t_R
+set clock_trunk_repeater  BUFx12f_ASAP7_75t_R
+set clock_trunk_tap       BUFx16f_ASAP7_75t_R
+set clock_trunk_pitch     100
+set clock_branch_buffer   BUFx12f_ASAP7_75t_R
+set clock_branch_loads    12
+set clock_branch_span     40
+set clock_regions         {west    {core_clk u_front.u_ingress u_front.u_filter u_front.u_vector_buffer
+                                    u_front.u_expander.u_root_gate}
+                           south   {core_clk u_front.u_cand_queue u_front.u_confirm
+                                    u_front.u_expander.u_data_root_gate}
+                           east    {core_clk u_back.g_context u_back.u_dispatch u_back.u_match_out
+                                    u_back.u_history}
+                           north   {core_clk u_back.u_maps u_stats u_table_write u_bist}
+                           control {ctl_clk u_ctl_regs}}
+set clock_direct_loads    24
+set root_gate_master      ICGx5_ASAP7_75t_R
+set root_gate_loads       24
+set clock_cluster_span    20
 set clock_max_skew        30
 set clock_max_slew        60
 set root_row_offset       2
-set root_pair_gap         0.216
 set macro_clock_buffer    BUFx8_ASAP7_75t_R
 set macro_gate_preference 20.0
 set macro_clock_lead      25
