@@ -223,9 +223,68 @@ module jerash_spf #(
     .count_matches    (count_matches)
   );
 
+  // Region clock gates
+  // Each gate stands at the clock entry and stops its region's trunk while
+  // no root gate of the region is open. Its enable register takes the OR of
+  // the root gates' demands on the same edge as theirs, so a region is open
+  // whenever one of its gates is.
+  logic west_clk;
+  logic south_clk;
+  logic east_clk;
+  logic north_clk;
+  logic west_request;
+  logic south_request;
+  logic east_request;
+  logic maps_request;
+  logic table_request;
+  logic bist_request;
+  logic stats_request;
+
+  jspf_root_gate u_west_region_gate (
+    .clk         (core_clk),
+    .gate_clk    (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .enable_next (west_request),
+    .enable      (),
+    .gated_clk   (west_clk)
+  );
+
+  jspf_root_gate u_south_region_gate (
+    .clk         (core_clk),
+    .gate_clk    (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .enable_next (south_request),
+    .enable      (),
+    .gated_clk   (south_clk)
+  );
+
+  jspf_root_gate u_east_region_gate (
+    .clk         (core_clk),
+    .gate_clk    (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .enable_next (east_request),
+    .enable      (),
+    .gated_clk   (east_clk)
+  );
+
+  jspf_root_gate u_north_region_gate (
+    .clk         (core_clk),
+    .gate_clk    (core_clk),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .enable_next (maps_request | table_request | bist_request | stats_request),
+    .enable      (),
+    .gated_clk   (north_clk)
+  );
+
   // Table commits
   jspf_table_write u_table_write (
     .clk           (core_clk),
+    .region_clk    (north_clk),
+    .clock_request (table_request),
     .rst           (core_rst),
     .scan_en       (scan_en),
     .commit_req    (commit_req),
@@ -250,6 +309,8 @@ module jerash_spf #(
     .DFA_CONTEXTS (DFA_CONTEXTS)
   ) u_bist (
     .clk           (core_clk),
+    .region_clk    (north_clk),
+    .clock_request (bist_request),
     .rst           (core_rst),
     .scan_en       (scan_en),
     .bist_req      (bist_req),
@@ -278,6 +339,8 @@ module jerash_spf #(
   // Counters
   jspf_stats u_stats (
     .clk              (core_clk),
+    .region_clk       (north_clk),
+    .clock_request    (stats_request),
     .rst              (core_rst),
     .scan_en          (scan_en),
     .stat_beat        (stat_beat),
@@ -293,6 +356,10 @@ module jerash_spf #(
   // Ingress, filter, candidates and confirm
   jspf_front u_front (
     .clk                (core_clk),
+    .west_clk           (west_clk),
+    .south_clk          (south_clk),
+    .west_request       (west_request),
+    .south_request      (south_request),
     .rst                (core_rst),
     .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
@@ -343,6 +410,10 @@ module jerash_spf #(
     .DFA_CONTEXTS (DFA_CONTEXTS)
   ) u_back (
     .clk                (core_clk),
+    .east_clk           (east_clk),
+    .north_clk          (north_clk),
+    .east_request       (east_request),
+    .north_request      (maps_request),
     .rst                (core_rst),
     .scan_en            (scan_en),
     .job_valid          (job_valid),

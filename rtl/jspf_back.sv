@@ -7,6 +7,10 @@ module jspf_back #(
   parameter int DFA_CONTEXTS = 2
 ) (
   input  logic                           clk,
+  input  logic                           east_clk,
+  input  logic                           north_clk,
+  output logic                           east_request,
+  output logic                           north_request,
   input  logic                           rst,
   input  logic                           scan_en,
 
@@ -55,6 +59,11 @@ module jspf_back #(
   output logic                           stat_match
 );
 
+  logic                    dispatch_request;
+  logic                    history_request;
+  logic [DFA_CONTEXTS-1:0] context_request;
+  logic                    match_request;
+
   // dispatch to contexts
   logic                           head_valid_next;
   logic [15:0]                    head_start_pos;
@@ -96,6 +105,8 @@ module jspf_back #(
     .DFA_CONTEXTS (DFA_CONTEXTS)
   ) u_dispatch (
     .clk                  (clk),
+    .region_clk           (east_clk),
+    .clock_request        (dispatch_request),
     .rst                  (rst),
     .scan_en              (scan_en),
     .job_valid            (job_valid),
@@ -129,6 +140,8 @@ module jspf_back #(
     .DFA_CONTEXTS (DFA_CONTEXTS)
   ) u_history (
     .clk                (clk),
+    .region_clk         (east_clk),
+    .clock_request      (history_request),
     .rst                (rst),
     .scan_en            (scan_en),
     .hist_wr_valid      (hist_wr_valid),
@@ -155,6 +168,8 @@ module jspf_back #(
     .DFA_CONTEXTS (DFA_CONTEXTS)
   ) u_maps (
     .clk           (clk),
+    .region_clk    (north_clk),
+    .clock_request (north_request),
     .rst           (rst),
     .scan_en       (scan_en),
     .tw_valid      (tw_valid),
@@ -172,6 +187,8 @@ module jspf_back #(
   for (genvar index = 0; index < DFA_CONTEXTS; index++) begin : g_context
     jspf_dfa_context u_context (
       .clk             (clk),
+      .region_clk      (east_clk),
+      .clock_request   (context_request[index]),
       .rst             (rst),
       .scan_en         (scan_en),
       .head_valid_next (head_valid_next),
@@ -220,6 +237,8 @@ module jspf_back #(
     .DFA_CONTEXTS (DFA_CONTEXTS)
   ) u_match_out (
     .clk            (clk),
+    .region_clk     (east_clk),
+    .clock_request  (match_request),
     .rst            (rst),
     .scan_en        (scan_en),
     .result_pending (result_pending),
@@ -235,5 +254,8 @@ module jspf_back #(
   );
 
   assign back_empty = dispatch_empty && (&context_empty) && match_empty;
+
+  // Region clock demand
+  assign east_request = dispatch_request | history_request | (|context_request) | match_request;
 
 endmodule

@@ -7,6 +7,8 @@ module jspf_bist #(
   parameter int DFA_CONTEXTS = 2
 ) (
   input  logic                      clk,
+  input  logic                      region_clk,
+  output logic                      clock_request,
   input  logic                      rst,
   input  logic                      scan_en,
 
@@ -75,6 +77,7 @@ module jspf_bist #(
   // Root gate
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (rst | bist_req | bist_ack | bist_busy),
@@ -216,5 +219,8 @@ module jspf_bist #(
   end
 
   assign bist_result = 13'(fail);
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = (rst | bist_req | bist_ack | bist_busy);
 
 endmodule

@@ -5,6 +5,8 @@
 
 module jspf_cand_queue (
   input  logic        clk,
+  input  logic        region_clk,
+  output logic        clock_request,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        tw_valid_next,
@@ -57,6 +59,7 @@ module jspf_cand_queue (
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | in_valid_next | out_valid_next),
@@ -69,6 +72,7 @@ module jspf_cand_queue (
 
   jspf_root_gate u_storage_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | in_valid_next),
@@ -154,5 +158,9 @@ module jspf_cand_queue (
   assign oldest_position = entry_position[read_index];
 
   assign empty = count == 5'd0;
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = (common_next | in_valid_next | out_valid_next)
+                       | (common_next | in_valid_next);
 
 endmodule

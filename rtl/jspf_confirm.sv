@@ -7,6 +7,8 @@ module jspf_confirm #(
   parameter int JOB_DEPTH = 6
 ) (
   input  logic         clk,
+  input  logic         region_clk,
+  output logic         clock_request,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -78,6 +80,7 @@ module jspf_confirm #(
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (enable_next),
@@ -90,6 +93,7 @@ module jspf_confirm #(
 
   jspf_root_gate u_stage1_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | in_valid_next),
@@ -103,6 +107,7 @@ module jspf_confirm #(
 
   jspf_root_gate u_stage2_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | (issue != 2'd0)),
@@ -115,6 +120,7 @@ module jspf_confirm #(
 
   jspf_root_gate u_stage3_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | (stage1_valid != 2'b00)),
@@ -127,6 +133,7 @@ module jspf_confirm #(
 
   jspf_root_gate u_job_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | (stage2_valid != 2'b00)),
@@ -558,5 +565,12 @@ module jspf_confirm #(
 
   assign empty = (job_count == '0) & (stage1_valid == 2'b00) & (stage2_valid == 2'b00)
                & (stage3_valid == 2'b00);
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = enable_next
+                       | (common_next | in_valid_next)
+                       | (common_next | (issue != 2'd0))
+                       | (common_next | (stage1_valid != 2'b00))
+                       | (common_next | (stage2_valid != 2'b00));
 
 endmodule

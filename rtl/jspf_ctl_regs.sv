@@ -122,6 +122,7 @@ module jspf_ctl_regs
   // readies need no enable qualifier.
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (rst | s_axil_awvalid | s_axil_wvalid | s_axil_arvalid |

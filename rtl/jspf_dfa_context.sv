@@ -5,6 +5,8 @@
 
 module jspf_dfa_context (
   input  logic          clk,
+  input  logic          region_clk,
+  output logic          clock_request,
   input  logic          rst,
   input  logic          scan_en,
 
@@ -158,6 +160,7 @@ module jspf_dfa_context (
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (enable_next),
@@ -468,5 +471,8 @@ module jspf_dfa_context (
       oldest_pos <= oldest_first_pos;
     end
   end
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = enable_next;
 
 endmodule

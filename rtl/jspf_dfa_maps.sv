@@ -7,6 +7,8 @@ module jspf_dfa_maps #(
   parameter int DFA_CONTEXTS = 2
 ) (
   input  logic                          clk,
+  input  logic                          region_clk,
+  output logic                          clock_request,
   input  logic                          rst,
   input  logic                          scan_en,
 
@@ -33,6 +35,7 @@ module jspf_dfa_maps #(
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (enable_next),
@@ -76,5 +79,8 @@ module jspf_dfa_maps #(
       accept_value[index] = accept_table[accept_state[index]];
     end
   end
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = enable_next;
 
 endmodule

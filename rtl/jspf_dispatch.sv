@@ -7,6 +7,8 @@ module jspf_dispatch #(
   parameter int DFA_CONTEXTS = 2
 ) (
   input  logic                          clk,
+  input  logic                          region_clk,
+  output logic                          clock_request,
   input  logic                          rst,
   input  logic                          scan_en,
 
@@ -97,6 +99,7 @@ module jspf_dispatch #(
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (enable_next),
@@ -254,5 +257,8 @@ module jspf_dispatch #(
   always_ff @(posedge gated_clk) begin
     back_oldest_pos <= final_select_pos;
   end
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = enable_next;
 
 endmodule

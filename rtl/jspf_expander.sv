@@ -5,6 +5,8 @@
 
 module jspf_expander (
   input  logic        clk,
+  input  logic        region_clk,
+  output logic        clock_request,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        tw_valid_next,
@@ -59,6 +61,7 @@ module jspf_expander (
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | in_valid_next | current_valid_next | next_valid_next),
@@ -71,6 +74,7 @@ module jspf_expander (
 
   jspf_root_gate u_data_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | in_valid_next | next_valid_next),
@@ -333,5 +337,9 @@ module jspf_expander (
   assign oldest_position = current_position;
 
   assign empty = ~current_valid & ~next_valid & ~credit_return;
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = (common_next | in_valid_next | current_valid_next | next_valid_next)
+                       | (common_next | in_valid_next | next_valid_next);
 
 endmodule

@@ -5,6 +5,8 @@
 
 module jspf_filter (
   input  logic         clk,
+  input  logic         region_clk,
+  output logic         clock_request,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -87,6 +89,7 @@ module jspf_filter (
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | beat_valid_next | stage1_valid | stage2_valid | stage3_valid),
@@ -99,6 +102,7 @@ module jspf_filter (
 
   jspf_root_gate u_stage1_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | beat_valid_next),
@@ -112,6 +116,7 @@ module jspf_filter (
 
   jspf_root_gate u_stage2_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | beat_valid),
@@ -124,6 +129,7 @@ module jspf_filter (
 
   jspf_root_gate u_stage3_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | stage1_valid),
@@ -136,6 +142,7 @@ module jspf_filter (
 
   jspf_root_gate u_stage4_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | stage2_valid),
@@ -458,5 +465,12 @@ module jspf_filter (
   end
 
   assign empty = ~(stage1_valid | stage2_valid | stage3_valid | stage4_vector | stage4_return);
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = (common_next | beat_valid_next | stage1_valid | stage2_valid | stage3_valid)
+                       | (common_next | beat_valid_next)
+                       | (common_next | beat_valid)
+                       | (common_next | stage1_valid)
+                       | (common_next | stage2_valid);
 
 endmodule

@@ -5,6 +5,10 @@
 
 module jspf_front (
   input  logic           clk,
+  input  logic           west_clk,
+  input  logic           south_clk,
+  output logic           west_request,
+  output logic           south_request,
   input  logic           rst,
   input  logic           scan_en,
 
@@ -58,6 +62,13 @@ module jspf_front (
   output logic           stat_confirmed
 );
 
+  logic ingress_request;
+  logic filter_request;
+  logic vector_request;
+  logic expander_request;
+  logic queue_request;
+  logic confirm_request;
+
   // Vector buffer depth: the 9-cycle credit loop plus 8 vectors of slack.
   localparam int VECTOR_DEPTH = 17;
   localparam int JOB_DEPTH    = 6;
@@ -90,6 +101,8 @@ module jspf_front (
     .REPLAY_REACH (REPLAY_REACH)
   ) u_ingress (
     .clk                    (clk),
+    .region_clk             (west_clk),
+    .clock_request          (ingress_request),
     .rst                    (rst),
     .scan_en                (scan_en),
     .tw_valid_next          (tw_valid_next),
@@ -144,6 +157,8 @@ module jspf_front (
 
   jspf_filter u_filter (
     .clk               (clk),
+    .region_clk        (west_clk),
+    .clock_request     (filter_request),
     .rst               (rst),
     .scan_en           (scan_en),
     .tw_valid          (tw_valid),
@@ -203,6 +218,8 @@ module jspf_front (
     .DEPTH (VECTOR_DEPTH)
   ) u_vector_buffer (
     .clk             (clk),
+    .region_clk      (west_clk),
+    .clock_request   (vector_request),
     .rst             (rst),
     .scan_en         (scan_en),
     .tw_valid_next   (tw_valid_next),
@@ -249,6 +266,8 @@ module jspf_front (
 
   jspf_expander u_expander (
     .clk             (clk),
+    .region_clk      (south_clk),
+    .clock_request   (expander_request),
     .rst             (rst),
     .scan_en         (scan_en),
     .tw_valid_next   (tw_valid_next),
@@ -299,6 +318,8 @@ module jspf_front (
 
   jspf_cand_queue u_cand_queue (
     .clk             (clk),
+    .region_clk      (south_clk),
+    .clock_request   (queue_request),
     .rst             (rst),
     .scan_en         (scan_en),
     .tw_valid_next   (tw_valid_next),
@@ -338,6 +359,8 @@ module jspf_front (
     .JOB_DEPTH (JOB_DEPTH)
   ) u_confirm (
     .clk              (clk),
+    .region_clk       (south_clk),
+    .clock_request    (confirm_request),
     .rst              (rst),
     .scan_en          (scan_en),
     .tw_valid         (tw_valid),
@@ -407,5 +430,9 @@ module jspf_front (
 
   assign front_empty = ingress_empty & filter_empty & buffer_empty & expander_empty
                      & queue_empty & confirm_empty;
+
+  // Region clock demands
+  assign west_request  = ingress_request | filter_request | vector_request;
+  assign south_request = expander_request | queue_request | confirm_request;
 
 endmodule

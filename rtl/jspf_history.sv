@@ -7,6 +7,8 @@ module jspf_history #(
   parameter int DFA_CONTEXTS = 2
 ) (
   input  logic                          clk,
+  input  logic                          region_clk,
+  output logic                          clock_request,
   input  logic                          rst,
   input  logic                          scan_en,
 
@@ -44,6 +46,7 @@ module jspf_history #(
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (enable_next),
@@ -189,5 +192,8 @@ module jspf_history #(
   );
 
   assign bist_rd_data = {bank_data[3], bank_data[2], bank_data[1], bank_data[0]};
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = enable_next;
 
 endmodule

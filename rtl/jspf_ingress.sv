@@ -8,6 +8,8 @@ module jspf_ingress #(
   parameter logic [15:0] REPLAY_REACH = 16'd71
 ) (
   input  logic        clk,
+  input  logic        region_clk,
+  output logic        clock_request,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        tw_valid_next,
@@ -62,6 +64,7 @@ module jspf_ingress #(
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (enable_next),
@@ -268,5 +271,8 @@ module jspf_ingress #(
   assign enable_next = rst | tw_valid_next | bist_run_next | (skid_count != 2'd0);
 
   assign empty = (skid_count == 2'd0) & ~hist_valid_q & (credit_count == CREDIT_BITS'(CREDITS));
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = enable_next;
 
 endmodule

@@ -7,6 +7,8 @@ module jspf_match_out #(
   parameter int DFA_CONTEXTS = 2
 ) (
   input  logic                          clk,
+  input  logic                          region_clk,
+  output logic                          clock_request,
   input  logic                          rst,
   input  logic                          scan_en,
 
@@ -65,6 +67,7 @@ module jspf_match_out #(
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (enable_next),
@@ -175,5 +178,8 @@ module jspf_match_out #(
   assign m_axis_tlast = port_last && !rst;
   assign m_axis_tdata = out_record;
   assign match_empty = !fifo_has_record && !out_valid;
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = enable_next;
 
 endmodule

@@ -5,6 +5,7 @@
 
 module jspf_root_gate (
   input  logic clk,
+  input  logic gate_clk,
   input  logic rst,
   input  logic scan_en,
   input  logic enable_next,
@@ -18,8 +19,11 @@ module jspf_root_gate (
     enable <= enable_next | rst;
   end
 
+  // The gate passes its region's gated clock, while the enable register
+  // stays on the free-running clock, so that a gate whose region was closed
+  // still opens on the edge after its demand.
   jspf_clock_gate u_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)

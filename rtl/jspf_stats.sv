@@ -5,6 +5,8 @@
 
 module jspf_stats (
   input  logic        clk,
+  input  logic        region_clk,
+  output logic        clock_request,
   input  logic        rst,
   input  logic        scan_en,
 
@@ -49,6 +51,7 @@ module jspf_stats (
   // Root gate
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (rst | event_any),
@@ -113,5 +116,8 @@ module jspf_stats (
   assign count_candidates = count_value[1];
   assign count_confirmed  = count_value[2];
   assign count_matches    = count_value[3];
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = (rst | event_any);
 
 endmodule

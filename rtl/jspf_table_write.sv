@@ -7,6 +7,8 @@ module jspf_table_write
   import jspf_pkg::*;
 (
   input  logic         clk,
+  input  logic         region_clk,
+  output logic         clock_request,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -42,6 +44,7 @@ module jspf_table_write
   // Root gate
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (rst | commit_req | commit_ack | writing | tw_valid),
@@ -102,5 +105,8 @@ module jspf_table_write
       tw_addr <= tw_addr + 8'd1;
     end
   end
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = (rst | commit_req | commit_ack | writing | tw_valid);
 
 endmodule

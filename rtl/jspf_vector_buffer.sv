@@ -7,6 +7,8 @@ module jspf_vector_buffer #(
   parameter int DEPTH = 17
 ) (
   input  logic        clk,
+  input  logic        region_clk,
+  output logic        clock_request,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        tw_valid_next,
@@ -60,6 +62,7 @@ module jspf_vector_buffer #(
 
   jspf_root_gate u_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | in_valid_next | out_valid_next),
@@ -72,6 +75,7 @@ module jspf_vector_buffer #(
 
   jspf_root_gate u_storage_root_gate (
     .clk         (clk),
+    .gate_clk    (region_clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .enable_next (common_next | in_valid_next),
@@ -199,5 +203,9 @@ module jspf_vector_buffer #(
   assign oldest_position = out_position;
 
   assign empty = count == '0;
+
+  // Demand on the region clock gate, any root gate of the unit opening
+  assign clock_request = (common_next | in_valid_next | out_valid_next)
+                       | (common_next | in_valid_next);
 
 endmodule
