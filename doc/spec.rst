@@ -335,17 +335,20 @@ Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock, with 5%
 OCV on cells and nets and 10% on the typical-only macro views. Setup is closed
 at SS (0.63 V, 100 C) and hold at SS and FF.
 
-Each unit has a root clock gate (ICGx2_ASAP7_75t_R behind a wrapper) just
-inside the clock entry, and every flop of the unit is clocked from a root
-gate. In the filter, the beat-vector buffer, the expander, the candidate queue
-and the confirm lanes the valid bits and pointers sit behind a control gate,
-and each pipeline stage's registers or each storage array behind a gate of its
-own that opens only on the edge at which that stage loads. With one beat in
-four some stage is busy in every cycle, so a single gate per unit would stay
-open at partial load. The filter and the confirm unit have five gates each,
-the buffer, expander and queue two each, 27 root gates in all. Synthesis
-infers leaf gates on register enables. Each root enable is a register placed
-beside its gate and clocked on the tree, like the unit's flops. Its input is
+4.1 Gating
+----------
+
+Every flop of a unit is clocked through a root clock gate of the unit, and
+every root gate through the region gate of its region. In the filter, the
+beat-vector buffer, the expander, the candidate queue and the confirm lanes
+the valid bits and pointers sit behind a control gate, and each pipeline
+stage's registers or each storage array behind a gate of its own that opens
+only on the edge at which that stage loads. With one beat in four some stage
+is busy in every cycle, so a single gate per unit would stay open at partial
+load. The filter and the confirm unit have five gates each, the buffer,
+expander and queue two each, 27 root gates in all. Synthesis infers leaf
+gates (ICGx5_ASAP7_75t_R) on register enables, about 810 of them, each over
+9 to 16 registers. Each root enable is a register whose input is
 
 ::
 
@@ -354,28 +357,126 @@ beside its gate and clocked on the tree, like the unit's flops. Its input is
 
 where valid_next is 1 whenever the producer's valid can be 1 after the next
 edge, so the gate opens on the edge at which the data lands. A consumer's
-ready is qualified by its own enable register. The path into an enable
-register runs between flops of the same tree and has the whole period, less
-uncertainty and about 180 ps of scan-flop clock to output and setup (790 ps).
-The gate sees the clock a lead L ahead of the registers, so the path from the
-enable register to the gate has
+ready is qualified by its own enable register.
+
+The units are grouped into four regions of core_clk by their place in the
+floorplan, each with a region gate at the clock entry. A region's gate takes
+the OR of its units' enable_next terms into its own enable register on the
+same edge as theirs, so it is open exactly when one of its root gates is.
+The root gates pass the region's clock, and their enable registers stay on
+the free-running clock, so a gate still opens on the edge after its demand
+when its region was closed before. The regions are given below.
+
+=======  ===========================================  ==========  ===========
+Region   Units                                        Root gates  Registers
+=======  ===========================================  ==========  ===========
+West     Ingress, filter, beat-vector buffer          8           about 4,900
+South    Expander, candidate queue, confirm lanes     9           about 4,300
+East     History, dispatch, DFA contexts, match out   6           about 2,200
+North    DFA maps, table write, BIST, counters        4           about 1,600
+=======  ===========================================  ==========  ===========
+
+ctl_clk has one root gate, in the control registers, and it serves as that
+clock's region gate.
+
+4.2 Distribution
+----------------
+
+Both clock pins are on the south edge (core_clk at x = 76 um, ctl_clk at
+x = 98 um). Each region has two trunks from its pin, and a gated register
+reaches the pin through seven cells:
 
 ::
 
-  T - L - uncertainty - t_cq - t_setup  =  1,000 - 285 - 30 - 150 = 535 ps
+  pin - region gate - repeater - tap - branch - root gate - leaf gate - register
+  pin - free root   - repeater - free tap - tree of the builder       - register
 
-for a wire and an inverter. On the routed layout of R005 the root gates saw
-core_clk 71 to 278 ps after the pin at SS and the registers 343 ps on
-average. In R005 the enable registers were clocked from their gates' own
-clock pins instead, which left the path into them 505 ps and made every path
-from an enable register into its unit's logic launch up to 280 ps early,
-each needing hold cells. From R006 on they are on the tree.
+The region gates stand in a row just north of the pin. Each drives a trunk
+through one repeater (BUFx12f) to the taps (BUFx16f) of its region. Every
+trunk of a pin has the same number of repeaters, one for each 100 um of the
+longest trunk less one, standing at equal steps along an L-shaped path that
+keeps clear of the macros. A tap drives up to six branch buffers (BUFx12f),
+and each branch stands beside a cluster of at most 8 root gates within
+30 um. Each root gate stands at the centroid of the registers behind it and
+is copied, with the same enable and test enable, once for each cluster of at
+most 16 of its leaf gates, or of its own registers, within 15 um, so that
+the leaf gates hang directly on a gate a few microns away. Leaf gates and
+registers go to separate copies, since the registers behind a leaf gate see
+the clock one gate later. The root gates and copies are ICGx5. The leaf
+gates drive their registers directly, since a tree below each of them would
+add a buffer, a level and its power to every leaf; the few with more than 24
+loads get a tree from the builder.
+
+The free trunk carries the clock that never stops: the root and region
+enable registers, which stand beside their logic, and the ungated registers
+(the ingress skid, the counters' event registers, the AXI4-Lite handshake
+and the reset synchronizers), each taken by the nearest region. A free root
+buffer at the pin drives one trunk with the same repeater count to a free
+tap beside each region's centre, and the builder grows a tree from that tap
+to its registers.
+
+The trunks and copies are laid out by place, so their registers see the
+clock at different times. After the trees are built, the script times the
+registers behind each copy and sets BUFx2 delay buffers in front of the
+early ones: behind the region gates first, so that each region's 75th
+percentile meets the block's, then before each copy that lies more than one
+buffer (about 24 ps at SS) under that aim, and last on each free trunk, to
+bring the free registers to the gated registers' mean.
+
+The macro clock pins are taken off before the builder runs and put back on
+their own buffers (section 9.4). The ctl_clk trunk goes to the control
+registers at the north edge in the same way, and delay buffers behind its pin
+bring its register mean to that of core_clk, since the two clocks are timed
+together.
+
+4.3 Insertion delay and enable budget
+-------------------------------------
+
+At SS each cell of the gated path takes 35 to 60 ps with its wire: the
+region gate and the repeater with up to 100 um of wire each about 50 ps, a
+tap or a branch with six to eight loads about 45 ps, a root gate copy with
+up to 16 leaf gates about 50 ps, and a leaf gate with 16 registers about
+55 ps. The registers therefore see core_clk about
+
+::
+
+  region gate + repeater + tap + branch + root gate + leaf gate
+  50 + 50 + 45 + 45 + 50 + 55  =  295 ps
+
+after the pin, and the balance adds up to one buffer to most copies. On the
+placement of the first trial the estimate after balancing was 383 ps, with
+the west region, whose trunk is the longest and whose taps serve 19
+branches, setting the aim. Release 1.4 reached 341 ps through 11 levels. The
+planned 250 ps is out of reach of this structure at SS: three gate levels
+take about 150 ps, and the trunk to a region centre up to 190 um from the
+pin another 100 ps. It stays an open target.
+
+The lead L of a root gate is the time from its clock pin to its registers:
+the leaf gate and the balance, about 80 ps. Its enable register is clocked
+from the free trunk at the registers' mean, as in release 1.4. The path
+from the enable register to the gates, fanned out to up to 20 copies, has
+
+::
+
+  T - uncertainty - t_cq - t_setup(gate) + L  =  1,000 - 30 - 60 - 40 + 80 = 950 ps
+
+for a wire, a buffer tree and the gate's setup, and the path into the
+enable register runs between registers of one tree and has the whole period.
+A region gate's enable register is likewise clocked at the registers' mean
+and drives its gate at the pin, about 380 ps earlier, across up to 190 um, so
+that path has 1,000 - 380 - 30 - 60 - 40 = 490 ps for the wire and a few
+repeaters. The path into it takes the OR of the region's demands.
+
+At idle every region gate is closed. What still toggles is the pin's net to
+the five entry gates, the free trunks with their delay buffers and trees,
+the root and region enable registers and the ungated registers, which the
+ungated ingress skid dominates.
 
 The ungated flops are the ingress skid with its credit, guard and tready
 registers, the counters' event registers, the AXI4-Lite handshake registers,
-the root enable registers and the reset synchronizers. The first routed
-layout had 96 ungated flops of 12,924 (99.3% gated), against the 5% that the
-95% target allows.
+the root and region enable registers and the reset synchronizers. The first
+routed layout had 96 ungated flops of 12,924 (99.3% gated), against the 5%
+that the 95% target allows.
 
 5 Resets
 ========
@@ -507,7 +608,7 @@ South   Clocks, resets, test_mode, scan        38    Whole edge
 ======  =====================================  ====  ============================
 
 At four M4 tracks (0.19 um) a pin, the 67 east pins take 13 um of the 20 um
-gap. The root clock gates and their enable registers sit just inside the
+gap. The region clock gates and their enable registers sit just inside the
 south edge at the clock entry.
 
 9 Power

@@ -22,9 +22,9 @@ set_wire_rc -clock -layer $clock_estimate_layer
 
 # ---------------------------------------------------------------- root gates
 # Each unit's root gate stands at the centroid of the registers behind it, so
-# that its gated net is a short local tree, and its enable register beside it
-# takes the same tap of the trunk. A gate's registers are those on its output
-# net and behind the leaf gates there.
+# that its gated net is a short local tree, with its enable register beside
+# it. A gate's registers are those on its output net and behind the leaf
+# gates there. The region gates stay at the clock entry.
 set core    [$block getCoreArea]
 set row_dbu [expr {round($row_height * $dbu)}]
 
@@ -63,10 +63,15 @@ proc centroid {insts} {
   return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
 
+set region_gate_names {}
+dict for {region entry} $clock_regions {
+  lappend region_gate_names "[lindex $entry 1].u_gate.u_cell"
+}
+
 set root_cells {}
 set root_gates {}
 foreach inst [$block getInsts] {
-  if {![string match *root_gate.u_gate.u_cell [$inst getName]]} {
+  if {![string match *root_gate.u_gate.u_cell [$inst getName]] || [$inst getName] in $region_gate_names} {
     continue
   }
   set unit [string range [$inst getName] 0 end-[string length .u_gate.u_cell]]
@@ -90,7 +95,9 @@ puts "cts: [llength $root_gates] root gates at the centroids of their registers"
 # ---------------------------------------------------------------- gate copies
 # A root gate with more loads than one gate drives alone is copied, one copy
 # for each cluster of its loads, and each copy stands at its cluster's
-# centroid with the gate's enable and test enable. Its leaf gates and
+# centroid with the gate's enable and test enable. Leaf gates and registers
+# go to separate copies, since the registers behind a leaf gate see the clock
+# one gate later. Its leaf gates and
 # registers then hang directly on a gate a few microns away, where a tree of
 # buffers across the whole unit would add two or three levels.
 proc cluster_loads {iterms count} {
@@ -187,7 +194,21 @@ foreach pair $root_gates {
       lappend loads $iterm
     }
   }
-  set clusters [split_loads $loads $root_gate_loads [expr {round($clock_cluster_span * $dbu)}]]
+  set leaf_loads {}
+  set register_loads {}
+  foreach iterm $loads {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_loads $iterm
+    } else {
+      lappend register_loads $iterm
+    }
+  }
+  set clusters {}
+  foreach kind [list $leaf_loads $register_loads] {
+    if {[llength $kind]} {
+      lappend clusters {*}[split_loads $kind $root_gate_loads [expr {round($clock_cluster_span * $dbu)}]]
+    }
+  }
   if {[llength $clusters] < 2} {
     continue
   }
@@ -230,11 +251,13 @@ foreach inst $root_cells {
 }
 
 # ---------------------------------------------------------------- clock trunks
-# Each clock port drives one buffered trunk branch to each region of units.
-# A region's tap buffer stands at the centroid of its root gates and drives
-# them, their enable registers and the region's ungated registers. Every
-# branch has the same number of repeaters, spaced evenly along a path that
-# keeps clear of the macros, so the taps see the clock at nearly one time.
+# Each region has two trunks from its clock pin: the gated one, from the
+# region gate at the pin to a tap at the centroid of the region's root gates,
+# and the free one, from a root buffer at the pin to a tap beside it, which
+# carries the enable registers and the ungated registers of the region. Every
+# branch of a port has the same number of repeaters, spaced evenly along a
+# path that keeps clear of the macros, so the taps see the clock at nearly
+# one time.
 proc port_x {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -247,8 +270,8 @@ proc port_location {name} {
 
 proc region_of {name} {
   global clock_regions
-  dict for {region prefixes} $clock_regions {
-    foreach prefix [lrange $prefixes 1 end] {
+  dict for {region entry} $clock_regions {
+    foreach prefix [lrange $entry 2 end] {
       if {[string first $prefix $name] == 0} {
         return $region
       }
@@ -328,25 +351,41 @@ proc place_buffer {master name input_net location} {
   return $net
 }
 
-# sinks of each region: root gates with their enable registers, then every
-# other register on the port's net by the nearest tap
-set region_sinks {}
-set region_gates {}
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# unit root gates and their copies by region
+set region_units {}
 foreach inst $root_cells {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
   set region [region_of [$inst getName]]
   if {$region eq ""} {
     error "cts: [$inst getName] is in no clock region"
   }
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict lappend region_gates $region $inst
-  }
-  dict lappend region_sinks $region [$inst findITerm CLK]
+  dict lappend region_units $region $inst
 }
 
 set tap_nets {}
 set trunk_cells {}
 foreach clock_port {core_clk ctl_clk} {
   set port_net [[$block findBTerm $clock_port] getNet]
+  set pin [port_location $clock_port]
   set regions {}
   dict for {region entry} $clock_regions {
     if {[lindex $entry 0] eq $clock_port} {
@@ -354,28 +393,56 @@ foreach clock_port {core_clk ctl_clk} {
     }
   }
 
-  # tap places and the repeater count of the longest branch
-  set pin [port_location $clock_port]
+  # region gates in rows just inside the pin; their enable registers are
+  # clocked with the registers, like every root enable, on the free trunk
+  set gap [expr {round($root_pair_gap * $dbu)}]
+  set slot 0
+  set entry_cells {}
+  foreach region $regions {
+    set name [lindex [dict get $clock_regions $region] 1]
+    set gate [$block findInst "$name.u_gate.u_cell"]
+    if {$gate eq "NULL"} {
+      error "cts: region gate $name is missing"
+    }
+    set y [expr {[$core yMin] + $root_row_offset * $row_dbu + ($slot / 2) * $row_dbu}]
+    if {$slot % 2 == 0} {
+      set x [expr {[lindex $pin 0] - [$gate_master getWidth] - $gap}]
+    } else {
+      set x [expr {[lindex $pin 0] + $gap}]
+    }
+    $gate swapMaster $gate_master
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend entry_cells $gate
+    dict set region_gate $region $gate
+    incr slot
+  }
+
+  # tap places, one per region, and the repeater count of the longest branch
   set taps {}
   set longest 0
   foreach region $regions {
-    if {![dict exists $region_gates $region]} {
-      error "cts: clock region $region has no root gate"
+    if {[dict exists $region_units $region]} {
+      set tap [centroid [dict get $region_units $region]]
+    } else {
+      set loads {}
+      foreach iterm [input_loads [[[dict get $region_gate $region] findITerm GCLK] getNet]] {
+        lappend loads [$iterm getInst]
+      }
+      set tap [centroid $loads]
     }
-    set tap [centroid [dict get $region_gates $region]]
     dict set taps $region $tap
     set longest [expr {max($longest, abs([lindex $tap 0] - [lindex $pin 0]) + abs([lindex $tap 1] - [lindex $pin 1]))}]
   }
   set repeaters [expr {max(0, int(ceil(double($longest) / ($clock_trunk_pitch * $dbu))) - 1)}]
 
-  # other registers on the port's net go to the nearest tap
-  set sinks $region_sinks
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *root_gate.* [$inst getName]]} {
+  # free registers of the port go to the nearest tap
+  set free_sinks {}
+  foreach iterm [input_loads $port_net] {
+    if {[$iterm getInst] in $entry_cells} {
       continue
     }
-    lassign [$inst getLocation] x y
+    lassign [[$iterm getInst] getLocation] x y
     set nearest ""
     foreach region $regions {
       lassign [dict get $taps $region] tap_x tap_y
@@ -385,63 +452,86 @@ foreach clock_port {core_clk ctl_clk} {
         set nearest_distance $distance
       }
     }
-    dict lappend sinks $nearest $iterm
+    dict lappend free_sinks $nearest $iterm
   }
 
-  # root buffer at the pin, then each branch
-  set root_location [list [lindex $pin 0] [expr {[$core yMin] + $root_row_offset * $row_dbu}]]
-  set trunk_net [place_buffer $clock_trunk_root ${clock_port}_trunk_root $port_net $root_location]
-  lappend trunk_cells [$block findInst ${clock_port}_trunk_root]
+  set root_location [list [lindex $pin 0] [expr {[$core yMin] + ($root_row_offset + ($slot + 1) / 2) * $row_dbu}]]
+  set free_net [place_buffer $clock_trunk_root ${clock_port}_free_root $port_net $root_location]
+  lappend trunk_cells [$block findInst ${clock_port}_free_root]
+
   foreach region $regions {
-    set net $trunk_net
-    set index 0
-    foreach point [trunk_points $root_location [dict get $taps $region] $repeaters] {
-      set net [place_buffer $clock_trunk_repeater ${clock_port}_trunk_${region}_$index $net $point]
-      lappend trunk_cells [$block findInst ${clock_port}_trunk_${region}_$index]
-      incr index
-    }
-    set tap_net [place_buffer $clock_trunk_tap ${clock_port}_tap_$region $net [dict get $taps $region]]
-    lappend trunk_cells [$block findInst ${clock_port}_tap_$region]
+    set tap [dict get $taps $region]
+    set gate [dict get $region_gate $region]
 
-    # The region's gates and enable registers hang in clusters on branch
-    # buffers of the tap. Its ungated registers get a branch of their own,
-    # which the builder grows into a tree.
-    set gate_sinks {}
-    set free_sinks {}
-    foreach iterm [dict get $sinks $region] {
-      if {[string match *root_gate.* [[$iterm getInst] getName]]} {
-        lappend gate_sinks $iterm
-      } else {
-        lappend free_sinks $iterm
-      }
-    }
+    # gated trunk
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gated_loads [input_loads $gated_net]
+    set net $gated_net
     set index 0
-    foreach cluster [split_loads $gate_sinks $clock_branch_loads [expr {round($clock_branch_span * $dbu)}]] {
-      lassign $cluster center members
-      set branch_net [place_buffer $clock_branch_buffer ${clock_port}_branch_${region}_$index $tap_net $center]
-      lappend trunk_cells [$block findInst ${clock_port}_branch_${region}_$index]
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $branch_net
-      }
+    foreach point [trunk_points [$gate getLocation] $tap $repeaters] {
+      set net [place_buffer $clock_trunk_repeater ${clock_port}_${region}_trunk_$index $net $point]
+      lappend trunk_cells [$block findInst ${clock_port}_${region}_trunk_$index]
       incr index
     }
-    if {[llength $free_sinks]} {
-      set free_net [place_buffer $clock_branch_buffer ${clock_port}_free_$region $tap_net [dict get $taps $region]]
-      lappend trunk_cells [$block findInst ${clock_port}_free_$region]
-      foreach iterm $free_sinks {
-        $iterm disconnect
-        $iterm connect $free_net
+    set trunk_net $net
+
+    # root gates and copies in clusters on branch buffers, and the branches
+    # in clusters on taps; a region without unit gates hangs its registers
+    # on one tap, which the builder grows into a tree
+    set branches 0
+    set taps_placed 0
+    if {[dict exists $region_units $region]} {
+      set branch_inputs {}
+      foreach cluster [split_loads $gated_loads $clock_branch_loads [expr {round($clock_branch_span * $dbu)}]] {
+        lassign $cluster center members
+        set branch_net [place_buffer $clock_branch_buffer ${clock_port}_${region}_branch_$branches $trunk_net $center]
+        set branch [$block findInst ${clock_port}_${region}_branch_$branches]
+        lappend trunk_cells $branch
+        lappend branch_inputs [$branch findITerm A]
+        move_loads $members $branch_net
+        incr branches
       }
-      lappend tap_nets $free_net
+      foreach cluster [split_loads $branch_inputs $clock_tap_loads [expr {round(1000 * $dbu)}]] {
+        lassign $cluster center members
+        set tap_net [place_buffer $clock_trunk_tap ${clock_port}_${region}_tap_$taps_placed $trunk_net $center]
+        lappend trunk_cells [$block findInst ${clock_port}_${region}_tap_$taps_placed]
+        move_loads $members $tap_net
+        incr taps_placed
+      }
+    } else {
+      set tap_net [place_buffer $clock_trunk_tap ${clock_port}_${region}_tap_0 $trunk_net $tap]
+      lappend trunk_cells [$block findInst ${clock_port}_${region}_tap_0]
+      move_loads $gated_loads $tap_net
+      lappend tap_nets $tap_net
+      set taps_placed 1
     }
-    puts [format "cts: %s region %s, tap at %.1f %.1f um, %d repeaters, %d gate branches, %d ungated registers" \
-      $clock_port $region [expr {[lindex [dict get $taps $region] 0] / double($dbu)}] \
-      [expr {[lindex [dict get $taps $region] 1] / double($dbu)}] $repeaters $index [llength $free_sinks]]
+
+    # free trunk
+    set free_count 0
+    if {[dict exists $free_sinks $region]} {
+      set net $free_net
+      set index 0
+      set free_tap [list [expr {[lindex $tap 0] + round(2 * $dbu)}] [lindex $tap 1]]
+      foreach point [trunk_points $root_location $free_tap $repeaters] {
+        set net [place_buffer $clock_trunk_repeater ${clock_port}_${region}_free_$index $net $point]
+        lappend trunk_cells [$block findInst ${clock_port}_${region}_free_$index]
+        incr index
+      }
+      set free_tap_net [place_buffer $clock_trunk_tap ${clock_port}_${region}_free_tap $net $free_tap]
+      lappend trunk_cells [$block findInst ${clock_port}_${region}_free_tap]
+      move_loads [dict get $free_sinks $region] $free_tap_net
+      lappend tap_nets $free_tap_net
+      set free_count [llength [dict get $free_sinks $region]]
+    }
+    puts [format "cts: %s region %s, centre %.1f %.1f um, %d repeaters, %d taps, %d branches, %d free registers" \
+      $clock_port $region [expr {[lindex $tap 0] / double($dbu)}] [expr {[lindex $tap 1] / double($dbu)}] \
+      $repeaters $taps_placed $branches $free_count]
   }
-  if {[llength [$port_net getITerms]] != 1} {
-    error "cts: $clock_port still drives [expr {[llength [$port_net getITerms]] - 1}] sinks besides its trunk"
+  set port_loads [llength [input_loads $port_net]]
+  if {$port_loads != [llength $entry_cells] + 1} {
+    error "cts: $clock_port drives $port_loads pins, not only its region gates and the free root"
   }
+  lappend trunk_cells {*}$entry_cells
 }
 detailed_placement
 foreach inst $trunk_cells {
@@ -501,6 +591,175 @@ puts "cts: [llength $tree_nets] nets get a tree, $direct_gates clock gates drive
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts
+
+# ---------------------------------------------------------------- balance
+# The trunks and gate copies are laid out by place, not by delay, so their
+# registers see the clock at different times. Delay buffers go in front of
+# the early ones: behind the region gates first, then before each copy of a
+# root gate, and last on the free trunks, which are brought to the gated
+# registers' mean.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+proc pin_arrival {pin_name clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "cts: no $clock arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# mean arrival at a sample of the registers behind a gate or on a net; none
+# for a gate that feeds only a macro, whose feed is set later
+proc sample_mean {net clock} {
+  set pins {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach load [lrange [input_loads [[$inst findITerm GCLK] getNet]] 0 1] {
+        lappend pins [iterm_name $load]
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend pins [iterm_name $iterm]
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach load [lrange [input_loads [$output getNet]] 0 1] {
+            lappend pins [iterm_name $load]
+          }
+        }
+      }
+    }
+    if {[llength $pins] >= 8} {
+      break
+    }
+  }
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $clock]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# a chain of delay buffers in front of one load pin
+proc delay_load {iterm count name} {
+  global block clock_balance_buffer
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set net [place_buffer $clock_balance_buffer ${name}_$index $net [list $x $y]]
+  }
+  $iterm connect $net
+}
+
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($share * [llength $sorted]))}]]
+}
+
+# gates behind each region gate of core_clk, with their copies
+set balance_gates {}
+dict for {region gates} $region_units {
+  if {[lindex [dict get $clock_regions $region] 0] eq "core_clk"} {
+    dict set balance_gates $region $gates
+  }
+}
+
+proc gate_means {balance_gates} {
+  set result {}
+  dict for {region gates} $balance_gates {
+    foreach gate $gates {
+      set mean [sample_mean [[$gate findITerm GCLK] getNet] core_clk]
+      if {$mean ne ""} {
+        dict set result $gate [list $region $mean]
+      }
+    }
+  }
+  return $result
+}
+
+# The aim is a percentile of the gated registers' arrivals, so that the late
+# copies do not set it and copies within one buffer's delay of it are left. A region whose own percentile lies under
+# the aim gets delay buffers behind its gate; each copy then gets the rest.
+set means [gate_means $balance_gates]
+set values {}
+dict for {gate entry} $means {
+  lappend values [lindex $entry 1]
+}
+set aim [percentile $values $clock_balance_share]
+dict for {region gates} $balance_gates {
+  set values {}
+  dict for {gate entry} $means {
+    if {[lindex $entry 0] eq $region} {
+      lappend values [lindex $entry 1]
+    }
+  }
+  set count [expr {int(floor(($aim - [percentile $values $clock_balance_share]) / $clock_balance_step))}]
+  if {$count > 0} {
+    set gate [$block findInst "[lindex [dict get $clock_regions $region] 1].u_gate.u_cell"]
+    delay_load [lindex [input_loads [[$gate findITerm GCLK] getNet]] 0] $count core_clk_${region}_delay
+  }
+  puts [format "cts: region %s, %d delay buffers behind its gate" $region [expr {max(0, $count)}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# two passes on the copies, the second with the delay that a buffer gave in
+# the first
+set step $clock_balance_step
+for {set pass 0} {$pass < 2} {incr pass} {
+  set means [gate_means $balance_gates]
+  set inserted {}
+  dict for {gate entry} $means {
+    set mean [lindex $entry 1]
+    set count [expr {int(floor(($aim - $mean) / $step))}]
+    if {$count > 0} {
+      delay_load [$gate findITerm CLK] $count "[$gate getName]_delay_$pass"
+      dict set inserted $gate [list $mean $count]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set gained 0.0
+  set buffers 0
+  dict for {gate entry} $inserted {
+    lassign $entry before count
+    set gained [expr {$gained + [sample_mean [[$gate findITerm GCLK] getNet] core_clk] - $before}]
+    incr buffers $count
+  }
+  if {$buffers > 0} {
+    set step [expr {max(3.0, $gained / $buffers)}]
+  }
+  puts [format "cts: pass %d, copies aimed at %.1f ps, %d delay buffers of %.1f ps" $pass $aim $buffers $step]
+}
+
+# free trunks to the gated registers' mean
+set aim [mean_clock_arrival core_clk slow]
+foreach clock_port {core_clk ctl_clk} {
+  foreach net $tap_nets {
+    set name [$net getName]
+    if {![string match ${clock_port}_*_free_tap_net $name]} {
+      continue
+    }
+    set mean [sample_mean $net $clock_port]
+    set count [expr {int(round(($aim - $mean) / $step))}]
+    if {$count > 0} {
+      set tap [$block findInst [string range $name 0 end-4]]
+      delay_load [$tap findITerm A] $count [string range $name 0 end-4]_delay
+    }
+    puts [format "cts: %s at %.1f ps against %.1f ps, %d delay buffers" $name $mean $aim [expr {max(0, $count)}]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------- macro clocks
 # Each macro gets a clock buffer of its own beside its pins; a macro pin on a

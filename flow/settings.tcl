@@ -70,30 +70,33 @@ set clock_trunk_repeater  BUFx12f_ASAP7_75t_R
 set clock_trunk_tap       BUFx16f_ASAP7_75t_R
 set clock_trunk_pitch     100
 set clock_branch_buffer   BUFx12f_ASAP7_75t_R
-set clock_branch_loads    12
-set clock_branch_span     40
-set clock_regions         {west    {core_clk u_front.u_ingress u_front.u_filter u_front.u_vector_buffer
-                                    u_front.u_expander.u_root_gate}
-                           south   {core_clk u_front.u_cand_queue u_front.u_confirm
-                                    u_front.u_expander.u_data_root_gate}
-                           east    {core_clk u_back.g_context u_back.u_dispatch u_back.u_match_out
-                                    u_back.u_history}
-                           north   {core_clk u_back.u_maps u_stats u_table_write u_bist}
-                           control {ctl_clk u_ctl_regs}}
+set clock_branch_loads    8
+set clock_branch_span     30
+set clock_tap_loads       6
+set clock_regions         {west    {core_clk u_west_region_gate u_front.u_ingress u_front.u_filter
+                                    u_front.u_vector_buffer}
+                           south   {core_clk u_south_region_gate u_front.u_expander u_front.u_cand_queue
+                                    u_front.u_confirm}
+                           east    {core_clk u_east_region_gate u_back.g_context u_back.u_dispatch
+                                    u_back.u_match_out u_back.u_history}
+                           north   {core_clk u_north_region_gate u_back.u_maps u_stats u_table_write u_bist}
+                           control {ctl_clk u_ctl_regs.u_root_gate}}
 set clock_direct_loads    24
 set root_gate_master      ICGx5_ASAP7_75t_R
-set root_gate_loads       24
-set clock_cluster_span    20
+set root_gate_loads       16
+set clock_cluster_span    15
 set clock_max_skew        30
 set clock_max_slew        60
 set root_row_offset       2
+set root_pair_gap         0.216
 set macro_clock_buffer    BUFx8_ASAP7_75t_R
 set macro_gate_preference 20.0
 set macro_clock_lead      25
 set macro_clock_tolerance 10
 set macro_feed_tolerance  5
-set clock_balance_buffer  BUFx4_ASAP7_75t_R
+set clock_balance_buffer  BUFx2_ASAP7_75t_R
 set clock_balance_step    15
+set clock_balance_share   0.75
 set clock_balance_limit   16
 
 # ---------------------------------------------------------------- timing repair
