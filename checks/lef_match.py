@@ -207,6 +207,10 @@ def compare(reference, new):
         differences.append(text)
         print("DIFF " + text)
 
+    for key in ("busbitchars", "dividerchar"):
+        if reference["header"].get(key) != new["header"].get(key):
+            differ("%s is %s in the reference, %s in the new LEF" % (key.upper(), reference["header"].get(key),
+                                                                   new["header"].get(key)))
     if reference["units"] != new["units"]:
         differ("units: DATABASE MICRONS %s in the reference, %s in the new LEF" % (reference["units"], new["units"]))
 
