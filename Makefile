@@ -68,6 +68,8 @@ endif
 include checks/checks.mk
 include checks/atpg.mk
 include checks/root_gate.mk
+include checks/backpressure_mutants.mk
+include checks/lef_match.mk
 include flow/pictures.mk
 -include checks/figures.mk
 include checks/power_report.mk
