@@ -205,12 +205,25 @@ module jspf_ingress #(
   end
 
   // skid storage
+  // The entry under the write index loads whenever tready is high and it is
+  // free or popped at this edge, with or without tvalid, so that its clock
+  // gate opens without any input port in the enable. A load that is not
+  // accepted leaves the entry free, and a free entry is never popped.
+  logic       skid_room;
+  logic [1:0] skid_load;
+
+  assign skid_room    = tready_q & (~skid_count[1] | pop);
+  assign skid_load[0] = skid_room & ~skid_write_index;
+  assign skid_load[1] = skid_room & skid_write_index;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      skid_data[skid_write_index] <= s_axis_tdata;
-      skid_keep[skid_write_index] <= s_axis_tkeep;
-      skid_last[skid_write_index] <= s_axis_tlast;
-      skid_tag[skid_write_index]  <= s_axis_tuser;
+    for (int e = 0; e < 2; e++) begin
+      if (skid_load[e]) begin
+        skid_data[e] <= s_axis_tdata;
+        skid_keep[e] <= s_axis_tkeep;
+        skid_last[e] <= s_axis_tlast;
+        skid_tag[e]  <= s_axis_tuser;
+      end
     end
   end
 

@@ -59,10 +59,13 @@ module jspf_stats (
   // Counters
   // Only the low nibble is added each cycle. Bits 15:4 and 31:16 flip under
   // registered masks of the ones below each bit, with a registered flag for
-  // bits 15:4 all ones, so the carry passes a few gates and no chain. The
-  // masks are taken from the counter one edge late. That is exact, because a
-  // carry out of the nibble takes at least 13 counts (7 edges at 2 a cycle)
-  // after the previous one, and a carry out of bit 15 far more.
+  // bits 15:4 all ones, so the carry passes a few gates and no chain. Each
+  // part loads only on the edges that change it, so idle counters and the
+  // upper bits keep their clock gates closed.
+  // The masks are taken on an event edge whose nibble is 6 or 7 before the
+  // add. At most 2 a cycle, the nibble must pass one of these between two
+  // carries out of it, and neither can carry, so the masks always hold the
+  // present bits 31:4 when a carry comes.
   logic [3:0][1:0]  count_event;
   logic [3:0][31:0] count_value;
   logic [3:0][11:0] middle_mask;
@@ -79,31 +82,41 @@ module jspf_stats (
       logic [4:0] nibble_sum;
       logic       nibble_carry;
       logic       middle_carry;
+      logic       mask_load;
       logic       ones;
       nibble_sum   = {1'b0, count_value[c][3:0]} + {3'd0, count_event[c]};
       nibble_carry = nibble_sum[4];
       middle_carry = nibble_carry & middle_full[c];
+      mask_load    = (count_event[c] != 2'd0) & (count_value[c][3:1] == 3'b011);
       if (rst) begin
         count_value[c] <= '0;
         middle_mask[c] <= 12'd1;
         middle_full[c] <= 1'b0;
         high_mask[c]   <= 16'd1;
       end else begin
-        count_value[c][3:0]   <= nibble_sum[3:0];
-        count_value[c][15:4]  <= count_value[c][15:4] ^ ({12{nibble_carry}} & middle_mask[c]);
-        count_value[c][31:16] <= count_value[c][31:16] ^ ({16{middle_carry}} & high_mask[c]);
+        if (count_event[c] != 2'd0) begin
+          count_value[c][3:0] <= nibble_sum[3:0];
+        end
+        if (nibble_carry) begin
+          count_value[c][15:4] <= count_value[c][15:4] ^ middle_mask[c];
+        end
+        if (middle_carry) begin
+          count_value[c][31:16] <= count_value[c][31:16] ^ high_mask[c];
+        end
 
         // masks of the present value
-        ones = 1'b1;
-        for (int b = 0; b < 12; b++) begin
-          middle_mask[c][b] <= ones;
-          ones = ones & count_value[c][4+b];
-        end
-        middle_full[c] <= ones;
-        ones = 1'b1;
-        for (int b = 0; b < 16; b++) begin
-          high_mask[c][b] <= ones;
-          ones = ones & count_value[c][16+b];
+        if (mask_load) begin
+          ones = 1'b1;
+          for (int b = 0; b < 12; b++) begin
+            middle_mask[c][b] <= ones;
+            ones = ones & count_value[c][4+b];
+          end
+          middle_full[c] <= ones;
+          ones = 1'b1;
+          for (int b = 0; b < 16; b++) begin
+            high_mask[c][b] <= ones;
+            ones = ones & count_value[c][16+b];
+          end
         end
       end
     end
