@@ -476,9 +476,17 @@ module jspf_confirm #(
     end
   end
 
+  // The head registers change only with the read pointer or a write into the
+  // head entry, which is a bypass.
+  logic head_load;
+
+  assign head_load = rst | job_pop | (head_bypass != 2'd0);
+
   always_ff @(posedge gated_clk) begin
-    head_end   <= head_end_next;
-    head_start <= head_start_next;
+    if (head_load) begin
+      head_end   <= head_end_next;
+      head_start <= head_start_next;
+    end
   end
 
   // head

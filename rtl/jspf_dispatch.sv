@@ -206,7 +206,9 @@ module jspf_dispatch #(
   end
 
   always_ff @(posedge gated_clk) begin
-    queue_oldest_pos <= queue_select_pos;
+    if (|queue_item_valid) begin
+      queue_oldest_pos <= queue_select_pos;
+    end
   end
 
   logic [FINAL_ITEMS-1:0]       final_item_valid;
@@ -252,7 +254,9 @@ module jspf_dispatch #(
   end
 
   always_ff @(posedge gated_clk) begin
-    back_oldest_pos <= final_select_pos;
+    if (|final_item_valid) begin
+      back_oldest_pos <= final_select_pos;
+    end
   end
 
 endmodule
