@@ -48,6 +48,9 @@ Control            AXI4-Lite registers on ctl_clk, and on core_clk the table
 
 A beat is taken into an ungated two-entry skid register, so that a beat
 arriving while the filter's root gate is closed is held until the gate opens.
+The entry under the write index loads while tready is high and the entry is
+free or leaving, whether tvalid is high or not, so that its leaf gate opens
+on registers alone. A load that is not accepted is never read.
 s_axis_tready is registered and follows the acceptance rule of the
 Jerash-SPF Interface, section 2.2. The ingress keeps a 16-bit global byte
 position that advances by 4 on every accepted beat. B denotes the position of
@@ -343,9 +346,12 @@ and each pipeline stage's registers or each storage array behind a gate of its
 own that opens only on the edge at which that stage loads. With one beat in
 four some stage is busy in every cycle, so a single gate per unit would stay
 open at partial load. The filter and the confirm unit have five gates each,
-the buffer, expander and queue two each, 27 root gates in all. Synthesis
-infers leaf gates on register enables. Each root enable is a register placed
-beside its gate and clocked on the tree, like the unit's flops. Its input is
+the buffer, expander and queue two each, and the statistics one for each of
+its four counters, 30 root gates in all. Synthesis infers leaf gates on
+register enables. An enable that holds the reset keeps its multiplexer
+instead, so the registers with a reset load on every edge of their root gate.
+Each root enable is a register placed beside its gate and clocked on the
+tree, like the unit's flops. Its input is
 
 ::
 

@@ -476,11 +476,15 @@ module jspf_confirm #(
     end
   end
 
-  // The head registers change only with the read pointer or a write into the
-  // head entry, which is a bypass.
+  // The head registers change only on a pop or on a write into the head
+  // entry, so they load only while a job is held or landing. The enable is
+  // taken from registers alone so that synthesis gates it, which it did not
+  // with the reset or the pop in it. After a reset the head holds a stale
+  // value until the first write, and every reader ignores it while job_valid
+  // is low.
   logic head_load;
 
-  assign head_load = rst | job_pop | (head_bypass != 2'd0);
+  assign head_load = (job_count != '0) | (stage3_valid != 2'b00);
 
   always_ff @(posedge gated_clk) begin
     if (head_load) begin

@@ -464,7 +464,7 @@ module jspf_dfa_context (
   always_ff @(posedge gated_clk) begin
     if (oldest_second_live && older(oldest_second_pos[12:0], oldest_first_pos[12:0])) begin
       oldest_pos <= oldest_second_pos;
-    end else if (oldest_first_live) begin
+    end else begin
       oldest_pos <= oldest_first_pos;
     end
   end

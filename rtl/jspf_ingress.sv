@@ -187,6 +187,8 @@ module jspf_ingress #(
       guard_position_d <= guard_end_q - REPLAY_REACH;
       front_distance_q <= front_distance;
       back_valid_q     <= back_oldest_valid;
+      back_position_q  <= back_oldest_pos;
+      back_distance_q  <= back_distance;
       skid_count       <= skid_count + {1'b0, accept} - {1'b0, pop};
       skid_write_index <= skid_write_index ^ accept;
       skid_read_index  <= skid_read_index ^ pop;
@@ -198,10 +200,6 @@ module jspf_ingress #(
       stat_beat_q      <= accept;
       if (accept) begin
         next_position <= next_position + 16'd4;
-      end
-      if (back_oldest_valid) begin
-        back_position_q <= back_oldest_pos;
-        back_distance_q <= back_distance;
       end
     end
   end

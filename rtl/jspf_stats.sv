@@ -19,17 +19,15 @@ module jspf_stats (
   output logic [31:0] count_matches
 );
 
-  logic       unused_enable;
-  logic       gated_clk;
   logic       event_beat;
   logic [1:0] event_candidates;
   logic       event_confirmed;
   logic       event_match;
-  logic       event_any;
+  logic [3:0] event_next;
 
   // Event capture, on the ungated clock
   // The events come without advance notice, so they are held one cycle here
-  // while the root gate opens for the counters.
+  // while the root gate of their counter opens.
   always_ff @(posedge clk) begin
     if (rst) begin
       event_beat       <= 1'b0;
@@ -44,82 +42,79 @@ module jspf_stats (
     end
   end
 
-  assign event_any = stat_beat | (stat_candidates != 2'd0) | stat_confirmed | stat_match;
-
-  // Root gate
-  jspf_root_gate u_root_gate (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .enable_next (rst | event_any),
-    .enable      (unused_enable),
-    .gated_clk   (gated_clk)
-  );
+  assign event_next[0] = stat_beat;
+  assign event_next[1] = stat_candidates != 2'd0;
+  assign event_next[2] = stat_confirmed;
+  assign event_next[3] = stat_match;
 
   // Counters
-  // Only the low nibble is added each cycle. Bits 15:4 and 31:16 flip under
-  // registered masks of the ones below each bit, with a registered flag for
-  // bits 15:4 all ones, so the carry passes a few gates and no chain. Each
-  // part loads only on the edges that change it, so idle counters and the
-  // upper bits keep their clock gates closed.
-  // The masks are taken on an event edge whose nibble is 6 or 7 before the
-  // add. At most 2 a cycle, the nibble must pass one of these between two
-  // carries out of it, and neither can carry, so the masks always hold the
-  // present bits 31:4 when a carry comes.
+  // Each counter has its own root gate and is clocked only on the edges at
+  // which it counts, so the confirm and match counters rest while beats
+  // stream. Only the low nibble is added on an edge. Bits 15:4 and 31:16 flip
+  // under registered masks of the ones below each bit, with a registered flag
+  // for bits 15:4 all ones, so the carry passes a few gates and no chain. The
+  // masks are taken from the counter one of its edges late. That is exact,
+  // because a carry out of the nibble takes at least 13 counts (7 edges at 2
+  // an edge) after the previous one, and a carry out of bit 15 far more.
   logic [3:0][1:0]  count_event;
   logic [3:0][31:0] count_value;
-  logic [3:0][11:0] middle_mask;
-  logic [3:0]       middle_full;
-  logic [3:0][15:0] high_mask;
 
   assign count_event[0] = {1'b0, event_beat};
   assign count_event[1] = event_candidates;
   assign count_event[2] = {1'b0, event_confirmed};
   assign count_event[3] = {1'b0, event_match};
 
-  always_ff @(posedge gated_clk) begin
-    for (int c = 0; c < 4; c++) begin
+  for (genvar c = 0; c < 4; c++) begin : g_counter
+    logic [31:0] value;
+    logic [11:0] middle_mask;
+    logic        middle_full;
+    logic [15:0] high_mask;
+    logic        unused_enable;
+    logic        counter_clk;
+
+    jspf_root_gate u_root_gate (
+      .clk         (clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .enable_next (rst | event_next[c]),
+      .enable      (unused_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       logic [4:0] nibble_sum;
       logic       nibble_carry;
       logic       middle_carry;
-      logic       mask_load;
       logic       ones;
-      nibble_sum   = {1'b0, count_value[c][3:0]} + {3'd0, count_event[c]};
+      nibble_sum   = {1'b0, value[3:0]} + {3'd0, count_event[c]};
       nibble_carry = nibble_sum[4];
-      middle_carry = nibble_carry & middle_full[c];
-      mask_load    = (count_event[c] != 2'd0) & (count_value[c][3:1] == 3'b011);
+      middle_carry = nibble_carry & middle_full;
       if (rst) begin
-        count_value[c] <= '0;
-        middle_mask[c] <= 12'd1;
-        middle_full[c] <= 1'b0;
-        high_mask[c]   <= 16'd1;
+        value       <= '0;
+        middle_mask <= 12'd1;
+        middle_full <= 1'b0;
+        high_mask   <= 16'd1;
       end else begin
-        if (count_event[c] != 2'd0) begin
-          count_value[c][3:0] <= nibble_sum[3:0];
-        end
-        if (nibble_carry) begin
-          count_value[c][15:4] <= count_value[c][15:4] ^ middle_mask[c];
-        end
-        if (middle_carry) begin
-          count_value[c][31:16] <= count_value[c][31:16] ^ high_mask[c];
-        end
+        value[3:0]   <= nibble_sum[3:0];
+        value[15:4]  <= value[15:4] ^ ({12{nibble_carry}} & middle_mask);
+        value[31:16] <= value[31:16] ^ ({16{middle_carry}} & high_mask);
 
         // masks of the present value
-        if (mask_load) begin
-          ones = 1'b1;
-          for (int b = 0; b < 12; b++) begin
-            middle_mask[c][b] <= ones;
-            ones = ones & count_value[c][4+b];
-          end
-          middle_full[c] <= ones;
-          ones = 1'b1;
-          for (int b = 0; b < 16; b++) begin
-            high_mask[c][b] <= ones;
-            ones = ones & count_value[c][16+b];
-          end
+        ones = 1'b1;
+        for (int b = 0; b < 12; b++) begin
+          middle_mask[b] <= ones;
+          ones = ones & value[4+b];
+        end
+        middle_full <= ones;
+        ones = 1'b1;
+        for (int b = 0; b < 16; b++) begin
+          high_mask[b] <= ones;
+          ones = ones & value[16+b];
         end
       end
     end
+
+    assign count_value[c] = value;
   end
 
   assign count_beats      = count_value[0];
