@@ -346,8 +346,8 @@ and each pipeline stage's registers or each storage array behind a gate of its
 own that opens only on the edge at which that stage loads. With one beat in
 four some stage is busy in every cycle, so a single gate per unit would stay
 open at partial load. The filter and the confirm unit have five gates each,
-the buffer, expander and queue two each, and the statistics one for each of
-its four counters, 30 root gates in all. Synthesis infers leaf gates on
+the buffer, expander and queue two each, and the statistics two for each of
+its four counters, 34 root gates in all. Synthesis infers leaf gates on
 register enables. An enable that holds the reset keeps its multiplexer
 instead, so the registers with a reset load on every edge of their root gate.
 Each root enable is a register placed beside its gate and clocked on the

@@ -19,11 +19,11 @@ module jspf_stats (
   output logic [31:0] count_matches
 );
 
-  logic       event_beat;
-  logic [1:0] event_candidates;
-  logic       event_confirmed;
-  logic       event_match;
-  logic [3:0] event_next;
+  logic            event_beat;
+  logic [1:0]      event_candidates;
+  logic            event_confirmed;
+  logic            event_match;
+  logic [3:0][1:0] event_ahead;
 
   // Event capture, on the ungated clock
   // The events come without advance notice, so they are held one cycle here
@@ -42,20 +42,19 @@ module jspf_stats (
     end
   end
 
-  assign event_next[0] = stat_beat;
-  assign event_next[1] = stat_candidates != 2'd0;
-  assign event_next[2] = stat_confirmed;
-  assign event_next[3] = stat_match;
+  assign event_ahead[0] = {1'b0, stat_beat};
+  assign event_ahead[1] = stat_candidates;
+  assign event_ahead[2] = {1'b0, stat_confirmed};
+  assign event_ahead[3] = {1'b0, stat_match};
 
   // Counters
   // Each counter has its own root gate and is clocked only on the edges at
   // which it counts, so the confirm and match counters rest while beats
-  // stream. Only the low nibble is added on an edge. Bits 15:4 and 31:16 flip
-  // under registered masks of the ones below each bit, with a registered flag
-  // for bits 15:4 all ones, so the carry passes a few gates and no chain. The
-  // masks are taken from the counter one of its edges late. That is exact,
-  // because a carry out of the nibble takes at least 13 counts (7 edges at 2
-  // an edge) after the previous one, and a carry out of bit 15 far more.
+  // stream. Only the low nibble is added on such an edge. Bits 31:4 sit
+  // behind a second root gate and take their increment on the edges at which
+  // the nibble carries, one in sixteen counts. That gate's enable is the
+  // carry of the edge after next, from the nibble, the held event and the
+  // event just arriving, so it opens on exactly those edges and in reset.
   logic [3:0][1:0]  count_event;
   logic [3:0][31:0] count_value;
 
@@ -65,56 +64,57 @@ module jspf_stats (
   assign count_event[3] = {1'b0, event_match};
 
   for (genvar c = 0; c < 4; c++) begin : g_counter
-    logic [31:0] value;
-    logic [11:0] middle_mask;
-    logic        middle_full;
-    logic [15:0] high_mask;
+    logic [3:0]  nibble;
+    logic [27:0] upper;
+    logic [4:0]  nibble_sum;
+    logic [3:0]  nibble_next;
+    logic        ahead_carry;
     logic        unused_enable;
     logic        counter_clk;
+    logic        unused_upper_enable;
+    logic        upper_clk;
+
+    assign nibble_sum  = {1'b0, nibble} + {3'd0, count_event[c]};
+    assign nibble_next = nibble_sum[3:0];
+    assign ahead_carry = ({1'b0, nibble_next} + {3'd0, event_ahead[c]}) > 5'd15;
 
     jspf_root_gate u_root_gate (
       .clk         (clk),
       .rst         (rst),
       .scan_en     (scan_en),
-      .enable_next (rst | event_next[c]),
+      .enable_next (rst | (event_ahead[c] != 2'd0)),
       .enable      (unused_enable),
       .gated_clk   (counter_clk)
     );
 
-    always_ff @(posedge counter_clk) begin
-      logic [4:0] nibble_sum;
-      logic       nibble_carry;
-      logic       middle_carry;
-      logic       ones;
-      nibble_sum   = {1'b0, value[3:0]} + {3'd0, count_event[c]};
-      nibble_carry = nibble_sum[4];
-      middle_carry = nibble_carry & middle_full;
-      if (rst) begin
-        value       <= '0;
-        middle_mask <= 12'd1;
-        middle_full <= 1'b0;
-        high_mask   <= 16'd1;
-      end else begin
-        value[3:0]   <= nibble_sum[3:0];
-        value[15:4]  <= value[15:4] ^ ({12{nibble_carry}} & middle_mask);
-        value[31:16] <= value[31:16] ^ ({16{middle_carry}} & high_mask);
+    jspf_root_gate u_upper_root_gate (
+      .clk         (clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .enable_next (rst | ahead_carry),
+      .enable      (unused_upper_enable),
+      .gated_clk   (upper_clk)
+    );
 
-        // masks of the present value
-        ones = 1'b1;
-        for (int b = 0; b < 12; b++) begin
-          middle_mask[b] <= ones;
-          ones = ones & value[4+b];
-        end
-        middle_full <= ones;
-        ones = 1'b1;
-        for (int b = 0; b < 16; b++) begin
-          high_mask[b] <= ones;
-          ones = ones & value[16+b];
-        end
+    always_ff @(posedge counter_clk) begin
+      if (rst) begin
+        nibble <= 4'd0;
+      end else begin
+        nibble <= nibble_next;
       end
     end
 
-    assign count_value[c] = value;
+    // The gate also opens on the edge after a reset, so the carry is tested
+    // again here.
+    always_ff @(posedge upper_clk) begin
+      if (rst) begin
+        upper <= 28'd0;
+      end else if (nibble_sum[4]) begin
+        upper <= upper + 28'd1;
+      end
+    end
+
+    assign count_value[c] = {upper, nibble};
   end
 
   assign count_beats      = count_value[0];
