@@ -55,3 +55,6 @@ Each run that decided something has a short record.
   metal-only change from spare cells, signs off the changed layout as the
   configuration jerash_spf-eco1 beside the unchanged one, and is release
   1.4.
+* :doc:`r013_rtl_power` takes the register and clock power of release 1.4's
+  layout to its groups of flops and cuts the wasted edges in the RTL, by an
+  estimate from R011's traces until the next layout.
