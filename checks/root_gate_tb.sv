@@ -122,7 +122,7 @@ module root_gate_tb;
 
   import root_gate_pkg::*;
 
-  localparam int ROOT_GATES   = 34;
+  localparam int ROOT_GATES   = 38;
   localparam int SETTLE       = 300;
   localparam int IDLE_CYCLES  = 600;
   localparam int SHIFT_CYCLES = 64;
