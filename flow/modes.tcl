@@ -8,6 +8,15 @@
 # the BIST select free, which covers the functional and BIST modes.
 set_mode func
 read_sdc $sdc_file
+
+# Macro inputs get a hold margin of their own. On R011's layout the
+# sign-off's extraction read the short address nets into the hash macros 3.5
+# to 4 ps faster than the flow's, which left 8.5 ps of the flow's 12.
+set macro_clock_pins [get_pins -quiet {*u_macro/clk *u_macro/rclk *u_macro/wclk}]
+if {[llength $macro_clock_pins] != 16} {
+  error "modes: [llength $macro_clock_pins] macro clock pins found, 16 expected"
+}
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $macro_clock_pins
 set_mode shift
 foreach corner [dict keys $corner_tags] {
   define_scene shift_$corner -mode shift -liberty $corner_files($corner)

@@ -102,6 +102,8 @@ set clock_balance_limit   16
 # ---------------------------------------------------------------- timing repair
 set setup_margin          10
 set hold_margin           14
+set hold_uncertainty      8
+set macro_hold_margin     10
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------- routing
