@@ -17,6 +17,12 @@ if {[llength $macro_clock_pins] != 16} {
   error "modes: [llength $macro_clock_pins] macro clock pins found, 16 expected"
 }
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $macro_clock_pins
+
+# A slew limit well under the kit's 320 ps, so that the repairs size up weak
+# drivers of many loads. On R007's layout the worst path ran through an INVx1
+# that a setup repair had put on 14 loads, at 125 ps of slew, which no later
+# step touched since the path met its margin.
+set_max_transition $flow_max_slew [current_design]
 set_mode shift
 foreach corner [dict keys $corner_tags] {
   define_scene shift_$corner -mode shift -liberty $corner_files($corner)

@@ -101,6 +101,7 @@ set clock_balance_limit   16
 
 # ---------------------------------------------------------------- timing repair
 set setup_margin          10
+set flow_max_slew         100
 set hold_margin           14
 set hold_uncertainty      8
 set macro_hold_margin     10
