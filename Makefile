@@ -70,6 +70,7 @@ include checks/atpg.mk
 include checks/root_gate.mk
 include checks/backpressure_mutants.mk
 include checks/lef_match.mk
+include checks/clock_power.mk
 include flow/pictures.mk
 -include checks/figures.mk
 include checks/power_report.mk

@@ -55,6 +55,9 @@ Each run that decided something has a short record.
   metal-only change from spare cells, signs off the changed layout as the
   configuration jerash_spf-eco1 beside the unchanged one, and is release
   1.4.
+* :doc:`r012_clock_baseline` takes the clock network power of release 1.4's
+  layout apart by level, by root gate and into wire, pin and cell power, as
+  the baseline of release 2.0.
 * :doc:`r013_rtl_power` takes the register and clock power of release 1.4's
   layout to its groups of flops and cuts the wasted edges in the RTL, by an
   estimate from R011's traces until the next layout.
