@@ -617,3 +617,201 @@ R16   Documents updated for release 1.4, and the   The sign-off's rebuilt check 
 R17   Section 5.1 states that all eight address    out_stall: CTRL and STATUS accesses at
       bits are decoded.                            unaligned addresses answered SLVERR.
 ====  ===========================================  ========================================
+
+
+7 Release 2.0 clocking and power review
+=======================================
+
+Release 2.0 puts a clock gate at the entry of each of four regions of
+core_clk and feeds every root gate from its region's gated clock, and it
+changes the registers of the counters, the ingress skid, the confirm head
+and the dispatch positions to cut register power. Its targets are 13.5 mW of
+standard-cell power at full load at TT, partial load at most 40% and idle at
+most 15% of full load, a core_clk register mean of at most 250 ps at SS,
+every macro clock pin at or ahead of its aim, setup slack of at least +50 ps
+at SS, hold of at least 0 at SS and FF in every mode, and the outline and
+pins of release 1.4.
+
+The findings below come from reading sections 2, 4, 5, 6, 8, 9 and 10 of the
+Jerash-SPF Specification, section 6 of the Jerash-SPF Interface, the RTL
+changes since release 1.4, the clock-tree stage with its layout settings, and
+the power and clock figures of runs R003, R006 and R007. The sign-off's lock,
+design and bench checks were run on this RTL and passed (14 of 14 design
+items, 16 of 16 bench items). The RTL was linted, which warned only of the
+four unconnected enable outputs of the region gates. Two monitors were bound
+into the testbench outside the repository: one counted the cycles
+with each region enable and the skid's load enable high in the workload,
+partial-load and idle windows, and one checked in every cycle of the twelve
+runs that no root enable is high while its region enable is low. No
+synthesis, layout, timing or power run was made, so every delay, slack and
+power figure below other than the monitors' counts is an estimate from the
+specification's cell delays and the figures of run R007.
+
+Severity is must-fix where sign-off should wait for the fix, should-fix where
+the design, its text or its checks fall short with no wrong result on
+silicon shown, and note otherwise. Every fix and test below is proposed, and
+none has been made or run.
+
+The review points and their outcome are given below.
+
+============================  ============================================================
+Point                         Outcome
+============================  ============================================================
+Region demand                 Each unit's request is the OR of exactly the enable_next
+                              terms of its own root gates, and each region gate takes the
+                              OR of its units' requests, the eight counter gates, the
+                              BIST, the table writer and the maps included. No edge is
+                              dropped in any of the twelve runs (C8).
+Idle entry and exit           A beat accepted into the skid at edge N raises the ingress
+                              and west demands, both enable registers load at N + 1, and
+                              edge N + 2 passes the region gate and the root gate, whose
+                              latch was open while the region clock stood low. The skid
+                              pops at N + 2, as in release 1.4. Entry closes the region on
+                              the edge after the last root gate closes. The idle run
+                              passes. The skid itself keeps loading through idle (C4).
+Wake by table write or BIST   tw_valid_next and bist_run_next are in common_next of every
+                              unit that holds a table or macro, so a closed region opens
+                              on the same edge as the unit. The tables and bist runs pass
+                              with no dropped edge.
+Partial load                  Every region gate stays open for most of the window, so the
+                              region gates give little at 25% duty (C3).
+Scan shift                    scan_en reaches the test enable of the region gates, root
+                              gates, their copies and the leaf gates, so every flop sees
+                              every shift edge. Not simulated on a scan netlist.
+Resets                        Every enable_next holds the domain's reset, and a reset
+                              lasts at least four edges of the synchronizer output
+                              (Jerash-SPF Interface, section 6), so the gated flops see at
+                              least three reset edges behind both gate levels. The resets
+                              run, with a core reset in mid-traffic, a control reset alone
+                              and an access after each, passes.
+Timing budgets                The 490 ps from a region enable register to its gate holds
+                              for the place that section 4.3 gives, but section 8 gives
+                              another (C6). The 250 ps insertion target is out of reach of
+                              the structure (C1), and the free trunks are matched at SS
+                              only (C5). The skew left after the balance has no bound
+                              (C7).
+Power targets                 Neither the full-load nor the partial-load target is shown
+                              to be reached (C2, C3).
+RTL power changes             No changed result at the ports or registers was found (C9).
+============================  ============================================================
+
+The findings are given below.
+
+====  ==========  ==============================================  ====================================  ============================
+ID    Severity    Failing case                                    Fix (proposed)                        Test (proposed)
+====  ==========  ==============================================  ====================================  ============================
+C1    must-fix    Insertion delay at SS against the 250 ps        Take levels out of the gated path     The insertion delay and skew
+                  target. Section 4.3 sums six cells on the       until its sum at SS is under 250 ps   script on the database after
+                  gated path to 295 ps before any delay buffer,   with the balance (for example root    the clock-tree stage, with
+                  estimates 383 ps after the balance on the       gate copies hung on the taps without  the register mean at SS
+                  first trial placement, and leaves the target    branch buffers, and the balance       reported against 250 ps.
+                  open. The balance raises the mean further,      aimed at the median), and derive the
+                  since it delays every copy up to the 75th       sum again in section 4.3. If no such
+                  percentile of the copies' means.                structure is found, list the target
+                                                                  in signoff/pending with its figure.
+C2    must-fix    Full load against 13.5 mW. Release 1.4 drew     Add a release 2.0 budget to section   The power figures of the
+                  15.89 mW, so 2.39 mW must go. In the workload   9: the clock network by level with    three load windows on the
+                  window every region gate is open in at least    its cells and toggle rate, and the    routed netlist, with the
+                  3,063 of 3,070 cycles, so the region gates      register saving of each RTL change,   clock network, registers and
+                  save nothing at full load. The RTL changes      at full, partial and idle load.       logic given apart as in
+                  touch units that drew 2.07 mW in all in run     Measure the register part on a        Jerash-SPF Power, section
+                  R007 (ingress 0.61, confirm 1.04, dispatch      synthesized netlist with the bench's  3.1.
+                  0.08, control with the counters 0.34), and the  activity before layout.
+                  skid change saves nothing (C4). Most of the
+                  cut must therefore come from the new
+                  distribution, for which the plan gives no
+                  power figure, while the region gates, four
+                  free trunks and their delay buffers add cells
+                  that toggle on every edge.
+C3    must-fix    Partial load against 40% of full load. At 13.5  Give the partial-load budget with     As C2, with the partial
+                  mW full load the limit is 5.40 mW, 0.45 mW      C2's. The west and south regions are  share computed against the
+                  under R007's 5.85 mW. In the partial window of  open because some stage is busy in    same run's full load.
+                  12,284 cycles the west region is open in        every cycle at one beat in four, so
+                  12,282, south in 11,891 (96.8%), east in 7,396  a saving there must come from the
+                  (60.2%) and north in 5,975 (48.6%). The tree    stage gates and leaf gates, not from
+                  above the root gates drew 0.78 mW at idle in    the region gates.
+                  R007, so even if all of it lay in the north
+                  region the region gates could save at most
+                  0.78 x 0.514 = 0.40 mW at partial load, short
+                  of 0.45 mW. The skid change saves nothing
+                  there (C4), and any cut at full load that is
+                  not matched at partial load raises the share.
+C4    should-fix  The ingress skid load rule loads the entry      Load on accept (s_axis_tvalid and     A bench assertion that the
+                  under the write index whenever tready is high   tready_q), with the input port timed  skid's leaf enable is low in
+                  and the entry is free, with or without tvalid.  to the skid's leaf gate: the gate     every idle cycle, the idle
+                  The leaf gate of the skid is open in 3,070 of   sees the clock about 55 ps before     run, and the out_stall and
+                  3,070 workload cycles, 12,284 of 12,284         the registers, near 330 ps at SS, so  random runs for the skid's
+                  partial-load cycles and 2,000 of 2,000 idle     the port path keeps about 1,000 +     contents.
+                  cycles, so the change saves nothing in any of   330 - 400 - 30 - 40 = 860 ps.
+                  the three load cases and adds a gate. In R007   Otherwise drop the change.
+                  the ingress drew 0.30 mW of the 1.15 mW at
+                  idle.
+C5    should-fix  Hold at FF between the free and gated clocks.   Match the free trunks at both         The clock-tree stage reports
+                  The enable registers and ungated registers      corners, for example with an always-  the free-minus-gated mean at
+                  hang on four free trunks whose BUFx2 delay      enabled clock gate at the head of     SS and FF per region. Hold
+                  buffers are matched to the gated mean at SS     each free trunk so that it has the    at FF in func, bist and
+                  only, while the gated path is made of clock     same cell types as the gated path,    shift in the sign-off
+                  gates and large buffers. Run R006 found         and give the hold budget of both      timing.
+                  ctl_clk, brought to the core_clk mean in the    paths at FF in section 4.3.
+                  same way, reaching its registers 30 to 55 ps
+                  ahead of core_clk's macros at FF. With the
+                  free trunk that much early at FF, an enable
+                  register launches into a copy that drives
+                  registers directly, which leads them only by
+                  its own delay (about 28 ps at FF, 50 ps scaled
+                  by 189.4 / 340.9), so the hold margin is about
+                  28 + t_cq - 8 - t_hold - (30 to 55) ps, under
+                  0 for t_cq under about 35 ps. The ungated skid
+                  and event registers feed gated registers with
+                  the same loss. Section 4.3 gives a setup
+                  budget for these paths and no hold budget.
+C6    should-fix  The place of the region enable registers is     Choose one place, give both budgets   Setup at SS on the paths
+                  given twice. Section 8 puts them just inside    (into the register and out to the     into and out of the four
+                  the south edge beside the gates, while          gate) in section 4.3, and have the    region enable registers,
+                  sections 4.2 and 4.3 have them beside their     clock-tree stage place the four       listed by name in the run
+                  logic, 380 ps after their gates and up to 190   registers and report their distance   record.
+                  um away. The clock-tree stage does not place    to the gate and to their demand
+                  them. Beside the gates, the OR of the north     sources.
+                  region's demands (counters, maps, table writer
+                  and BIST at the north edge) crosses the whole
+                  188 um core height into the register, on top
+                  of the late enable decode of the known risks,
+                  and no budget is given for that path.
+C7    note        The skew left after the balance has no stated   State the largest spread of gated     The insertion delay and skew
+                  bound. Copies above the 75th percentile aim     register arrivals and of region       script on the database after
+                  keep their lateness, and the builder's 30 ps    means after the balance, and use one  the clock-tree stage.
+                  bound applies within one tree only. Section     figure for the buffer step.
+                  4.2 gives about 24 ps for one delay buffer,
+                  while the layout settings start the balance
+                  with 15 ps.
+C8    note        None found. A per-cycle check that no root      None.                                 Add the check to the bench
+                  enable of the 33 core_clk root gates is 1                                             as an assertion, so that a
+                  while its region enable is 0 ran in all twelve                                        later change to a root
+                  bench runs (from 445,401 to 6,385,269 checks a                                        enable is caught.
+                  run) and found no case. On a copy of the top
+                  level with the counters' request left out of
+                  the north OR it found 6,053 in the workload
+                  run, and the bench failed on CNT_BEATS.
+C9    note        None found in the RTL power changes. The        None.                                 A bench run or a formal
+                  counter nibble and carry gate were worked                                             property that takes a
+                  through at 15 + 1, 14 + 2 and 15 + 2, and                                             counter across a carry out
+                  through a reset, where the carry gate may open                                        of bit 15 and bit 31.
+                  once on the first edge after the reset and
+                  then adds nothing. The confirm head and the
+                  dispatch positions hold stale values only
+                  while their valid flags are 0, and every
+                  reader is masked by those flags. The twelve
+                  runs pass. No run counts past about 3,100
+                  events, so bits 13 to 31 of every counter are
+                  never exercised.
+====  ==========  ==============================================  ====================================  ============================
+
+What was not checked: the scan shift was read and not simulated, the macro
+clock pins were not timed against their aim, and the free and gated trunks
+were not built, so the arrivals behind C5 and C7 are not known. No mutant
+run was made on the changed RTL.
+
+7.1 Disposition
+---------------
+
+The dispositions follow.
