@@ -614,8 +614,8 @@ South   Clocks, resets, test_mode, scan        38    Whole edge
 ======  =====================================  ====  ============================
 
 At four M4 tracks (0.19 um) a pin, the 67 east pins take 13 um of the 20 um
-gap. The region clock gates and their enable registers sit just inside the
-south edge at the clock entry.
+gap. The region clock gates sit just inside the south edge at the clock
+entry, and their enable registers beside the logic whose demands they take.
 
 9 Power
 =======
