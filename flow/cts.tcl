@@ -97,7 +97,8 @@ puts "cts: [llength $root_gates] root gates at the centroids of their registers"
 # for each cluster of its loads, and each copy stands at its cluster's
 # centroid with the gate's enable and test enable. Leaf gates and registers
 # go to separate copies, since the registers behind a leaf gate see the clock
-# one gate later. Its leaf gates and
+# one gate later. A macro clock pin stays on the gate itself, whose loads
+# lead the macro's feed to its unit's tree. Its leaf gates and
 # registers then hang directly on a gate a few microns away, where a tree of
 # buffers across the whole unit would add two or three levels.
 proc cluster_loads {iterms count} {
@@ -197,7 +198,9 @@ foreach pair $root_gates {
   set leaf_loads {}
   set register_loads {}
   foreach iterm $loads {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend leaf_loads $iterm
     } else {
       lappend register_loads $iterm
