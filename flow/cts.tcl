@@ -207,9 +207,9 @@ foreach pair $root_gates {
     }
   }
   set clusters {}
-  foreach kind [list $leaf_loads $register_loads] {
+  foreach kind [list $leaf_loads $register_loads] limit [list $root_gate_leaf_loads $root_gate_loads] {
     if {[llength $kind]} {
-      lappend clusters {*}[split_loads $kind $root_gate_loads [expr {round($clock_cluster_span * $dbu)}]]
+      lappend clusters {*}[split_loads $kind $limit [expr {round($clock_cluster_span * $dbu)}]]
     }
   }
   if {[llength $clusters] < 2} {

@@ -18,11 +18,13 @@ if {[llength $macro_clock_pins] != 16} {
 }
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $macro_clock_pins
 
-# A slew limit well under the kit's 320 ps, so that the repairs size up weak
-# drivers of many loads. On R007's layout the worst path ran through an INVx1
-# that a setup repair had put on 14 loads, at 125 ps of slew, which no later
-# step touched since the path met its margin.
-set_max_transition $flow_max_slew [current_design]
+# scan_en is held at 0 in function, as the sign-off's func and bist modes
+# hold it, and its setup is timed in shift at scan_clk, which this flow also
+# loads. Timed at core_clk here, it reached the test enables of the gates at
+# the pin 349 ps late and set the setup repair to work on the whole scan
+# enable tree (R014). Its hold paths stay timed in both modes.
+set_false_path -setup -from [get_ports scan_en]
+
 set_mode shift
 foreach corner [dict keys $corner_tags] {
   define_scene shift_$corner -mode shift -liberty $corner_files($corner)

@@ -84,6 +84,7 @@ set clock_regions         {west    {core_clk u_west_region_gate u_front.u_ingres
 set clock_direct_loads    24
 set root_gate_master      ICGx5_ASAP7_75t_R
 set root_gate_loads       16
+set root_gate_leaf_loads  8
 set clock_cluster_span    15
 set clock_max_skew        30
 set clock_max_slew        60
@@ -101,7 +102,6 @@ set clock_balance_limit   16
 
 # ---------------------------------------------------------------- timing repair
 set setup_margin          10
-set flow_max_slew         100
 set hold_margin           14
 set hold_uncertainty      8
 set macro_hold_margin     10
