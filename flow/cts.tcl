@@ -652,13 +652,16 @@ proc sample_mean {net clock} {
 }
 
 # a chain of delay buffers in front of one load pin
-proc delay_load {iterm count name} {
+proc delay_load {iterm count name {master ""}} {
   global block clock_balance_buffer
+  if {$master eq ""} {
+    set master $clock_balance_buffer
+  }
   set net [$iterm getNet]
   lassign [[$iterm getInst] getLocation] x y
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set net [place_buffer $clock_balance_buffer ${name}_$index $net [list $x $y]]
+    set net [place_buffer $master ${name}_$index $net [list $x $y]]
   }
   $iterm connect $net
 }
@@ -744,8 +747,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   puts [format "cts: pass %d, copies aimed at %.1f ps, %d delay buffers of %.1f ps" $pass $aim $buffers $step]
 }
 
-# free trunks to the gated registers' mean
-set aim [mean_clock_arrival core_clk slow]
+# Free trunks to the gated registers' mean, less a lead. Their small delay
+# buffers and the builder's leaf nets route on the lower metals, and on R015
+# they came out 45 to 90 ps later than the gated registers at SS once routed,
+# where the estimate had matched them.
+set aim [expr {[mean_clock_arrival core_clk slow] - $clock_free_lead}]
 foreach clock_port {core_clk ctl_clk} {
   foreach net $tap_nets {
     set name [$net getName]
@@ -753,10 +759,10 @@ foreach clock_port {core_clk ctl_clk} {
       continue
     }
     set mean [sample_mean $net $clock_port]
-    set count [expr {int(round(($aim - $mean) / $step))}]
+    set count [expr {int(round(($aim - $mean) / $clock_free_step))}]
     if {$count > 0} {
       set tap [$block findInst [string range $name 0 end-4]]
-      delay_load [$tap findITerm A] $count [string range $name 0 end-4]_delay
+      delay_load [$tap findITerm A] $count [string range $name 0 end-4]_delay $clock_free_buffer
     }
     puts [format "cts: %s at %.1f ps against %.1f ps, %d delay buffers" $name $mean $aim [expr {max(0, $count)}]]
   }

@@ -98,6 +98,9 @@ set macro_feed_tolerance  5
 set clock_balance_buffer  BUFx2_ASAP7_75t_R
 set clock_balance_step    15
 set clock_balance_share   0.75
+set clock_free_buffer     BUFx4_ASAP7_75t_R
+set clock_free_step       20
+set clock_free_lead       40
 set clock_balance_limit   16
 
 # ---------------------------------------------------------------- timing repair
