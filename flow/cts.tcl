@@ -188,6 +188,9 @@ set copies 0
 foreach pair $root_gates {
   lassign $pair gate enable
   $gate swapMaster $gate_master
+  if {!$root_gate_copies} {
+    continue
+  }
   set output [[$gate findITerm GCLK] getNet]
   set loads {}
   foreach iterm [$output getITerms] {
