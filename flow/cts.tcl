@@ -442,10 +442,22 @@ foreach clock_port {core_clk ctl_clk} {
   }
   set repeaters [expr {max(0, int(ceil(double($longest) / ($clock_trunk_pitch * $dbu))) - 1)}]
 
-  # free registers of the port go to the nearest tap
+  # free registers of the port go to their unit's region, the region gates'
+  # enable registers to their gate's region, and the rest to the nearest tap
   set free_sinks {}
   foreach iterm [input_loads $port_net] {
     if {[$iterm getInst] in $entry_cells} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    set owner [region_of $name]
+    foreach region $regions {
+      if {[string first "[lindex [dict get $clock_regions $region] 1]." $name] == 0} {
+        set owner $region
+      }
+    }
+    if {$owner in $regions} {
+      dict lappend free_sinks $owner $iterm
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
