@@ -635,35 +635,38 @@ proc iterm_name {iterm} {
 # for a gate that feeds only a macro, whose feed is set later
 proc sample_mean {net clock} {
   set pins {}
-  foreach iterm [input_loads $net] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      foreach load [lrange [input_loads [[$inst findITerm GCLK] getNet]] 0 1] {
-        lappend pins [iterm_name $load]
-      }
-    } elseif {[[$inst getMaster] isSequential]} {
-      lappend pins [iterm_name $iterm]
-    } else {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          foreach load [lrange [input_loads [$output getNet]] 0 1] {
-            lappend pins [iterm_name $load]
+  set front [list $net]
+  while {[llength $front] && [llength $pins] < 8} {
+    set next {}
+    foreach level $front {
+      foreach iterm [input_loads $level] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        } elseif {[string match ICG* [$master getName]]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[$master isSequential]} {
+          lappend pins [iterm_name $iterm]
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
           }
         }
       }
     }
-    if {[llength $pins] >= 8} {
-      break
-    }
+    set front [lrange $next 0 3]
   }
   if {[llength $pins] == 0} {
     return ""
   }
   set sum 0.0
-  foreach pin $pins {
+  foreach pin [lrange $pins 0 7] {
     set sum [expr {$sum + [pin_arrival $pin $clock]}]
   }
-  return [expr {$sum / [llength $pins]}]
+  return [expr {$sum / [llength [lrange $pins 0 7]]}]
 }
 
 # a chain of delay buffers in front of one load pin
@@ -679,6 +682,19 @@ proc delay_load {iterm count name {master ""}} {
     set net [place_buffer $master ${name}_$index $net [list $x $y]]
   }
   $iterm connect $net
+}
+
+# a chain of delay buffers behind a gate, so that it is stopped with the gate
+proc delay_behind {gate count name} {
+  global block clock_balance_buffer
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [input_loads $output]
+  set net $output
+  set location [$gate getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [place_buffer $clock_balance_buffer ${name}_$index $net $location]
+  }
+  move_loads $loads $net
 }
 
 proc percentile {values share} {
@@ -708,7 +724,10 @@ proc gate_means {balance_gates} {
 }
 
 # The aim is a percentile of the gated registers' arrivals, so that the late
-# copies do not set it and copies within one buffer's delay of it are left. A region whose own percentile lies under
+# copies do not set it and copies within one buffer's delay of it are left.
+# A copy's delay buffers stand behind it, where they stop with the gate; in
+# front of it they toggled whenever the region was open, which at partial
+# load is nearly always (R015). A region whose own percentile lies under
 # the aim gets delay buffers behind its gate; each copy then gets the rest.
 set means [gate_means $balance_gates]
 set values {}
@@ -743,7 +762,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set mean [lindex $entry 1]
     set count [expr {int(floor(($aim - $mean) / $step))}]
     if {$count > 0} {
-      delay_load [$gate findITerm CLK] $count "[$gate getName]_delay_$pass"
+      delay_behind $gate $count "[$gate getName]_delay_$pass"
       dict set inserted $gate [list $mean $count]
     }
   }

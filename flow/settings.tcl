@@ -96,7 +96,7 @@ set macro_gate_preference 20.0
 set macro_clock_lead      25
 set macro_clock_tolerance 10
 set macro_feed_tolerance  5
-set clock_balance_buffer  BUFx2_ASAP7_75t_R
+set clock_balance_buffer  BUFx4_ASAP7_75t_R
 set clock_balance_step    15
 set clock_balance_share   0.75
 set clock_free_buffer     BUFx4_ASAP7_75t_R
