@@ -67,9 +67,9 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_R
 set clock_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_trunk_root      BUFx16f_ASAP7_75t_R
 set clock_trunk_repeater  BUFx12f_ASAP7_75t_R
-set clock_trunk_tap       BUFx16f_ASAP7_75t_R
+set clock_trunk_tap       BUFx12f_ASAP7_75t_R
 set clock_trunk_pitch     100
-set clock_branch_buffer   BUFx12f_ASAP7_75t_R
+set clock_branch_buffer   BUFx8_ASAP7_75t_R
 set clock_branch_loads    8
 set clock_branch_span     30
 set clock_tap_loads       6
