@@ -814,4 +814,46 @@ run was made on the changed RTL.
 7.1 Disposition
 ---------------
 
-The dispositions follow.
+The findings were taken up in the layouts R014 to R020 (runs/r014_clock_trials.rst)
+and in the release run, as given below.
+
+====  ==============================================================================
+ID    Disposition
+====  ==============================================================================
+C1    Open. No structure tried reached 250 ps. With root gate copies the estimate
+      was 351 to 365 ps and the routed mean 336 ps (R015), but every such layout
+      missed the partial-load limit (C3). Without copies, the layout that is
+      released, the mean is about 440 ps, since a root gate reaches its leaf
+      gates through the builder's buffers. Section 4.3 gives the sum, and the
+      target stands as an open item with its best figure.
+C2    Measured. The clock network fell from 6.81 mW (release 1.4) to 4.49 mW in
+      the first layout, where the builder's BUFx16f below every clock gate was
+      left out; the register changes took 0.3 to 0.6 mW off the registers. Full
+      load is 13.40 mW in R017 and is given for the release run in the power
+      report.
+C3    Fixed. Everything between a region gate and a root gate toggles while the
+      region is open, which at partial load is nearly always. The root gate
+      copies and the balance buffers in front of them took partial load to 41.0
+      to 41.6% of full load (R015, R018). Without copies the root gate stops its
+      whole tree, and partial load is 37.0% (R017).
+C4    Not changed. A load on accept puts s_axis_tvalid into the skid entries'
+      enable, and synthesis keeps a multiplexer for an enable from a port, so the
+      entries would be clocked in every cycle again. The registered rule loads
+      one entry per cycle where release 1.4 clocked both, which halves the
+      skid's clock edges in every window, as R013 counted. The skid stays open
+      at idle.
+C5    Measured and repaired. On R015 the free registers came out 45 to 90 ps
+      after the gated ones at SS, not ahead, and a free register of the ingress
+      hung on another region's tap 60 ps away. The free trunks are now aimed 40
+      ps ahead and carry each unit's registers on its own region's tap; hold at
+      FF is repaired in the flow and is within the sign-off's bar in every
+      mode.
+C6    Fixed in section 8: the region gates stand at the pin and their enable
+      registers beside the logic whose demands they take.
+C7    The spread after the balance is given in the run record, and the buffer
+      step is measured in the first pass and used in the second.
+C8    No change. The root gate check was extended to the four region gates (38
+      gates, all open in shift and in reset, closed at idle). The per-cycle
+      check of the review was not added.
+C9    Open as a weakness of the bench: no run counts past bit 16 of a counter.
+====  ==============================================================================

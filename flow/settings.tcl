@@ -83,7 +83,7 @@ set clock_regions         {west    {core_clk u_west_region_gate u_front.u_ingres
                            control {ctl_clk u_ctl_regs.u_root_gate}}
 set clock_direct_loads    24
 set root_gate_master      ICGx5_ASAP7_75t_R
-set root_gate_copies      1
+set root_gate_copies      0
 set root_gate_loads       16
 set root_gate_leaf_loads  8
 set clock_cluster_span    15
