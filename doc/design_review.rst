@@ -254,6 +254,9 @@ M5    low       Chip enable of HASH3 stuck at 1     The macro models sample ever
 6 Release 1.4 change review
 ===========================
 
+Section numbers in this section refer to the specification of release 1.4
+(commit 6fba40c), whose section 12 described the metal-only change.
+
 Release 1.4 adds STATUS.BACKPRESSURE by a metal-only change of the release
 1.3 layout (Jerash-SPF Interface, section 5.7, and Jerash-SPF Specification,
 section 12). The findings below come from reading section 5.7 of the

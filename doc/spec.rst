@@ -764,106 +764,42 @@ No control output unknown after reset (four states)     Project script
 The testbench runs, and the findings each one covers, are listed in the
 Jerash-SPF Design Review.
 
-12 Release 1.4 change
-=====================
+12 STATUS[6] BACKPRESSURE
+=========================
 
-12.1 Function
--------------
+Release 1.4 added STATUS[6] BACKPRESSURE (Jerash-SPF Interface, section 5.7)
+by a metal-only change of the release 1.3 layout, with the flag on a spare
+flop. From release 2.0 the flag is ordinary RTL in the top level, built and
+tested with the rest of the design.
 
-Release 1.4 adds STATUS[6] BACKPRESSURE, which the Jerash-SPF Interface
-defines in section 5.7. The change is made as a metal-only ECO on the routed
-layout of release 1.3: no cell is added, removed, moved or resized, and the
-new logic is wired from the spare cells of section 3. The RTL of release 1.3
-stays as released, and the change is kept as a patch of it and of the
-testbench, applied to a copy that is synthesized and simulated.
-
-In the RTL the flag is one flop on the ungated core_clk with no reset pin:
+The flag is one flop on the free-running core_clk:
 
 .. code-block:: systemverilog
 
-   backpressure <= !core_rst & !ctl_write &
-                   (backpressure | (s_axis_tvalid & !s_axis_tready & ctl_enable & ctl_tables_valid));
+   if (core_rst) begin
+     backpressure <= 1'b0;
+   end else if (ctl_write) begin
+     backpressure <= 1'b0;
+   end else if (s_axis_tvalid & !s_axis_tready & ctl_enable & ctl_tables_valid) begin
+     backpressure <= 1'b1;
+   end
 
-ctl_write is the control domain's CTRL update strobe. It is high through
-the control cycle that ends at the edge where CTRL takes a written value, and
+ctl_write is the control domain's CTRL update strobe. It is high through the
+control cycle that ends at the edge where CTRL takes a written value, and
 through every cycle of a control reset. The STATUS read mux adds the flag as
 bit 6.
 
-12.2 Mapping onto spare cells
------------------------------
+Like every core register, the flop takes the synchronized core reset through
+its data input, so it is 0 from the first core_clk edge of a core reset, and
+a control reset clears it through ctl_write. It is a scan flop on a core_clk
+chain, so the stuck-at patterns control and observe it like any other
+register. It hangs on the free trunk of the west region, with the ingress
+registers that it samples, and toggles its clock pin in every cycle.
 
-The spare flops have only QN, so the flop's D takes the complement of the
-next value and QN is the flag. The logic takes eleven cells of the two spare
-groups given below. The ECO script finds every net that it taps by function
-in the base's routed netlist and takes, of the nets that carry it, the one
-whose driver is nearest its gate.
-
-=================  ====================  ==================================  ====================
-Spare cell         Function              Inputs                              Output
-=================  ====================  ==================================  ====================
-r2c2 nand2_0       offered, inverted     s_axis_tvalid, ENABLE & TABLES_VAL  offered_n
-r2c2 nor2_0        refused beat          offered_n, s_axis_tready            refused
-r2c2 nor2_1        flag and no refusal   refused, flag                       idle_n
-r2c2 inv_0         flag or refusal       idle_n                              hold
-r2c2 nand2_1       next value, inverted  keep, hold                          next_n
-r2c2 dff_0         flag flop             next_n, clock leaf                  flag (QN)
-r3c2 nor2_0        no clear              core reset, ctl_write               keep_near
-r3c2 buf_0         clear to flag group   keep_near                           keep
-r3c2 nand2_0       STATUS bit 6, inv.    STATUS decode, flag                 select_n
-r3c2 inv_0         read data 6, inv.     read data bit 6                     data_n
-r3c2 nand2_1       merged read data 6    data_n, select_n                    merged
-=================  ====================  ==================================  ====================
-
-The ECO script picks both groups at run time. The flag's group (spare_r2c2
-on the release 1.3 layout) is the one nearest the ingress acceptance
-register, which drives s_axis_tready. The read group (spare_r3c2) is the one
-nearest the read-data register of bit 6, beside the control registers that
-drive ctl_write and the STATUS decode. The clear term crosses to the flag's group
-behind a spare buffer, since the NOR2xp33 alone drove the 50 um wire with a
-428 ps slew, over the kit's 320 ps limit, in a first trial. The merged read
-data replaces the read data bit 6 at the only load of that net, the read-data register's load mux,
-so every other register keeps its read value.
-
-12.3 Clock, reset and scan
---------------------------
-
-The flop joins the ungated core_clk leaf net of the ingress acceptance
-register, so that it sees every core edge, also while the ingress clock gate
-is closed, and is clocked with the register whose output it samples. Its
-clock pin adds one sink to that leaf.
-
-The flop has no reset pin. A core reset holds its D input at the value of a
-clear flag, so the flop is 0 from the first core_clk edge at which the
-synchronized core reset is high, and a control reset does the same through
-ctl_write. Both resets last at least two core cycles at the synchronizer
-output (Jerash-SPF Interface, section 6), so the flop is 0 when either reset
-ends. From power-up until the first core reset it is unknown.
-
-The flop is left off the scan chains. A spare flop has no scan input, and a
-scan flop would take a new cell in its place, which a metal-only change
-cannot give. In test it is an unscanned flop: its output is unknown to the
-stuck-at patterns, which are made again for the ECO's netlist, and faults
-that only it can observe are not counted as detected. The chains are those of
-release 1.3, and the flag joins the four reset-synchronizer flops as a fifth
-functional flop off them.
-
-12.4 Timing
------------
-
-The new paths are single-cycle paths of the existing clocks. The set path
-runs from the s_axis_tvalid input (400 ps external delay) through five gates
-to the flop, and from the ingress acceptance register through four. The
-clear runs from the control registers, launched at a ctl_clk edge, and from
-the core-domain BIST busy and commit and BIST acknowledge registers, through
-the control unit's strobe and two spare gates to the flop at the next
-core_clk edge, 1 ns later. The read runs from the flop
-through two gates and the read-data load mux to the read-data register at
-the next ctl_clk edge, at least 1 ns later. Hold on the clear is checked at
-the shared edge of core_clk and ctl_clk.
-
-12.5 Power
-----------
-
-In idle the flop's clock pin toggles every cycle, since its leaf is ungated,
-and its data inputs are still. The three load cases are measured again on
-the ECO's layout.
+The set path runs from the s_axis_tvalid input (400 ps external delay) and
+from the ingress acceptance register to the flop, and the clear from the
+control registers through the control unit's strobe, launched at a ctl_clk
+edge and captured at the next core_clk edge, 1 ns later. The read runs from
+the flop through the read mux to the read-data register at the next ctl_clk
+edge, at least 1 ns later. All are single-cycle paths of the existing
+clocks.
