@@ -36,6 +36,51 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
 
+# ---------------------------------------------------------------- frozen abstract
+# The outline and the signal pins are those of the released abstract named in
+# the settings, read from its LEF, so that the block stays a drop-in
+# replacement at the chip top.
+set frozen_size {}
+set frozen_pins {}
+if {$frozen_lef ne ""} {
+  set channel [open $frozen_lef]
+  set pin ""
+  set use ""
+  set layer ""
+  foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE {
+        set frozen_size [list [lindex $words 1] [lindex $words 3]]
+      }
+      PIN {
+        set pin [lindex $words 1]
+        set use ""
+      }
+      USE {
+        set use [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin ne "" && $use eq "SIGNAL"} {
+          lappend frozen_pins [list $pin $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $pin} {
+          set pin ""
+        }
+      }
+    }
+  }
+  close $channel
+  if {[llength $frozen_size] != 2 || [llength $frozen_pins] == 0} {
+    error "floorplan: no outline or no signal pin in $frozen_lef"
+  }
+}
+
 # ---------------------------------------------------------------- outline
 # Portrait core at the planned utilization. Rows come in groups of 8 (2.16 um), a multiple
 # of the M4 pitch too, so that macros flush with the north edge keep their pins on track.
@@ -63,6 +108,10 @@ foreach {group master} {hash fakeram_256x64 store fakeram_256x128 bank fakeregfi
 # The east edge holds both DFA tables and the match output gap between them.
 if {$core_height < 2 * $store_height + $edge_gap_min} {
   error "floorplan: core height $core_height um leaves no $edge_gap_min um gap between the stacked $store_height um macros"
+}
+if {[llength $frozen_size] == 2} {
+  set core_width  [expr {[lindex $frozen_size 0] - 2 * $core_margin}]
+  set core_height [expr {[lindex $frozen_size 1] - 2 * $core_margin}]
 }
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -184,6 +233,26 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
 }
 set_io_pin_constraint -pin_names $scan_pairs -group -order
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# every signal pin on its released shape
+set tech [ord::get_db_tech]
+foreach entry $frozen_pins {
+  lassign $entry name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: the released pin $name is not a port of the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $bpin setPlacementStatus FIRM
+}
+if {[llength $frozen_pins]} {
+  puts "floorplan: [llength $frozen_pins] pins on the shapes of $frozen_lef"
+}
 
 # ---------------------------------------------------------------- save
 write_db  $results_dir/1_1_floorplan.odb

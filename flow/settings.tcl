@@ -15,6 +15,7 @@ set core_utilization 0.53
 set core_aspect      1.29
 set core_aspect_max  1.30
 set core_margin      2.16
+set frozen_lef       views/release_1.4/jerash_spf.lef
 set site_name        asap7sc7p5t
 set row_height       0.270
 set site_width       0.054
