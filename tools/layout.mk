@@ -23,7 +23,8 @@ $(LAYOUT_ENV) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/
 endef
 
 # ---------------------------------------------------------------- floorplan
-$(LAYOUT_DIR)/1_1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(SDC_PARTS) flow/floorplan.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/1_1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(SDC_PARTS) flow/floorplan.tcl $(LAYOUT_COMMON) \
+                                views/release_1.4/jerash_spf.lef
 	$(call run_stage,flow/floorplan.tcl,1_1_floorplan)
 	@grep '^floorplan:' $(LAYOUT_DIR)/1_1_floorplan.out
 
