@@ -476,41 +476,14 @@ The views do not carry the items listed below:
   (24,474 unconstrained endpoints).
 * The netlist holds no tap, decap or filler cells and no supply connections.
 
-12 Release 1.4 change
-=====================
+12 STATUS[6] BACKPRESSURE
+=========================
 
-Release 1.4 adds STATUS[6] BACKPRESSURE (Jerash-SPF Interface, section 5.7)
-by a metal-only change of the release 1.3 layout. No cell was added, removed,
-moved or resized, and ports, pins, outline and every base layer are those of
-release 1.3. The change is wired from eleven spare cells of two groups, and
-21 nets were routed again: the eleven new nets, the seven nets that it taps,
-the read data net that gave up its load, the core_clk leaf that the new flop
-joins and the tie nets of the two groups. The mapping is given in the
-Jerash-SPF Specification, section 12.
-
-The new flop is spare_r2c2_dff_0, on the ungated core_clk leaf
-clknet_leaf_28_core_clk. It has no reset pin and no scan input, so it is on
-no chain. A core reset or a control reset clears it through its data input,
-and after power-up it is unknown until both resets have been applied. In
-test it is an unscanned flop, and the stuck-at pattern set of release 1.4 is
-made for the changed netlist with its output unknown. On the routed netlist
-of release 1.4, run R011 made 2,923 patterns with a test coverage of 92.68%
-(capture test coverage 89.57%), against 2,948 and 92.69% for release 1.3,
-and simulated 8 of them, 8 forced faults and 8 patterns from the STIL file
-as section 9.2 describes.
-
-The spare cells left after the change are given below. Every other group
-keeps its ten cells and its tie cell.
-
-===========  ==========================================  ====================
-Group        Cells left                                  Used by the change
-===========  ==========================================  ====================
-spare_r2c2   dff_1, inv_1, buf_0, buf_1, tie             nand2_0, nand2_1,
-                                                         nor2_0, nor2_1,
-                                                         inv_0, dff_0
-spare_r3c2   dff_0, dff_1, nor2_1, inv_1, buf_1, tie     nor2_0, nand2_0,
-                                                         nand2_1, inv_0, buf_0
-===========  ==========================================  ====================
-
-Of the 176 spare cells, 165 remain: 31 flops, 28 NAND2, 29 NOR2, 30
-inverters, 31 buffers and the 16 tie cells.
+Release 1.4 added STATUS[6] BACKPRESSURE (Jerash-SPF Interface, section 5.7)
+by a metal-only change, on a spare flop that no chain reached. From release
+2.0 the flag is an ordinary scan flop of the RTL on a core_clk chain: a core
+reset clears it through its data input, and a control reset through the
+CTRL update strobe. The abstract is unchanged: the outline and every signal
+pin's layer, shape and place are those of release 1.4, and ``make
+lef-match`` compares the new LEF with release 1.4's, kept in
+views/release_1.4. The timing and power views change with the new layout.

@@ -2,7 +2,57 @@
 Jerash-SPF Release Notes
 ==============================
 
-1 Release 1.4
+
+1 Release 2.0
+=============
+
+Release 2.0 of Jerash-SPF is a new layout on the outline and pins of
+release 1.4, with a clock distribution designed for power and STATUS[6]
+BACKPRESSURE in the RTL. It is signed off by the whole sign-off run under
+the release bars (run R021 in runs/), built from a clean checkout by
+``make signoff``. Its figures are in the README and the record of R021, and
+its open items and estimates are listed in the README under Status and in
+tb/pending.
+
+2 Changes since release 1.4
+===========================
+
+The outline, the pin names, layers, shapes and places and the ports' timing
+budgets are those of release 1.4 (its LEF is kept in views/release_1.4 and
+``make lef-match`` holds the new one to it). The changes are given below.
+
+===========================  ===================================================
+Area                         Change
+===========================  ===================================================
+Clocking                     Four region clock gates at the core_clk entry
+                             stop their regions' trunks at idle; the 34 root
+                             gates stand at the centroids of their registers,
+                             fed by one trunk per region through taps and
+                             branch buffers; the leaf gates drive their
+                             registers with no buffer below them; free trunks
+                             carry the enable and ungated registers; a balance
+                             pass sets delay buffers behind early gates
+                             (Specification, section 4).
+Register power               The counters count by a nibble and a carry gate,
+                             the ingress skid loads one entry per cycle, and
+                             the confirm head and dispatch positions load only
+                             with a job (runs/r013_rtl_power.rst).
+STATUS[6]                    An ordinary flop in the RTL: reset through its
+                             data input by a core reset, cleared by the CTRL
+                             update strobe, on a core_clk scan chain
+                             (Specification, section 12). Its mutants run
+                             against the RTL (make mutants-backpressure).
+Flow                         scan_en's setup is timed in shift only; 10 ps
+                             more hold margin at the macro clock pins; the
+                             ECO configuration and its recipes are retired.
+Views                        LEF, Liberty and the hand-off views rebuilt from
+                             the new layout; the LEF equals release 1.4's.
+===========================  ===================================================
+
+Release 1.4 stays buildable from its own commit, 6fba40c, with ``make
+signoff`` in a checkout of that commit.
+
+3 Release 1.4
 =============
 
 Release 1.4 of Jerash-SPF is commit 6fba40c: the release 1.3 layout with a
@@ -16,7 +66,7 @@ testbench, applied to a copy. The figures of the release are in the README
 and the record of R011, and its open items and estimates are listed in the
 README under Status.
 
-2 Changes since release 1.3
+4 Changes since release 1.3
 ===========================
 
 The base layers, the ports and pins, the outline and every cell's place are
@@ -53,7 +103,7 @@ Views                        LEF and Liberty of release 1.4 in views/eco1; the
                              LEF equals release 1.3's.
 ===========================  ===================================================
 
-3 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 of Jerash-SPF is commit 231cb04, signed off by the whole
@@ -64,7 +114,7 @@ figures of the release are in the README, the power report and the records
 of R007 and R010. Its open items and estimates are listed in the README
 under Status.
 
-4 Changes since release 1.2
+6 Changes since release 1.2
 ===========================
 
 The RTL and the layout are unchanged. The changes are given below.
@@ -88,7 +138,7 @@ Macro clocks                 Delay buffers on the macro clock feeds were tried
                              then found hold 3.9 ps short at LIT 0.
 ===========================  ===================================================
 
-5 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 of Jerash-SPF is commit 58a27b9, signed off by the whole
@@ -99,7 +149,7 @@ figures of the release are in the README, the power report and the records
 of R007 and R008. Its open items and estimates are listed in the README
 under Status.
 
-6 Changes since release 1.1
+8 Changes since release 1.1
 ===========================
 
 The RTL and the layout are unchanged. The changes are given below.
@@ -123,7 +173,7 @@ DRC coverage                 The sign-off's own draw and 29 further seeds, 24
                              windows.
 ===========================  ===================================================
 
-7 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 of Jerash-SPF is the layout of commit ceafb96, built from a
@@ -133,8 +183,8 @@ hand-off set are those of release 1.0. The figures of the release are in the
 README, the power report and the records of R007. Its open items and
 estimates are listed in the README under Status.
 
-8 Changes since release 1.0
-===========================
+10 Changes since release 1.0
+============================
 
 The RTL is unchanged. The changes are given below.
 
@@ -164,8 +214,8 @@ Tools hooks                  The layout's repair commands moved into
 Views                        LEF and Liberty renewed from the new layout.
 ===========================  ===================================================
 
-9 Release 1.0
-=============
+11 Release 1.0
+==============
 
 Release 1.0 of Jerash-SPF is the layout of commit 83c2684, built from
 a clean checkout by ``make signoff`` and signed off by the whole sign-off run
@@ -180,7 +230,7 @@ abstract and the Liberty models at SS, TT and FF, of which the LEF and the
 Liberty files are committed under views/) and the notes in the integration
 document.
 
-10 Changes since R005
+12 Changes since R005
 =====================
 
 The RTL is unchanged. The changes are given below.
@@ -218,7 +268,7 @@ Documents                    Power report, integration notes, BIST and counter
                              budget and the macro hold figures.
 ===========================  ===================================================
 
-11 Known limits of release 1.0
+13 Known limits of release 1.0
 ==============================
 
 The open items and estimates of the release are listed in the README under

@@ -388,46 +388,46 @@ clock's region gate.
 4.2 Distribution
 ----------------
 
-Both clock pins are on the south edge (core_clk at x = 76 um, ctl_clk at
-x = 98 um). Each region has two trunks from its pin, and a gated register
-reaches the pin through seven cells:
+Both clock pins are on the south edge (core_clk at x = 76.7 um, ctl_clk at
+x = 98.7 um). Each region has two trunks from its pin:
 
 ::
 
-  pin - region gate - repeater - tap - branch - root gate - leaf gate - register
-  pin - free root   - repeater - free tap - tree of the builder       - register
+  pin - region gate - repeater - tap - branch - root gate - tree - leaf gate - register
+  pin - free root   - repeater - free tap - delay - tree         - register
 
 The region gates stand in a row just north of the pin. Each drives a trunk
-through one repeater (BUFx12f) to the taps (BUFx16f) of its region. Every
+through one repeater (BUFx12f) to the taps (BUFx12f) of its region. Every
 trunk of a pin has the same number of repeaters, one for each 100 um of the
 longest trunk less one, standing at equal steps along an L-shaped path that
-keeps clear of the macros. A tap drives up to six branch buffers (BUFx12f),
-and each branch stands beside a cluster of at most 8 root gates within
-30 um. Each root gate stands at the centroid of the registers behind it and
-is copied, with the same enable and test enable, once for each cluster of at
-most 16 of its leaf gates, or of its own registers, within 15 um, so that
-the leaf gates hang directly on a gate a few microns away. Leaf gates and
-registers go to separate copies, since the registers behind a leaf gate see
-the clock one gate later. The root gates and copies are ICGx5. The leaf
-gates drive their registers directly, since a tree below each of them would
-add a buffer, a level and its power to every leaf; the few with more than 24
-loads get a tree from the builder.
+keeps clear of the macros, so that the taps see the clock at nearly one
+time. A tap drives up to six branch buffers (BUFx8), and each branch stands
+beside a cluster of at most 8 root gates within 30 um. Each root gate
+(ICGx5) stands at the centroid of the registers behind it, and the builder
+grows a tree from it to its leaf gates and registers, so that nothing below
+a root gate toggles while it is closed. The leaf gates (ICGx5) drive their
+registers directly, since a tree below each of them would add a buffer, a
+level and its power to every leaf; the few with more than 24 loads get a
+tree from the builder.
 
 The free trunk carries the clock that never stops: the root and region
 enable registers, which stand beside their logic, and the ungated registers
-(the ingress skid, the counters' event registers, the AXI4-Lite handshake
-and the reset synchronizers), each taken by the nearest region. A free root
-buffer at the pin drives one trunk with the same repeater count to a free
-tap beside each region's centre, and the builder grows a tree from that tap
-to its registers.
+(the ingress skid and its credit and acceptance state, the counters' event
+registers, the STATUS[6] flop, the AXI4-Lite handshake and the reset
+synchronizers). Each register hangs on the free tap of its own unit's
+region; the few of no unit take the nearest. A free root buffer at the pin
+drives one trunk with the same repeater count to a free tap beside each
+region's taps, and the builder grows a tree from that tap to its registers.
 
-The trunks and copies are laid out by place, so their registers see the
-clock at different times. After the trees are built, the script times the
-registers behind each copy and sets BUFx2 delay buffers in front of the
-early ones: behind the region gates first, so that each region's 75th
-percentile meets the block's, then before each copy that lies more than one
-buffer (about 24 ps at SS) under that aim, and last on each free trunk, to
-bring the free registers to the gated registers' mean.
+The trunks and trees are laid out by place, so their registers see the
+clock at different times. After the trees are built the script times the
+registers behind each root gate and sets BUFx4 delay buffers where they
+stop with a gate: behind a region gate, so that each region's 75th
+percentile meets the block's, and behind each root gate that lies more than
+one buffer under that aim. The free trunks get BUFx4 delay buffers in front
+of their taps, aimed 40 ps ahead of the gated registers' mean, since their
+small cells and the builder's leaf nets route on the lower metals and came
+out 45 to 90 ps later than the estimate once routed (R015).
 
 The macro clock pins are taken off before the builder runs and put back on
 their own buffers (section 9.4). The ctl_clk trunk goes to the control
@@ -439,44 +439,45 @@ together.
 -------------------------------------
 
 At SS each cell of the gated path takes 35 to 60 ps with its wire: the
-region gate and the repeater with up to 100 um of wire each about 50 ps, a
-tap or a branch with six to eight loads about 45 ps, a root gate copy with
-up to 16 leaf gates about 50 ps, and a leaf gate with 16 registers about
-55 ps. The registers therefore see core_clk about
+region gate and the repeater with up to 100 um of wire each about 50 ps, the
+tap and the branch about 45 ps each, the root gate about 45 ps, its tree two
+or three levels of the builder's buffers at about 40 ps each, and a leaf gate
+with 16 registers about 55 ps. The registers therefore see core_clk about
 
 ::
 
-  region gate + repeater + tap + branch + root gate + leaf gate
-  50 + 50 + 45 + 45 + 50 + 55  =  295 ps
+  region gate + repeater + tap + branch + root gate + tree + leaf gate
+  50 + 50 + 45 + 45 + 45 + 100 + 55  =  390 ps
 
-after the pin, and the balance adds up to one buffer to most copies. On the
-placement of the first trial the estimate after balancing was 383 ps, with
-the west region, whose trunk is the longest and whose taps serve 19
-branches, setting the aim. Release 1.4 reached 341 ps through 11 levels. The
-planned 250 ps is out of reach of this structure at SS: three gate levels
-take about 150 ps, and the trunk to a region centre up to 190 um from the
-pin another 100 ps. It stays an open target.
+after the pin, and 430 to 440 ps after the balance (R017, R020), against
+341 ps through 11 levels in release 1.4 and the 250 ps planned. Copies of
+each root gate beside its clusters of leaf gates took the tree's levels out
+and reached 336 ps (R015), but the copies and everything feeding them toggle
+while their region is open, which at partial load is nearly always, and
+partial load rose to 41.6% of full load. The 250 ps target stays open: three
+gate levels take about 150 ps at SS, and the trunk to a region up to 190 um
+from the pin about 100 ps more.
 
-The lead L of a root gate is the time from its clock pin to its registers:
-the leaf gate and the balance, about 80 ps. Its enable register is clocked
-from the free trunk at the registers' mean, as in release 1.4. The path
-from the enable register to the gates, fanned out to up to 20 copies, has
+The lead L of a root gate is the time from its clock pin to its registers,
+its tree and the leaf gate, about 150 ps. Its enable register hangs on the
+free trunk, about 40 ps ahead of the registers' mean, as the other free
+registers. The path from the enable register to the gate has
 
 ::
 
-  T - uncertainty - t_cq - t_setup(gate) + L  =  1,000 - 30 - 60 - 40 + 80 = 950 ps
+  T - uncertainty - t_cq - t_setup(gate) + L - 40  =  1,000 - 30 - 60 - 40 + 150 - 40 = 980 ps
 
-for a wire, a buffer tree and the gate's setup, and the path into the
-enable register runs between registers of one tree and has the whole period.
-A region gate's enable register is likewise clocked at the registers' mean
-and drives its gate at the pin, about 380 ps earlier, across up to 190 um, so
+for a wire and the gate's setup, and the path into the enable register runs
+between registers of one clock and has the whole period less the 40 ps. A
+region gate's enable register hangs on its region's free tap likewise and
+drives its gate at the pin, about 380 ps earlier, across up to 190 um, so
 that path has 1,000 - 380 - 30 - 60 - 40 = 490 ps for the wire and a few
 repeaters. The path into it takes the OR of the region's demands.
 
 At idle every region gate is closed. What still toggles is the pin's net to
 the five entry gates, the free trunks with their delay buffers and trees,
 the root and region enable registers and the ungated registers, which the
-ungated ingress skid dominates.
+ingress skid and its acceptance state dominate.
 
 The ungated flops are the ingress skid with its credit, guard and tready
 registers, the counters' event registers, the AXI4-Lite handshake registers,

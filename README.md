@@ -8,9 +8,10 @@ over AXI4-Stream, clears most byte positions with a lookup in four replicated
 in two lanes, and replays up to 64 bytes of history through a DFA for each
 confirmed literal. Matches leave as 64-bit records over AXI4-Stream, and the
 tables are loaded over AXI4-Lite. The block is built in ASAP7 at 1.0 GHz with
-12 SRAM macros and two DFA contexts. Release 1.4 adds STATUS[6]
-BACKPRESSURE, which tells software whether the engine refused a beat while
-enabled, by a metal-only change of the release 1.3 layout.
+12 SRAM macros and two DFA contexts. Release 2.0 is a new layout on the
+release 1.4 outline and pins, with a clock distribution designed for power
+and STATUS[6] BACKPRESSURE, which tells software whether the engine refused
+a beat while enabled, in the RTL.
 
 ![Placed units and macros of the routed layout](doc/layout.png)
 
@@ -19,131 +20,17 @@ macros hatched: hash tables at the west edge, literal stores north and south
 of them, history banks at the centre and DFA tables at the east corners. It is
 drawn by `make picture` (flow/picture.py) from the final DEF, and
 [doc/clock_tree.png](doc/clock_tree.png) shows every clock net from its driver
-to its sinks (`make clock-picture`). The metal-only change of release 1.4
-moves no cell, so the picture holds for it too, and
-[doc/eco_layout.png](doc/eco_layout.png) shows the 21 nets that it routed
-again over the macros and the spare cells (`make eco-picture`).
+to its sinks (`make clock-picture`).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and
 search function are in [doc/interface.rst](doc/interface.rst), the reviews are
 in [doc/design_review.rst](doc/design_review.rst), the power report is
 [doc/power.rst](doc/power.rst) and the notes for chip integration are
-[doc/integration.rst](doc/integration.rst). Releases 1.4, 1.3, 1.2, 1.1 and 1.0 are
+[doc/integration.rst](doc/integration.rst). Releases 2.0, 1.4, 1.3, 1.2, 1.1 and 1.0 are
 described in [doc/release_notes.rst](doc/release_notes.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
-## Status
-
-Release 1.4 adds STATUS[6] BACKPRESSURE (Jerash-SPF Interface, section 5.7)
-by a metal-only change of the release 1.3 layout, made by the scripted ECO
-stage from eleven spare cells, with 21 nets routed again and no cell added,
-removed, moved or resized. The RTL of release 1.3 stays as released, frozen
-by the lock; the change is kept as a patch of the RTL and the testbench in
-eco/, applied to a copy under build/eco/src. Run R011
-([runs/r011_eco.rst](runs/r011_eco.rst)) built the base from a clean
-checkout and signed off both layouts.
-
-Release 1.4 is commit 6fba40c. Its release run, `make signoff
-SIGNOFF_ARGS=--release` in a checkout of that commit whose build folder was
-made by make on this machine (the base from a clean checkout), gave SIGNOFF
-PASS for jerash_spf under the release bars with 31 checks passed, the record
-and all 22 faults among them (runs/r011_base_release_report.txt), and the
-base's own checks and figures passed after it. The same run then gave
-SIGNOFF PASS for jerash_spf-eco1 under the release bars with 32 checks
-passed, the record and its fault among them
-(runs/r011_eco_release_report.txt), and the ECO's own checks passed after it; make ended with status 0. The record
-run of the ECO on commit 7aafdf7 gave SIGNOFF PASS with 31 checks passed and
-its fault caught (runs/r011_eco_signoff_report.txt). Commits after 6fba40c
-change documents, the routed-netlist equivalence steps and their bad input,
-none of which `make signoff` runs.
-
-The layout of each release is given below.
-
-| Release | Commit | Layout | Sign-off run |
-|---|---|---|---|
-| 1.4 | 6fba40c | R007's layout with the metal-only change of R011, configuration jerash_spf-eco1 | R011 |
-| 1.3 | 231cb04 | R007's layout, configuration jerash_spf | R010 |
-| 1.2 | 58a27b9 | R007's layout | R008 |
-| 1.1 | ceafb96 | R007's layout | R007 |
-| 1.0 | 83c2684 | R006's layout | R006 |
-
-`make signoff` builds and signs off the base (jerash_spf) and then the ECO
-(jerash_spf-eco1), each followed by its own checks and figures. The base
-was rebuilt on this machine from a clean checkout with the release 1.3
-scripts; its sign-off figures passed the record of R010, and its power
-figures equal R010's.
-
-Run R009 tried to bring the last two macros to the clock aim with delay
-buffers and was not adopted: the aim was met at the tree, but the sign-off
-found hold at FF 3.9 ps short at LIT 0
-([runs/r009_macro_clock_trial.rst](runs/r009_macro_clock_trial.rst)).
-
-The RTL is frozen at commit 9452fd1 with this outline, which the locked limits
-hold as a goal (die area at most 31,491 um2). The project's configuration no
-longer repeats that goal.
-
-| Outline | Width (um) | Height (um) | Area (um2) |
-|---|---|---|---|
-| Die | 156.762 | 200.880 | 31,490 |
-| Core | 152.442 | 196.560 | 29,964 |
-
-The worst setup path (func, SS) runs from the beat-vector buffer's read select
-`u_front.u_vector_buffer.read_select[14]` into the expander's
-`current_rest[30]`, +96.5 ps, limited by a 14-load select inverter and a chain
-of eleven AND and OR stages ([runs/r007_paths.rst](runs/r007_paths.rst)).
-
-R007 took the two largest hold classes to their cause. The hold repair had
-also padded ends that already met its margin, and the macro clock feeds had
-loaded the register tree, which held the 689 registers of DFA context 0 about
-50 ps late. Hold cells fell from 4,141 to 1,469, and every macro is now
-clocked 10 to 39 ps ahead of the register mean
-([runs/r007_closure.rst](runs/r007_closure.rst)).
-
-These items stay open or are estimates:
-
-* The equivalence checker proves the ECO's routed netlist only in two
-  steps (`make eco-equiv`): the patched synthesis netlist against the
-  patched RTL, and the routed netlist against that synthesis netlist from a
-  reset of both domains, since the routed netlist keeps the cell names of
-  release 1.3's synthesis, which the patched synthesis's hints do not know.
-  Both proofs read a copy of the routed netlist with the scan lock-up
-  latches replaced by wires and the clock tree's copies of clock gates
-  joined to their originals. These steps were added after the release
-  commit and are not part of `make signoff`.
-* The flag's clear one core edge before the response of a CTRL write that
-  waited for a commit or BIST handshake is not exercised, since the ports do
-  not show that state and the flag is 0 there. The flag before both resets
-  have been applied is not checked.
-* The ECO routes the flag's clock leaf again whole; the sign-off's clock
-  checks pass, and the latency of each sink of that leaf is not compared
-  with release 1.3's.
-* Two macros lie 13 to 15 ps after the clock aim of the specification
-  (history bank 2 and DFA 1), where no level of the tree came nearer without
-  delaying the registers on it. Delay buffers brought every macro within
-  7 ps of the aim at the tree in R009, but the sign-off's extraction reads
-  LIT 0's 190 um feed 20 ps later than the flow's, and hold there failed;
-  a repeater on long macro feeds would be tried next.
-* The bench counts macro accesses as totals at each drain, so an access in
-  the wrong cycle but in the right number is not found. DFA reads are held
-  only to a range, which allows up to 8 extra reads a job. The counters are
-  driven past 65,536 but no higher bit.
-* Timing, power and IR drop rest on the kit's typical-only SRAM views and are
-  estimates.
-* The stuck-at pattern set treats the macros' read data, the lock-up latches
-  and the reset synchronizers as unknown, credits 102,964 faults to the chain
-  flush and the scan-enable implication without simulating them, and covers
-  no transition faults. Its STIL file has been read only by its own bench,
-  and a strict reader may refuse its padded short chains or its cell names.
-* The sign-off's rtl check rests 174 of its 41,636 compare points (the
-  beat-vector buffer's entry bit counts) on 20,000 random cycles and says
-  that this is not a full proof.
-* DRC: the sign-off's deck reads 68 of the die's 336 windows a run. With the
-  R007 release run's draw and 29 seeds, every window of the layout has been
-  read, each run with no marker beyond those of a stock block
-  ([runs/r008_drc_coverage.txt](runs/r008_drc_coverage.txt)). 24 of the
-  seeds were chosen for this layout and will not cover another. On the GDS
-  of release 1.4 only the sign-off's own draw of 68 windows was read, in the
-  record and release runs of R011.
+@@STATUS@@
 
 ## Targets and results
 
@@ -197,20 +84,22 @@ a stage is redone when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the ECO configuration's lock, design and bench checks on the patched copy, synthesis, placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, and the own checks on the RTL and the placed netlist |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, synthesis, placement, equivalence of the placed netlist, the early sign-off, the floorplan and scan check, and the own checks on the RTL and the placed netlist |
 | `make synth` | synthesis to `build/synth/jerash_spf.v` |
-| `make place` | floorplan, power grid, scan swap, placement, spare cells and scan stitch |
-| `make final gds picture clock-picture` | clock tree, scan re-stitch, routing, ECO, final database, netlist, SPEF, GDS and pictures |
+| `make place` | floorplan on release 1.4's outline and pins, power grid, scan swap, placement, spare cells and scan stitch |
+| `make final gds picture clock-picture` | region gates, trunks, root gates and trees, balance, scan re-stitch, routing, routed repair, final database, netlist, SPEF, GDS and pictures |
 | `make views` | the hand-off views in `build/views`: netlist, GDS, SPEF per corner, an SDC per mode, LEF, Liberty at SS, TT and FF |
-| `make signoff SIGNOFF_ARGS=--record` | every stage from a clean checkout, the views and power figures, the whole sign-off, then the own checks and figures on the routed layout, for the base and then for the ECO |
+| `make lef-match lef-match-bad` | the built LEF against release 1.4's (views/release_1.4), and a pin moved by one track, which must fail |
+| `make signoff SIGNOFF_ARGS=--record` | every stage from a clean checkout, the views and power figures, the whole sign-off, then the own checks and figures on the routed layout |
 | `make power-report` | the figures of doc/power.rst |
+| `make clock-power` | the clock network's power by level and by root gate in the three load windows |
+| `make mutants-backpressure mutants-backpressure-bad` | the 14 mutants of the STATUS[6] logic against the bench, and a mutant that changes nothing, which must fail |
 | `make atpg atpg-validate atpg-inject atpg-stil atpg-stil-validate` | the stuck-at pattern set and coverage of the routed netlist in `build/atpg`, its simulation on the routed netlist, and detected faults forced into that simulation |
 | `make drc-seeds drc-coverage` | the sign-off's DRC with further seeds, and the die windows read |
-| `make checks-bad figures-bad check-floorplan-bad check-root-gate-bad power-report-bad` | the own checks on their bad inputs, each of which must fail |
-| `make eco-src` | the copy of the RTL, bench and design list under `build/eco/src` with eco/rtl.patch and eco/bench.patch applied |
-| `make eco-final eco-build` | the ECO stage on the base's routed database, then the patched synthesis, picture and views in `build/eco` |
-| `make eco-signoff SIGNOFF_ARGS=--record` | the ECO's power figures, its whole sign-off (jerash_spf-eco1) and its own checks (`make eco-checks`) |
-| `make eco-mutants eco-slack eco-picture eco-equiv` | the mutants of the changed lines, the slack through the change, the picture of the rerouted nets, and the equivalence proofs of the patched synthesis and the ECO's routed netlist |
-| `make eco-reset-x-bad eco-slack-bad proof-netlist-bad` | the ECO's own checks and the proof copy on their bad inputs, each of which must fail |
+| `make checks-bad figures-bad check-floorplan-bad check-root-gate-bad power-report-bad clock-power-bad proof-netlist-bad` | the own checks on their bad inputs, each of which must fail |
+
+Release 1.4 (commit 6fba40c) stays buildable from its own commit: in a
+checkout of that commit, `make signoff` builds the release 1.3 layout and
+its metal-only change and signs off both configurations.
 
 CI runs `.ci/run`, which installs what is missing and calls `make ci`.
