@@ -10,7 +10,8 @@ import re
 import pya
 
 clock_ports = ("core_clk", "ctl_clk")
-clock_prefixes = ("clkbuf", "clkload", "macro_clock_buffer_", "macro_clock_gate_", "macro_clock_tap_", "ctl_clk_delay_")
+clock_prefixes = ("clkbuf", "clkload", "macro_clock_buffer_", "macro_clock_gate_", "macro_clock_tap_", "core_clk_",
+                  "ctl_clk_")
 
 # ---------------------------------------------------------------- library views
 # Sizes, output pins and pin boxes of every master, in um
@@ -107,7 +108,7 @@ with open(def_file) as def_text:
                 raise RuntimeError(f"clock_picture: no LEF view of {master} ({name})")
             x, y = int(match.group(3)) / units_per_um, int(match.group(4)) / units_per_um
             instances[name] = (master, x, y, match.group(5))
-            if name.startswith(clock_prefixes) or master.startswith("ICG"):
+            if name.startswith(clock_prefixes) or master.startswith("ICG") or "u_cell_delay_" in name:
                 clock_cells.add(name)
         elif section == "PINS":
             if line.lstrip().startswith("- "):
