@@ -30,6 +30,30 @@ if {$spef_file ne ""} {
   set parasitics "estimated from placement"
 }
 
+# ---------------------------------------------------------------- register mean
+# Mean rising arrival at the clock pins of the clock's flops, midway between
+# early and late, clock gates, latches and macros left out.
+proc register_mean {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match DLL* $master] || [string match fake* $master]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text match early late]} {
+      error "clock_tree: no rising $clock arrival at [get_full_name $pin] at $corner"
+    }
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock_tree: no register of $clock at $corner"
+  }
+  return [expr {$sum / $count}]
+}
+
 # ---------------------------------------------------------------- latency
 # Rising edges at the register clock pins, in ps. The root enable registers
 # sit ahead of their gates and give the minimum.
@@ -49,6 +73,7 @@ foreach clock $clocks {
     figure $channel ${clock}_${corner}_latency_min_ps $low
     figure $channel ${clock}_${corner}_latency_max_ps $high
     figure $channel ${clock}_${corner}_skew_ps        $skew
+    figure $channel ${clock}_${corner}_register_mean_ps [format %.1f [register_mean $clock $corner]]
   }
 }
 close $channel
