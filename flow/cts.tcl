@@ -585,8 +585,32 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # ---------------------------------------------------------------- clock trees
 estimate_parasitics -placement
-# The builder grows a tree below each ungated branch and below each clock gate with
-# more loads than a leaf gate drives alone, and leaves the trunks as placed.
+# The builder grows a tree below each ungated branch and below each clock
+# gate with more loads than a leaf gate drives alone, or with loads spread
+# wider than it drives at a sharp edge, and leaves the trunks as placed. On
+# R021's first record run gates with loads spread over the filter and the
+# expander reached 120 ps of slew at TT against the 60 ps allowed.
+proc load_span {net} {
+  set x0 ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x0 eq ""} {
+      lassign [list $x $x $y $y] x0 x1 y0 y1
+    }
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  if {$x0 eq ""} {
+    return 0
+  }
+  return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
 # A leaf gate (ICGx5) drives its cluster of registers directly, where a tree
 # of its own would add a buffer, a level and its power to every leaf.
 set tree_nets {}
@@ -599,7 +623,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  if {[llength [$net getITerms]] - 1 > $clock_direct_loads} {
+  if {[llength [$net getITerms]] - 1 > $clock_direct_loads || [load_span $net] > $clock_direct_span * $dbu} {
     lappend tree_nets [$net getName]
   } else {
     incr direct_gates
@@ -781,12 +805,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
   puts [format "cts: pass %d, copies aimed at %.1f ps, %d delay buffers of %.1f ps" $pass $aim $buffers $step]
 }
 
-# Free trunks to the gated registers' mean, less a lead. Their small delay
-# buffers and the builder's leaf nets route on the lower metals, and on R015
-# they came out 45 to 90 ps later than the gated registers at SS once routed,
-# where the estimate had matched them.
-set aim [expr {[mean_clock_arrival core_clk slow] - $clock_free_lead}]
+# Free trunks to their own clock's mean, less a lead, so that the delay
+# buffers behind the ctl_clk pin later move both together. The free trunks'
+# small delay buffers and the builder's leaf nets route on the lower metals,
+# and once routed they came out 45 to 90 ps later than the gated registers
+# at SS with no lead (R015), and 45 to 87 ps later with 40 ps (R021's first
+# record run), where the port registers among them failed the port skew.
 foreach clock_port {core_clk ctl_clk} {
+  set aim [expr {[mean_clock_arrival $clock_port slow] - $clock_free_lead}]
   foreach net $tap_nets {
     set name [$net getName]
     if {![string match ${clock_port}_*_free_tap_net $name]} {
