@@ -30,7 +30,43 @@ in [doc/design_review.rst](doc/design_review.rst), the power report is
 described in [doc/release_notes.rst](doc/release_notes.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
-@@STATUS@@
+## Status
+
+Release 2.0 is a new layout of the block on the outline and signal pins of
+release 1.4, whose LEF it equals (`make lef-match`). Four region clock gates
+at the core_clk entry stop their regions' trunks at idle, the 34 root gates
+stand beside the registers they gate, each fed by its region's trunk, taps
+and branch buffers, and the 820 leaf gates drive their registers with no
+buffer below them (Jerash-SPF Specification, section 4). STATUS[6]
+BACKPRESSURE is now an ordinary scan flop of the RTL (section 12), and four
+RTL changes stop registers clocked without new data
+([runs/r013_rtl_power.rst](runs/r013_rtl_power.rst)). The clock network
+power of release 1.4 was taken apart first
+([runs/r012_clock_baseline.rst](runs/r012_clock_baseline.rst)), and seven
+layouts decided the structure
+([runs/r014_clock_trials.rst](runs/r014_clock_trials.rst)). The clocking plan and
+the RTL changes were reviewed before the first layout (Jerash-SPF Design
+Review, section 7). Run R022 ([runs/r022_release.rst](runs/r022_release.rst))
+built the release from a clean checkout and signed it off.
+
+@@RELEASE@@
+
+The layout of each release is given below.
+
+| Release | Commit | Layout | Sign-off run |
+|---|---|---|---|
+| 2.0 | @@COMMIT@@ | R022's layout, region clock plan | R022 |
+| 1.4 | 6fba40c | R007's layout with the metal-only change of R011, configuration jerash_spf-eco1 | R011 |
+| 1.3 | 231cb04 | R007's layout, configuration jerash_spf | R010 |
+| 1.2 | 58a27b9 | R007's layout | R008 |
+| 1.1 | ceafb96 | R007's layout | R007 |
+| 1.0 | 83c2684 | R006's layout | R006 |
+
+The RTL is frozen again at @@FREEZE@@, the commit of R022's record run.
+
+These items stay open or are estimates:
+
+@@OPEN@@
 
 ## Targets and results
 
