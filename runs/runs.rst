@@ -24,6 +24,13 @@ R008  whole sign-off, PASS       a97eb46      +96.5     0         +8.5     0    
 R009  whole sign-off, FAIL       trial        +70.4     0         -3.9     0         0     40,457       7,971
 R010  whole sign-off, PASS       c20f85a      +96.5     0         +8.5     0         0     39,831       7,971
 R011  whole sign-off, PASS       7aafdf7      +96.5     0         +8.5     0         0     39,831       7,971
+R014  final, power figures       trial        n/a       n/a       n/a      0         0     50,438       8,852
+R015  final, sign-off timing     trial        +56.3     0         +10.6    0         0     38,722       7,817
+R016  final                      trial        n/a       n/a       n/a      0         0     38,804       7,850
+R017  final, power figures       trial        n/a       n/a       n/a      0         0     40,925       7,940
+R018  final, power figures       trial        n/a       n/a       n/a      0         0     38,730       7,836
+R019  final, power figures       trial        n/a       n/a       n/a      0         0     38,773       7,821
+R020  final, sign-off timing     trial        +24.6     0         n/a      0         0     40,255       7,927
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -61,3 +68,6 @@ Each run that decided something has a short record.
 * :doc:`r013_rtl_power` takes the register and clock power of release 1.4's
   layout to its groups of flops and cuts the wasted edges in the RTL, by an
   estimate from R011's traces until the next layout.
+* :doc:`r014_clock_trials` builds the region clock plan in seven layouts,
+  R014 to R020, and decides against root gate copies by the partial-load
+  figure.
