@@ -831,9 +831,10 @@ C1    Open. No structure tried reached 250 ps. With root gate copies the estimat
       target stands as an open item with its best figure.
 C2    Measured. The clock network fell from 6.81 mW (release 1.4) to 4.49 mW in
       the first layout, where the builder's BUFx16f below every clock gate was
-      left out; the register changes took 0.3 to 0.6 mW off the registers. Full
-      load is 13.40 mW in R017 and is given for the release run in the power
-      report.
+      left out; the register changes took about 0.3 mW off the registers. Full
+      load was 13.40 mW in R017 and 13.42 mW in R021, and 14.03 mW in R022,
+      whose gate trees for the clock slew limit cost 0.75 mW. The target is
+      open.
 C3    Fixed. Everything between a region gate and a root gate toggles while the
       region is open, which at partial load is nearly always. The root gate
       copies and the balance buffers in front of them took partial load to 41.0

@@ -8,11 +8,11 @@ Jerash-SPF Release Notes
 
 Release 2.0 of Jerash-SPF is a new layout on the outline and pins of
 release 1.4, with a clock distribution designed for power and STATUS[6]
-BACKPRESSURE in the RTL. It is signed off by the whole sign-off run under
-the release bars (run R022 in runs/), built from a clean checkout by
-``make signoff``. Its figures are in the README and the record of R022, and
-its open items and estimates are listed in the README under Status and in
-tb/pending.
+BACKPRESSURE in the RTL. It is not signed off yet: the whole sign-off of
+its layout (run R022 in runs/) failed the clock check on core_clk port skew
+at SS and five faults of the fault check. Its figures are in the README and
+the record of R022, and its open items are listed in the README under
+Status and in tb/pending.
 
 2 Changes since release 1.4
 ===========================

@@ -81,7 +81,8 @@ structure with copies missed the partial-load limit, and R017's missed none
 of the power limits. The price is the insertion delay, 430 to 440 ps
 against 341 ps in release 1.4 and the 250 ps asked, since a root gate
 reaches its leaf gates through two or three levels of the builder's
-buffers. Release 2.0 is built with the clock stage of R020.
+buffers. The release layouts R021 and R022 (runs/r022_release.rst) start
+from the clock stage of R020.
 
 5 Not checked
 =============

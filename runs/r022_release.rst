@@ -10,7 +10,7 @@ release 1.4 outline and pins, which the floorplan now reads from the
 released LEF, and ran the whole sign-off with ``--record`` on commit
 1637c9f. It failed the sign-off's clock check, and the run was stopped
 before its power, drop, DRC and fault checks, since the layout had to
-change. R022 is the layout of the release: commit @@R022_COMMIT@@ built by make
+change. R022 is the layout of the release: commit 9e8adec built by make
 from synthesis to the views in the project's build folder, its LEF compared
 with release 1.4's, its Liberty views committed, and the whole sign-off run
 with ``--record``, followed by the own checks and figures on the routed
@@ -45,4 +45,82 @@ west free tap with the ingress registers that it samples.
 3 R022
 ======
 
-@@R022_RESULTS@@
+R022 gave the clock stage a tree of the builder below every gate whose
+loads span more than 30 um, and aimed each free trunk 110 ps ahead of its
+own clock's mean. The sign-off's clock check then passed its slew items and
+the ctl_clk port skew in every mode and corner, and failed the core_clk
+port skew at SS only:
+
+::
+
+  fail port_skew/func/SS/core_clk: 0.071495 ns (at most 0.05), u_front.u_ingress.skid_tag[1][12]$_DFFE_PP_/CLK at 0.3254, mean 0.3969; 205 of 238 port registers over
+
+The port registers of the ingress skid and of the match output, which sit
+behind their units' root gates, reach 72 ps ahead of the registers' mean at
+SS, and pass at TT and FF. The balance pass aims every root gate at the 75th
+percentile of the gated registers by the estimate of the clock stage, and
+the routed trees of these two units came out earlier than that estimate.
+Every other check that had run when the record was written passed (section
+4). The clock network now draws 5.30 mW at full load against R021's 4.55,
+since 154 gate nets got a tree, with a BUFx16f at each root.
+
+4 R022 results
+==============
+
+The figures of R022 against release 1.4 are given below, power in mW at TT.
+
+==========================  ===========  ===========
+Figure                      Release 1.4  R022
+==========================  ===========  ===========
+Full load                   15.89        14.03
+Full load, clock network    6.81         5.30
+Full load, registers        5.57         5.24
+Full load, logic            3.51         3.49
+Partial load                5.85         5.00
+Partial, share of full      36.8%        35.7%
+core_clk register mean, SS  341 ps       397 ps (1)
+Cells (flow count)          39,831       39,826
+Standard-cell area (um2)    7,971        7,915
+==========================  ===========  ===========
+
+(1) The reference mean of the sign-off's clock check.
+
+5 Verdict
+=========
+
+The record run ended with SIGNOFF FAIL: 28 checks passed, and clocks and
+faults failed (runs/r022_signoff_report.txt). The passed checks include
+lock, rebuilt, placement, size, structure, grid, design, crossings,
+coverage, bench, gatesim, equiv, rtl, macros, lvs, drc, routing, corners,
+parasitics, slack, electrical, sdc, constrained, exceptions, power, ir,
+mutants and goals. The record wrote 23 figures to runs/signoff.csv.
+
+Five of the 22 faults failed:
+
+* counters_carry_candidates_only: its patch of the counters no longer
+  applies to the nibble-and-carry counters of R013.
+* figures_units_unnamed_cells: the clean command, ``make figures-units``,
+  fails on R022's layout, whose region gates and clock cells belong to no
+  unit of the script's table.
+* atpg_flipped_bit and atpg_stil_flipped_bit: their clean runs of the
+  pattern generator were stopped from outside during the run, by a command
+  that ended another pattern run on this machine, so they were not judged.
+* root_gate_idle_open: the planted fault holds the beat-vector buffer's root
+  gate open at idle, and its region gate now stops that gate's clock, so the
+  root gate check sees no edge and passes. The fault no longer stands for a
+  clock that runs at idle.
+
+The mutants check passed with a survivor that inverts the candidate queue's
+term of the south region's demand: it changes only when the region's clock
+runs, which the bench does not see.
+
+6 Own checks
+============
+
+On R022's routed netlist the reset check (14 control outputs known, STATUS
+known after both resets and each alone), the idle-enable check (no macro
+enable in 8,000 idle cycles) and the BIST check (pass, and stuck bits in
+HASH2, LIT1, HIST3 and DFA1 caught) passed. The scan shift check and the
+stuck-at patterns were not run on R022; the pattern set of R021's netlist
+(same synthesis netlist) has 3,228 patterns and 91.85% test coverage. The
+worst-path and macro figures were not read on R022.

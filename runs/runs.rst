@@ -31,6 +31,8 @@ R017  final, power figures       trial        n/a       n/a       n/a      0    
 R018  final, power figures       trial        n/a       n/a       n/a      0         0     38,730       7,836
 R019  final, power figures       trial        n/a       n/a       n/a      0         0     38,773       7,821
 R020  final, sign-off timing     trial        +24.6     0         n/a      0         0     40,255       7,927
+R021  whole sign-off, FAIL       1637c9f      n/a       0         n/a      0         0     40,563       7,952
+R022  whole sign-off, FAIL       9e8adec      n/a       0         >= 0     0         0     39,826       7,915
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -71,3 +73,6 @@ Each run that decided something has a short record.
 * :doc:`r014_clock_trials` builds the region clock plan in seven layouts,
   R014 to R020, and decides against root gate copies by the partial-load
   figure.
+* :doc:`r022_release` is the first whole sign-off of the release 2.0
+  layout, R021 failing the clock check on slew and free-trunk port
+  registers and R022 on core_clk port skew at SS.

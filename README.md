@@ -47,67 +47,122 @@ layouts decided the structure
 ([runs/r014_clock_trials.rst](runs/r014_clock_trials.rst)). The clocking plan and
 the RTL changes were reviewed before the first layout (Jerash-SPF Design
 Review, section 7). Run R022 ([runs/r022_release.rst](runs/r022_release.rst))
-built the release from a clean checkout and signed it off.
+built the layout in the project's build folder and ran the whole sign-off,
+whose verdict follows.
 
-@@RELEASE@@
+Release 2.0 is not signed off yet. The record run of R022, on commit
+9e8adec, ended with SIGNOFF FAIL: 28 checks passed, and the clock and fault
+checks failed. The clock check failed on core_clk port skew at SS alone: the port
+registers of the ingress skid and the match output reach the clock 72 ps
+ahead of the registers' mean, against 50 ps allowed, while slew and port
+skew pass at TT and FF and for ctl_clk (runs/r022_release.rst). R021's
+record run before it had failed the same check on clock slew and on the
+free trunks' port registers, which R022 fixed. The next layout aims the
+root gates of those two units at the registers' mean. Release 1.4 remains
+the released layout. The fault check failed on five of its 22 faults, listed
+in the run record, which the next run must take up.
 
 The layout of each release is given below.
 
 | Release | Commit | Layout | Sign-off run |
 |---|---|---|---|
-| 2.0 | @@COMMIT@@ | R022's layout, region clock plan | R022 |
+| 2.0 (not released) | 9e8adec | R022's layout, region clock plan; sign-off fails on core_clk port skew at SS | R022 |
 | 1.4 | 6fba40c | R007's layout with the metal-only change of R011, configuration jerash_spf-eco1 | R011 |
 | 1.3 | 231cb04 | R007's layout, configuration jerash_spf | R010 |
 | 1.2 | 58a27b9 | R007's layout | R008 |
 | 1.1 | ceafb96 | R007's layout | R007 |
 | 1.0 | 83c2684 | R006's layout | R006 |
 
-The RTL is frozen again at @@FREEZE@@, the commit of R022's record run.
+The RTL is not frozen again yet; it will be at the commit of the release
+run of 2.0.
 
 These items stay open or are estimates:
 
-@@OPEN@@
+* Release 2.0's layout fails the sign-off's core_clk port skew at SS by
+  21.5 ps, and five faults of the sign-off's fault check (section above).
+* Full load is 14.03 mW on R022 against 13.5 mW asked. R021, whose gates
+  drove their loads directly, drew 13.42 mW but failed the clock slew
+  limit; R022's 154 gate trees, each with a BUFx16f at its root, took the
+  clock network from 4.55 to 5.30 mW. A tree with smaller root buffers, and
+  only below gates whose loads are spread widest, is being built as R023.
+* core_clk's register mean at SS is about 397 ps against 250 ps asked and
+  341 ps in release 1.4. Three gate levels and a trunk of up to 190 um from
+  the south pin stand between the pin and every gated register
+  (Specification, section 4.3). Root gate copies beside their clusters
+  reached 336 ps (R015), but raised partial load over its limit (R015,
+  R018, R019). The target is listed in tb/pending.
+* The worst setup slack and the macro clock pins against their aim were not
+  read on R022 with the sign-off's parasitics; on R020, the same clock stage
+  but for the free trunks and the gate trees, the worst setup slack was
+  +24.6 ps against +50 ps asked, and the latest macro of each group was
+  clocked at 406 to 413 ps at SS, while the register mean was not read
+  there.
+* Hold buffers rose from 947 (release 1.4) to about 2,150 (R021), since the
+  free trunks and the gated registers reach their clocks at different times
+  at FF.
+* The stuck-at pattern set was made on R021's netlist, not R022's.
+* The full-load window never uses confirm lane 1, which the locked bench
+  keeps; the IR case at full enable covers that lane.
+* No bench run counts past bit 16 of a counter (Design Review, C9), and the
+  review's per-cycle check of region and root enables was not added (C8).
+* Timing, power and IR drop rest on the kit's typical-only SRAM views and are
+  estimates.
+* The stuck-at pattern set treats the macros' read data, the lock-up latches
+  and the reset synchronizers as unknown, and covers no transition faults.
+  Its STIL file has been read only by its own bench.
+* The sign-off's rtl check rests part of its compare points on random cycles
+  and says that this is not a full proof.
+* DRC: the sign-off's deck reads 68 of the die's 336 windows a run; on the
+  release 2.0 GDS only the sign-off's own draw was read.
 
 ## Targets and results
 
-Each target is listed with the run that measured it. The results are those
-of release 1.4, the ECO's layout (configuration jerash_spf-eco1), and where
-release 1.3's layout (jerash_spf) gives another figure it is named too.
-Timing, power and IR drop rest on the typical-only SRAM views, so they are
-estimates.
+Each target is listed with the run that measured it, for release 2.0 (R022)
+beside release 1.4 (R011). Timing, power and IR drop rest on the kit's
+typical-only SRAM views, so they are estimates. Power is standard-cell power
+at TT from the routed netlist's traced windows of the locked testbench (the
+same stimulus as release 1.4's), setup and hold are the sign-off's with its
+own parasitics, and the register mean is taken by the clock-tree figures on
+those parasitics.
+
+The targets of release 2.0 are given below.
+
+| Target | Limit | Release 1.4 | Release 2.0 | Measured by |
+|---|---|---|---|---|
+| Full-load standard-cell power at TT | <= 13.5 mW | 15.89 mW | 14.03 mW, missed (R021: 13.42 mW, failed clock slew) | own figure (make figures-power), R022 |
+| Partial load, share of full load | <= 40% | 36.8% | 35.7% (5.00 of 14.03 mW) | own figure, R022 |
+| Idle, share of full load | <= 15% | 7.2% | 6.3% (0.885 of 14.03 mW) | own figure, R022 |
+| core_clk insertion at SS, register mean | <= 250 ps | 341 ps | 397 ps, missed (R015 with root gate copies: 336 ps) | own figure (make figures-clock-tree), R022 |
+| Macro clock pins against the aim (register mean less 25 ps) | every macro at or ahead | two 13 to 15 ps late | not read on R022 | own figure (make figures-paths), R022 |
+| Worst setup slack, func at SS | >= +50 ps | +96.5 ps | not read on R022; R020: +24.6 ps, missed | own figure (make figures-paths) on the sign-off's parasitics, R022 |
+| Hold at SS and FF, every mode | >= 0 | +8.5 ps | >= 0 in every mode and corner (sign-off slack passes) | sign-off slack, R022 |
+| Outline, pin names, layers, shapes and places | release 1.4's LEF | | equal, 264 pins | make lef-match, R022 |
+
+The targets of the specification are given below.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Setup, every mode (func, bist, shift) at SS, TT, FF, 5% OCV | >= 0 | +96.5 ps (func, SS), as in 1.3 | sign-off slack, R011 |
-| Hold, every mode at SS, TT, FF | >= 0 | +8.5 ps (FF), as in 1.3 | sign-off slack, R011 |
-| Slack through the change, every mode at SS and FF | >= 0 | +298.9 ps setup (clear, SS), +23.3 ps hold (set, FF); the read path is untimed in shift | own figure (make eco-slack), R011 |
-| Metal-only change of the 1.3 layout | no cell added, removed, moved or resized | 0, 0, 0, 0; ports, pins, pin order, outline, placement and base layers kept | sign-off frozen and goals, R011 |
-| Nets routed again by the change | at most the 21 that it touches | 21 | sign-off frozen and goals, R011 |
-| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R011 |
-| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | 0.99% | sign-off ir, R011 |
-| Idle standard-cell power | <= 15% of full load | 7.2% (1.149 of 15.888 mW; 1.3: 1.148 of 15.886) | own figure, R011 |
-| Partial-load standard-cell power | <= 40% of full load | 36.8% (5.852 of 15.888 mW; 1.3: 5.849) | own figure, R011 |
-| No SRAM enabled on an idle cycle | 0 cycles | 0 on RTL and routed netlist | own check, R011 |
-| SLVT share of cells | <= 32% | 0.36% | own figure, R010 (no cell changed) |
-| Flops behind clock gates | >= 95% | 97.9% (R010; the change adds one ungated flop) | own figure, R010 |
-| Utilization at the floorplan | 53% | 53.0% (58.5% routed) | own figure, R010 (no cell changed) |
-| Aspect ratio | <= 1.3 | 1.29 | floorplan check |
-| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R011 |
-| Placed cells (plan 48,000) | about 48,000 | 39,831, 176 of them spare cells, 11 of those used by the change | sign-off placement, R011 |
-| Hold buffers | by class, at the cause | 1,469 (R006: 4,141); register 1,095 (3,232), macro 65 (385) | own figure, R010 (no cell changed) |
-| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | 17.5 ps | sign-off clocks, R011 |
-| DRC and LVS | no marker beyond a stock block's | pass; DRC on 68 windows of the 1.4 GDS, and on all 336 windows of the 1.3 GDS over 30 draws | sign-off drc, lvs, R011; DRC seeds on R007's GDS |
-| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (1.3 and 1.4 RTL) | sign-off mutants, R011 |
-| Mutants of the changed lines | every one caught or argued | 13 of 14 caught; 1 (BIST_BUSY dropped from the CTRL strobe) argued to change no output | own check (make eco-mutants), R011 |
-| Coverage | 90% lines and branches | 99.5%, 99.1% | sign-off coverage, R011 |
-| Equivalence of the routed netlist with the RTL | pass | sign-off equiv and rtl pass; the equivalence checker proves the patched synthesis netlist equal to the patched RTL, and the routed netlist equal to that netlist from a reset | sign-off, R011; make eco-equiv, R011 |
-| Patched bench on the routed netlist | pass | 12 runs (sign-off gatesim); workload, resets and tables (make eco-gatesim) | sign-off gatesim, own check, R011 |
-| Own checks and bench catch their faults | every check | 22 faults (1.3), 1 fault (1.4: a spare input left on its tie net) | sign-off faults, R011 |
-| Scan shift through all 18 chains | pass | pass, longest chain 766 | own check, R011 |
-| Stuck-at patterns, simulated on the routed netlist | none set | 2,923 patterns for 1.4, test coverage 92.68% (89.57% from capture alone); 1.3: 2,948, 92.69%; 8 patterns and 8 forced faults simulated; written as STIL, 8 patterns from the STIL file simulated | own check, R011 |
-| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R011 |
-| No unknown control output after reset | pass | pass, 14 outputs; STATUS known and the flag clear after both resets and each alone | own check, R011 |
-| Hand-off views equal the committed ones | LEF, Liberty | pass, views/ (1.3) and views/eco1 (1.4) | sign-off rebuilt, R011 |
+| Setup and hold, every mode (func, bist, shift) at SS and FF, 5% OCV | >= 0 | pass, 54 of 54 items | sign-off slack, R022 |
+| Throughput, full-load workload | >= 4.0 bytes/cycle | 4.0 | bench, R022 |
+| Static IR drop per rail at full load (3% at 1.25x) | <= 2.4% | pass (sign-off ir, 2 of 2 items) | sign-off ir, R022 |
+| No SRAM enabled on an idle cycle | 0 cycles | 0 (routed netlist, 8,000 idle cycles) | own check, R022 |
+| Flops behind clock gates | >= 95% | not read on R022 | own figure, R022 |
+| Die area (frozen outline, locked goal) | <= 31,491 um2 | 31,490 um2 | sign-off goals, R022 |
+| Placed cells (plan 48,000) | about 48,000 | 39,826 (flow count), 176 of them spare cells and their ties | layout, R022 |
+| Port register skew | <= 50 ps core_clk, 100 ps ctl_clk | fail: core_clk 71.5 ps at SS (pass at TT and FF); ctl_clk pass | sign-off clocks, R022 |
+| Clock slew at register pins | <= 60 ps | pass | sign-off clocks, R022 |
+| DRC and LVS | no marker beyond a stock block's | pass, DRC on the sign-off's 68 windows; LVS pass | sign-off drc, lvs, R022 |
+| Mutants caught, main bench alone | 85% of 30, 70% of 20 control | pass; one survivor inverts a term of the south region's demand, which the bench cannot see | sign-off mutants, R022 |
+| Mutants of the STATUS[6] logic | every one caught or argued | 13 of 14 caught; 1 (BIST_BUSY dropped from the CTRL strobe) argued to change no output | own check (make mutants-backpressure) |
+| Coverage | 90% lines and branches | pass, 3 of 3 items | sign-off coverage, R022 |
+| Equivalence of the routed netlist with the synthesized netlist and the RTL | pass | pass (equiv 6 of 6, rtl 7 of 7, with 85 of 41,331 points on random cycles) | sign-off equiv and rtl, R022 |
+| Own checks and bench catch their faults | every check | fail: 17 of 22; one stale patch, one own figure that fails on the new cell names, two pattern runs stopped from outside, and the root-gate idle fault masked by the region gate (runs/r022_release.rst) | sign-off faults, R022 |
+| Root gates and region gates | open in shift and reset, closed at idle, no edge lost | pass, 38 gates | own check (make check-root-gate-rtl) |
+| Scan shift through all 18 chains | pass | not run on R022 | own check, R022 |
+| Stuck-at patterns | none set | 3,228 patterns, test coverage 91.85% (capture alone 88.51%), on R021's netlist | own check (make atpg), R021 |
+| Memory BIST on the routed netlist | pass, fault caught | pass; stuck bits in HASH2, LIT1, HIST3, DFA1 caught | own check, R022 |
+| No unknown control output after reset | pass | pass, 14 outputs; STATUS known after both resets and each alone | own check, R022 |
+| Hand-off views equal the committed ones | LEF, Liberty | pass, 4 of 4 items | sign-off rebuilt, R022 |
 
 ## Building
 
