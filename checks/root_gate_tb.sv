@@ -11,6 +11,7 @@ package root_gate_pkg;
   int root_edges  [string];
   int reset_edges [string];
   int unknown     [string];
+  int enable_high [string];
   int macro_ops   [string];
 
   bit tracking = 1'b0;
@@ -46,6 +47,7 @@ module root_gate_monitor (
     root_edges[name]  = 0;
     reset_edges[name] = 0;
     unknown[name]     = 0;
+    enable_high[name] = 0;
   end
 
   // The reset is sampled as the gated flops see it at this edge
@@ -56,8 +58,13 @@ module root_gate_monitor (
     end
   end
 
+  // A region gate closed above it hides an open root gate's edges, so the
+  // enable is counted too.
   always @(posedge clk) begin
     root_edges[name]++;
+    if (enable === 1'b1) begin
+      enable_high[name]++;
+    end
     if (tracking && $isunknown({enable, gated_clk})) begin
       unknown[name]++;
     end
@@ -455,6 +462,7 @@ module root_gate_tb;
 
   // ---------------------------------------------------------------- gates
   int gate_mark  [string];
+  int high_mark  [string];
   int root_mark  [string];
   int reset_mark [string];
   int ops_mark   [string];
@@ -475,6 +483,7 @@ module root_gate_tb;
   endfunction
 
   function automatic void mark();
+    high_mark  = enable_high;
     gate_mark  = gate_edges;
     root_mark  = root_edges;
     reset_mark = reset_edges;
@@ -501,7 +510,9 @@ module root_gate_tb;
     core_step(IDLE_CYCLES);
     open = "";
     foreach (gate_edges[name]) begin
-      if (gate_edges[name] != gate_mark[name]) open = {open, $sformatf(" %s (%0d)", name, gate_edges[name] - gate_mark[name])};
+      if (gate_edges[name] != gate_mark[name] || enable_high[name] != high_mark[name]) begin
+        open = {open, $sformatf(" %s (%0d)", name, gate_edges[name] - gate_mark[name])};
+      end
     end
     if (open != "") check_fail($sformatf("%s: gates open in %0d idle cycles:%s", what, IDLE_CYCLES, open));
     check_known(what);
