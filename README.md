@@ -60,7 +60,11 @@ record run before it had failed the same check on clock slew and on the
 free trunks' port registers, which R022 fixed. The next layout aims the
 root gates of those two units at the registers' mean. Release 1.4 remains
 the released layout. The fault check failed on five of its 22 faults, listed
-in the run record, which the next run must take up.
+in the run record. Three were taken up after the run, on commit 7a6fe50
+(the counter fault's patch, the unit figure on the new clock cells, and the
+root gate check, which now counts a gate whose enable is high at idle as
+open); the two pattern faults were not judged, since their runs were
+stopped from outside, and no sign-off has run since.
 
 The layout of each release is given below.
 
