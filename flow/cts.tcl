@@ -809,10 +809,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # buffers behind the ctl_clk pin later move both together. The free trunks'
 # small delay buffers and the builder's leaf nets route on the lower metals,
 # and once routed they came out 45 to 90 ps later than the gated registers
-# at SS with no lead (R015), and 45 to 87 ps later with 40 ps (R021's first
-# record run), where the port registers among them failed the port skew.
+# at SS with no lead (R015) and 45 to 87 ps later with 40 ps (R021). With
+# 110 ps the ingress skid's port registers, behind a leaf gate on the free
+# trunk, came out 72 ps early at SS (R022), so core_clk takes 75 ps.
 foreach clock_port {core_clk ctl_clk} {
-  set aim [expr {[mean_clock_arrival $clock_port slow] - $clock_free_lead}]
+  set aim [expr {[mean_clock_arrival $clock_port slow] - [dict get $clock_free_lead $clock_port]}]
   foreach net $tap_nets {
     set name [$net getName]
     if {![string match ${clock_port}_*_free_tap_net $name]} {

@@ -74,7 +74,7 @@ set clock_branch_buffer   BUFx8_ASAP7_75t_R
 set clock_branch_loads    8
 set clock_branch_span     30
 set clock_tap_loads       6
-set clock_regions         {west    {core_clk u_west_region_gate u_front.u_ingress u_front.u_filter backpressure
+set clock_regions         {west    {core_clk u_west_region_gate u_front.u_ingress u_front.u_filter backpressure u_core_reset
                                     u_front.u_vector_buffer}
                            south   {core_clk u_south_region_gate u_front.u_expander u_front.u_cand_queue
                                     u_front.u_confirm}
@@ -103,7 +103,7 @@ set clock_balance_step    15
 set clock_balance_share   0.75
 set clock_free_buffer     BUFx4_ASAP7_75t_R
 set clock_free_step       20
-set clock_free_lead       110
+set clock_free_lead       {core_clk 75 ctl_clk 110}
 set clock_balance_limit   16
 
 # ---------------------------------------------------------------- timing repair
