@@ -124,3 +124,16 @@ HASH2, LIT1, HIST3 and DFA1 caught) passed. The scan shift check and the
 stuck-at patterns were not run on R022; the pattern set of R021's netlist
 (same synthesis netlist) has 3,228 patterns and 91.85% test coverage. The
 worst-path and macro figures were not read on R022.
+
+7 After R022
+============
+
+R023, a trial from R022's commit with trees only below gates whose loads
+span more than 45 um and a BUFx8 at each tree's root instead of a BUFx16f,
+drew 13.97 mW at full load against R022's 14.03 (clock network 5.22 against
+5.30 mW), so the root buffers are not where R022's clock power went; its
+clock check was not run to the end. R024 aims the core_clk free trunks 75 ps
+ahead of the mean, between R021's 40 ps (free port registers 45 to 87 ps
+late) and R022's 110 ps (72 ps early), keeps 110 ps for ctl_clk, whose port
+registers passed with it, and hangs the core reset synchronizer on the west
+free tap with the ingress registers.
