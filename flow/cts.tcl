@@ -805,6 +805,36 @@ for {set pass 0} {$pass < 2} {incr pass} {
   puts [format "cts: pass %d, copies aimed at %.1f ps, %d delay buffers of %.1f ps" $pass $aim $buffers $step]
 }
 
+# The root gates of the units with port registers are aimed at the
+# registers' mean, which the sign-off holds them to within 50 ps. On R024,
+# by the flow's parasitics, the match output's registers came out 63 ps
+# ahead of it at SS, short of the percentile aim of the other gates.
+set aim [mean_clock_arrival core_clk slow]
+dict for {region gates} $balance_gates {
+  foreach gate $gates {
+    set unit_match 0
+    foreach unit $clock_port_units {
+      if {[string first "$unit." [$gate getName]] == 0} {
+        set unit_match 1
+      }
+    }
+    if {!$unit_match} {
+      continue
+    }
+    set mean [sample_mean [[$gate findITerm GCLK] getNet] core_clk]
+    if {$mean eq ""} {
+      continue
+    }
+    set count [expr {int(round(($aim - $mean) / $step))}]
+    if {$count > 0} {
+      delay_behind $gate $count "[$gate getName]_port_delay"
+    }
+    puts [format "cts: %s registers at %.1f ps against the mean %.1f ps, %d delay buffers" [$gate getName] $mean $aim [expr {max(0, $count)}]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Free trunks to their own clock's mean, less a lead, so that the delay
 # buffers behind the ctl_clk pin later move both together. The free trunks'
 # small delay buffers and the builder's leaf nets route on the lower metals,

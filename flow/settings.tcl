@@ -101,6 +101,7 @@ set macro_feed_tolerance  5
 set clock_balance_buffer  BUFx4_ASAP7_75t_R
 set clock_balance_step    15
 set clock_balance_share   0.75
+set clock_port_units      {u_back.u_match_out u_front.u_ingress}
 set clock_free_buffer     BUFx4_ASAP7_75t_R
 set clock_free_step       20
 set clock_free_lead       {core_clk 75 ctl_clk 110}
