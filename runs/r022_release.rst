@@ -1,6 +1,6 @@
-=========================================
-R021 and R022 Release 2.0 sign-off runs
-=========================================
+=================================================
+R021, R022 and R025 Release 2.0 sign-off runs
+=================================================
 
 1 Runs
 ======
@@ -137,3 +137,30 @@ ahead of the mean, between R021's 40 ps (free port registers 45 to 87 ps
 late) and R022's 110 ps (72 ps early), keeps 110 ps for ctl_clk, whose port
 registers passed with it, and hangs the core reset synchronizer on the west
 free tap with the ingress registers.
+
+8 R024 and R025
+===============
+
+R024 was built and its port registers were read with the flow's parasitics:
+the match output's registers lay 63 ps ahead of the core_clk mean at SS. R025
+(commit 5d2f8b4, built in R024's folder) aims the root gates of the units
+with port registers, the ingress and the match output, at the registers'
+mean, which gave each one delay buffer behind its gate; by the flow's
+parasitics its sampled port registers then lay within 31.5 ps of the mean.
+Its LEF equals release 1.4's, and its views were committed as 78760f3.
+
+The whole sign-off with ``--record`` on 78760f3 passed lock, rebuilt,
+placement, size, structure, grid, design, crossings, coverage, parasitics,
+electrical, corners, slack, macros, equiv, lvs, routing, power, gatesim, drc,
+ir and sdc, and failed the clock check again, by less:
+
+::
+
+  fail port_skew/func/SS/core_clk: 0.076049 ns (at most 0.05), u_front.u_confirm.job_entry_offset[3][7]$_DFFE_PP_/CLK at 0.3255, mean 0.4016; 7 of 238 port registers over
+  fail slew/func/TT: 62.274 ps (at most 60), u_back.g_context[1].u_context.class_select[2]$_DFFE_PP_/CLK; 10 of 13360 pins over
+
+Seven port registers of the confirm unit come out 76 ps ahead of the mean at
+SS, and ten clock pins of DFA context 1 reach 62 ps of slew at TT. The next
+layout adds the confirm unit to the units whose gates are aimed at the mean
+and gives a tree to the gate that drives context 1's class_select registers.
+R025 draws 14.05 mW at full load and 4.99 mW at partial load (35.5%).

@@ -33,6 +33,9 @@ R019  final, power figures       trial        n/a       n/a       n/a      0    
 R020  final, sign-off timing     trial        +24.6     0         n/a      0         0     40,255       7,927
 R021  whole sign-off, FAIL       1637c9f      n/a       0         n/a      0         0     40,563       7,952
 R022  whole sign-off, FAIL       9e8adec      n/a       0         >= 0     0         0     39,826       7,915
+R023  final, power figures       trial        n/a       n/a       n/a      0         0     39,714       7,903
+R024  final, port registers      trial        n/a       n/a       n/a      0         0     39,834       7,913
+R025  whole sign-off, FAIL       78760f3      n/a       0         >= 0     0         0     39,856       7,918
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -75,4 +78,5 @@ Each run that decided something has a short record.
   figure.
 * :doc:`r022_release` is the first whole sign-off of the release 2.0
   layout, R021 failing the clock check on slew and free-trunk port
-  registers and R022 on core_clk port skew at SS.
+  registers, R022 on core_clk port skew at SS, and R025 on seven port
+  registers of the confirm unit and ten clock pins of DFA context 1.
