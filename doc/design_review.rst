@@ -851,7 +851,9 @@ C5    Measured and repaired. On R015 the free registers came out 45 to 90 ps
       hung on another region's tap 60 ps away. The free trunks are now aimed 40
       ps ahead and carry each unit's registers on its own region's tap; hold at
       FF is repaired in the flow and is within the sign-off's bar in every
-      mode.
+      mode. The port registers among them are held to the mean by the
+      sign-off's clock check, which R021, R022 and R025 failed
+      (runs/r022_release.rst); it stays open.
 C6    Fixed in section 8: the region gates stand at the pin and their enable
       registers beside the logic whose demands they take.
 C7    The spread after the balance is given in the run record, and the buffer
