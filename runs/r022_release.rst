@@ -164,3 +164,10 @@ SS, and ten clock pins of DFA context 1 reach 62 ps of slew at TT. The next
 layout adds the confirm unit to the units whose gates are aimed at the mean
 and gives a tree to the gate that drives context 1's class_select registers.
 R025 draws 14.05 mW at full load and 4.99 mW at partial load (35.5%).
+
+The run ended with SIGNOFF FAIL: 28 checks passed, and clocks and faults
+failed (runs/r025_signoff_report.txt). 21 of the 22 faults were caught,
+the three taken up after R022 among them; atpg_stil_flipped_bit was not,
+since the bit that it flips in the STIL file (pattern 368, chain 10) no
+longer fails the pattern bench on R025's pattern set. The record wrote 23
+figures to runs/signoff.csv.

@@ -9,19 +9,19 @@ jerash_spf,bench_partial_end_ns,22566.5
 jerash_spf,bench_partial_start_ns,10282.5
 jerash_spf,bench_workload_end_ns,13350.5
 jerash_spf,bench_workload_start_ns,10279.5
-jerash_spf,cell_area_um2,7914.65
+jerash_spf,cell_area_um2,7918.06
 jerash_spf,core_area_um2,29964
 jerash_spf,die_area_um2,31490.4
 jerash_spf,excepted_endpoints,1872
 jerash_spf,exceptions,11
-jerash_spf,hold_slack_ns,0.009889
+jerash_spf,hold_slack_ns,0.005056
 jerash_spf,max_delays_ns,8
 jerash_spf,period_ns,1
-jerash_spf,power_mw,62.7588
-jerash_spf,setup_slack_ns,0.086563
+jerash_spf,power_mw,62.7464
+jerash_spf,setup_slack_ns,0.084503
 jerash_spf,synth_cells,33713
-jerash_spf,timed_endpoints,86532
-jerash_spf,wire_length_um,407712
+jerash_spf,timed_endpoints,86493
+jerash_spf,wire_length_um,411833
 jerash_spf-eco1,bench_bytes_per_cycle,4
 jerash_spf-eco1,bench_cycles,13497
 jerash_spf-eco1,bench_idle_end_ns,8187

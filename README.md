@@ -63,8 +63,11 @@ units with port registers at the registers' mean and passed 22 checks,
 among them slack, power, ir, drc, lvs, equiv, gatesim and routing, but
 failed the clock check on seven port registers of the confirm unit, 76 ps
 ahead of the mean at SS against 50 ps allowed, and on ten clock pins of DFA
-context 1 at 62 ps of slew at TT against 60 ps; its fault and record checks
-were still running when this was written. The next layout adds the confirm
+context 1 at 62 ps of slew at TT against 60 ps. Its verdict was SIGNOFF
+FAIL with 28 checks passed; 21 of its 22 faults were caught, and
+atpg_stil_flipped_bit was not, since the STIL bit that it flips no longer
+fails the pattern bench on R025's pattern set
+(runs/r025_signoff_report.txt). The next layout adds the confirm
 unit to those whose gates are aimed at the mean and gives a tree to the gate
 of context 1's class_select registers. Release 1.4 remains the released
 layout.
@@ -87,7 +90,8 @@ These items stay open or are estimates:
 
 * Release 2.0's layout fails the sign-off's clock check (R025: port skew at
   SS by 26 ps on seven registers, clock slew at TT by 2.3 ps on ten pins),
-  and the two pattern faults were not judged (section above).
+  and the fault atpg_stil_flipped_bit needs a bit that R025's pattern set
+  checks (section above).
 * Full load is 14.05 mW on R025 (14.03 mW on R022) against 13.5 mW asked.
   R021, whose gates drove their loads directly, drew 13.42 mW but failed
   the clock slew limit; the gate trees that R022 added for that limit took
