@@ -348,9 +348,12 @@ module jspf_ctl_regs
         end
       end
 
+      // The march begins at the edge at which the core takes the request,
+      // before its acknowledge can be seen here, so a start ended by a core
+      // reset may have written the macros and clears TABLES_VALID as well.
       if (bist_finish) begin
         bist_req <= 1'b0;
-        if (!core_rst & !bist_error) begin
+        if (core_rst | !bist_error) begin
           ctl_tables_valid <= 1'b0;
         end
       end
