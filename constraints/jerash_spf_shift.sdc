@@ -11,8 +11,9 @@ set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 # ---------------------------------------------------------------- mode
 # test_mode high for the scan test: raw reset pins, scan flops in chains
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free with its port budget. Held at 1, it would stop the
+# clock at the test enable of every clock gate in the timer, and leave the
+# gated flops and the scan enable tree untimed.
 
 # ---------------------------------------------------------------- ports
 set mission 0

@@ -18,11 +18,11 @@ if {[llength $macro_clock_pins] != 16} {
 }
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $macro_clock_pins
 
-# scan_en is held at 0 in function, as the sign-off's func and bist modes
-# hold it, and its setup is timed in shift at scan_clk, which this flow also
-# loads. Timed at core_clk here, it reached the test enables of the gates at
-# the pin 349 ps late and set the setup repair to work on the whole scan
-# enable tree (R014). Its hold paths stay timed in both modes.
+# scan_en is held at 0 in the functional and BIST modes, and changes only
+# under scan_clk. Its setup is timed in shift, which this flow also loads,
+# and its hold in both modes. Timed at core_clk, it reached the test enables
+# of the gates at the pin 349 ps late and set the setup repair to work on the
+# whole scan enable tree (R014).
 set_false_path -setup -from [get_ports scan_en]
 
 set_mode shift

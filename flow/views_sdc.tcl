@@ -12,9 +12,7 @@ source [file join [file dirname [info script]] views_common.tcl]
 
 # ---------------------------------------------------------------- design
 # Slow and fast corners, so that each port budget names the register nearest
-# the mean clock arrival at both. The timer here, unlike the router, passes
-# no rising edge through a clock gate whose test enable is held high, so the
-# router's choice in shift mode named a register that the timer never clocks.
+# the mean clock arrival at both, as this timer clocks them.
 define_corners slow fast
 read_corner_libraries SS slow
 read_corner_libraries FF fast
