@@ -611,13 +611,13 @@ proc load_span {net} {
   return [expr {$x1 - $x0 + $y1 - $y0}]
 }
 
-# A leaf gate (ICGx5) drives its cluster of registers directly, where a tree
+# A leaf gate drives its cluster of registers directly, where a tree
 # of its own would add a buffer, a level and its power to every leaf.
 set tree_nets {}
 foreach net $tap_nets {
   lappend tree_nets [$net getName]
 }
-set direct_gates 0
+set direct_gates {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -626,13 +626,61 @@ foreach inst [$block getInsts] {
   if {[llength [$net getITerms]] - 1 > $clock_direct_loads || [load_span $net] > $clock_direct_span * $dbu} {
     lappend tree_nets [$net getName]
   } else {
-    incr direct_gates
+    lappend direct_gates $inst
   }
 }
-puts "cts: [llength $tree_nets] nets get a tree, $direct_gates clock gates drive their loads directly"
+puts "cts: [llength $tree_nets] nets get a tree, [llength $direct_gates] clock gates drive their loads directly"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- leaf gate drive
+# Load count and span alone let one gate of R025, an ICGx2 on a DFA context's
+# class registers, reach 62 ps of clock slew at TT against the 60 ps allowed.
+# A direct gate whose slow-corner slew at its registers is over the bound is
+# sized up by the ratio of the two, which a gate's output slew follows.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set resized {}
+foreach inst $direct_gates {
+  set size [lsearch -exact $leaf_gate_sizes [[$inst getMaster] getName]]
+  if {$size < 0} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set slew [worst_load_slew $net]
+  if {$slew <= $clock_direct_slew} {
+    continue
+  }
+  set drive [expr {[lindex $leaf_gate_drives $size] * $slew / $clock_direct_slew}]
+  set next $size
+  while {$next < [llength $leaf_gate_sizes] - 1 && [lindex $leaf_gate_drives $next] < $drive} {
+    incr next
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_gate_sizes $next]]
+  lappend resized [list $inst $slew]
+}
+estimate_parasitics -placement
+foreach item $resized {
+  lassign $item inst slew
+  set after [worst_load_slew [[$inst findITerm GCLK] getNet]]
+  puts [format "cts: %s sized to %s, slew %.1f ps before, %.1f ps after" [$inst getName] \
+    [[$inst getMaster] getName] $slew $after]
+  if {$after > $clock_direct_slew} {
+    puts "cts: warning, [$inst getName] stays over the clock slew bound"
+  }
+}
+puts "cts: [llength $resized] leaf gates sized up"
 
 # ---------------------------------------------------------------- balance
 # The trunks and gate copies are laid out by place, not by delay, so their
@@ -641,7 +689,6 @@ report_cts
 # root gate, and last on the free trunks, which are brought to the gated
 # registers' mean.
 set ::clock_tree_built 1
-estimate_parasitics -placement
 
 proc pin_arrival {pin_name clock} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]

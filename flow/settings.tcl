@@ -84,6 +84,9 @@ set clock_regions         {west    {core_clk u_west_region_gate u_front.u_ingres
                            control {ctl_clk u_ctl_regs.u_root_gate}}
 set clock_direct_loads    24
 set clock_direct_span     30
+set clock_direct_slew     80
+set leaf_gate_sizes       {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set leaf_gate_drives      {2 3 4 5}
 set root_gate_master      ICGx5_ASAP7_75t_R
 set root_gate_copies      0
 set root_gate_loads       16
@@ -101,7 +104,7 @@ set macro_feed_tolerance  5
 set clock_balance_buffer  BUFx4_ASAP7_75t_R
 set clock_balance_step    15
 set clock_balance_share   0.75
-set clock_port_units      {u_back.u_match_out u_front.u_ingress}
+set clock_port_units      {u_back.u_match_out u_front.u_ingress u_front.u_confirm}
 set clock_free_buffer     BUFx4_ASAP7_75t_R
 set clock_free_step       20
 set clock_free_lead       {core_clk 75 ctl_clk 110}
