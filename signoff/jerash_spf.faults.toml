@@ -72,7 +72,7 @@ python3 checks/atpg/atpg_bench.py build/layout/6_final.v build/layout/scan_chain
 name    = "atpg_stil_flipped_bit"
 needs   = ["build/layout/6_final.v", "build/layout/scan_chains_cts.txt"]
 command = "make atpg-stil-validate"
-says    = "CHECK FAIL: pattern 368 chain 10 position"
+says    = "CHECK FAIL: pattern 0 chain 10 position"
 build   = '''
 make build/atpg/stil/stil_bench_tb.sv
 python3 checks/atpg/stil_write.py build/layout/6_final.v build/layout/scan_chains_cts.txt jerash_spf \
