@@ -345,9 +345,11 @@ A write to BIST_START with bit 0 = 1 is refused with SLVERR on the conditions
 of section 5.4 except the TBL_SELECT one, and a write with bit 0 = 0 has no
 effect and gets OKAY. An accepted start clears TABLES_VALID, BIST_DONE,
 BIST_PASS and BIST_RESULT and sets BIST_BUSY, and its response is then given.
-Software therefore starts a run by clearing CTRL.ENABLE, polling
-STATUS.DRAINED until it is 1 and writing 1 to BIST_START, and then polls
-STATUS.BIST_DONE.
+A start that is waiting on the core when a core reset begins ends with SLVERR
+and clears TABLES_VALID, and the contents of HASH, LIT, DFA and the history
+banks are then undefined. Software therefore starts a run by clearing
+CTRL.ENABLE, polling STATUS.DRAINED until it is 1 and writing 1 to
+BIST_START, and then polls STATUS.BIST_DONE.
 
 The march has the six elements given below. Each word is written and
 compared whole, with all bits 0 or all bits 1.
@@ -512,7 +514,8 @@ and ACCEPT included, keep their contents. The control domain keeps running,
 shows STATUS.CORE_RESET and refuses commits and BIST starts. After the reset
 ends, the next accepted beat starts a new record at offset 0, and with ENABLE
 and TABLES_VALID still 1 traffic resumes without a reload. A BIST run ends,
-leaving the macro contents undefined and TABLES_VALID at 0.
+as does a start still waiting on the core (section 5.5), leaving the macro
+contents undefined and TABLES_VALID at 0.
 
 A control reset alone returns every register to its reset value, clears
 STATUS.BACKPRESSURE (section 5.7) and drops an AXI4-Lite transfer in
@@ -552,7 +555,7 @@ Commit or BIST start, ENABLE = 1            SLVERR, nothing changes
 Commit or BIST start, DRAINED = 0           SLVERR, nothing changes (an open
                                             record keeps DRAINED at 0)
 Commit or BIST start while BIST runs        SLVERR, nothing changes
-Commit or BIST start in core reset          SLVERR, nothing changes
+Commit or BIST start, CORE_RESET = 1        SLVERR, nothing changes
 Any write while a commit runs               Accepted after the commit's response
 CTRL write while BIST runs                  SLVERR, CTRL unchanged
 Read while a commit or BIST runs            Served with the current values
@@ -572,6 +575,8 @@ Control reset mid-record                    Record completes, then ingress stops
 Core reset mid-record                       Record cut, the next beat opens a
                                             new record at offset 0
 Core reset during a commit                  SLVERR, rows of the range undefined
+Core reset during a BIST start              SLVERR, TABLES_VALID cleared, HASH,
+                                            LIT, DFA and history undefined
 Control reset during a commit               No response, rows of the range
                                             undefined
 ==========================================  ======================================
