@@ -401,10 +401,12 @@ enables of the 839 clock gates has no capture test.
 ---------------
 
 The memory BIST tests all 12 macros at once with a March C- sequence and is
-run through the control port, as given in section 6. A run takes 2,572
-core_clk cycles from the start write to BIST_DONE (2.57 us), and BIST_RESULT
-then holds one fail bit per macro. The registers, the sequence and the
-result bits are given in the Jerash-SPF Interface, section 5.5.
+run through the control port, as given in section 6. A run takes 2,568
+core_clk cycles (2.57 us) from the ctl_clk edge that completes the later of
+the AW and W handshakes of the start write to the edge that sets BIST_DONE,
+and BIST_RESULT then holds one fail bit per macro. The registers, the
+sequence and the result bits are given in the Jerash-SPF Interface,
+section 5.5.
 
 10 Spare cells
 ==============

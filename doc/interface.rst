@@ -95,11 +95,11 @@ following hold:
 
 A record is open from the acceptance of its first beat until the acceptance
 of its last. Clearing ENABLE or TABLES_VALID therefore stops ingress at the
-next record end, and a record is never cut. Once the write response of a CTRL
-write that clears either bit has been given, no new record starts until both
-bits are 1 again. Between the acceptance of that write and its response a new
-record may or may not start. tready can fall at any cycle for lack of credit
-or history room.
+next record end, and a record is never cut. After a CTRL write that clears
+either bit, the first beat of a new record can still be accepted up to the
+first core_clk edge after the edge at which the write response valid rises,
+and at no later edge until both bits are 1 again. tready can fall at any
+cycle for lack of credit or history room.
 
 3 Search function
 =================
@@ -384,9 +384,10 @@ History (fakeregfile)      4      128    640     1,280
 
 A run keeps BIST_BUSY at 1 for 2,564 core_clk cycles, the 2,560 cycles of the
 march and 4 cycles of pipeline around it, which cover the compare of the last
-reads. From the write to BIST_START to the edge that sets BIST_DONE, a run
-takes 2,572 core_clk cycles (2.57 us at 1 GHz). These figures were measured
-in a simulation of the RTL with DFA_CONTEXTS = 2, and the run length does not
+reads. From the ctl_clk edge that completes the later of the AW and W
+handshakes of a BIST_START write to the edge that sets BIST_DONE, a run takes
+2,568 core_clk cycles (2.57 us at 1 GHz). These figures were measured in a
+simulation of the RTL with DFA_CONTEXTS = 2, and the run length does not
 depend on DFA_CONTEXTS.
 
 Each read is compared with the value expected by the march, and any bit that
@@ -418,9 +419,11 @@ and another start are refused with SLVERR, and reads are served.
 The four counters are 32 bits wide and wrap. They are held in the core domain
 and read by the control domain without a copy, so they clear on a core reset
 and keep their values through a control reset. The events are given below.
-A candidate is counted as the expander moves it into the candidate queue and
-every other event a few cycles after it occurs, so the counts are exact once
-the engine has drained.
+A candidate is counted as the expander moves it into the candidate queue, and
+a confirmed candidate as its DFA job leaves the confirm lanes for dispatch.
+CNT_BEATS and CNT_MATCHES include a beat or a record from the second core_clk
+edge after the edge at which it is transferred. The counts are exact once the
+engine has drained.
 
 ==============  ======================================  =================
 Counter         Event                                   Step per cycle
@@ -446,10 +449,8 @@ before that edge. Once set it stays set until one of the following clears it:
 
 * A write to CTRL that is answered OKAY. CTRL takes the written value at the
   ctl_clk edge at which the write response rises (section 5.2), and the write
-  clears the bit at that edge. It also clears it at the core_clk edge one core
-  cycle before, unless the write was still waiting at that edge for a table
-  commit or BIST handshake to end, or for a BIST run to end. A CTRL write
-  answered SLVERR leaves the bit unchanged.
+  clears the bit at that edge and at the core_clk edge one core cycle before.
+  A CTRL write answered SLVERR leaves the bit unchanged.
 * A core reset. The bit is 0 after every core_clk edge before which the core
   domain was already in reset. At the edge at which the reset begins the set
   condition still applies, so for one core cycle a STATUS read can show
@@ -519,11 +520,13 @@ contents undefined and TABLES_VALID at 0.
 
 A control reset alone returns every register to its reset value, clears
 STATUS.BACKPRESSURE (section 5.7) and drops an AXI4-Lite transfer in
-progress without a response. CTRL becomes 0, so ingress
-stops at the next record end and the core drains. Software sets ENABLE and
-TABLES_VALID again, with no reload. The counters and BIST status are held in
-the core domain and keep their values. A commit in progress leaves the rows
-of its range undefined, and a BIST run goes on to its end.
+progress without a response. CTRL becomes 0, and a new record can still
+start up to the fifth core_clk edge after the edge at which the control reset
+begins. Ingress then stops at the next record end and the core drains.
+Software sets ENABLE and TABLES_VALID again, with no reload. The counters and
+BIST status are held in the core domain and keep their values. A commit in
+progress leaves the rows of its range undefined, and a BIST run goes on to
+its end.
 
 When both resets are asserted the outcome is that of both. A transfer offered
 in the first cycle after a reset ends is accepted when its ready rises, and is
