@@ -298,19 +298,19 @@ STATUS.DRAINED is 1 when ingress is stopped (ENABLE = 0 or TABLES_VALID = 0),
 no record is open, every ingress credit has been returned, and the skid,
 filter, beat-vector buffer, candidate queue, confirm lanes, dispatch queue,
 DFA contexts, match FIFO and the m_axis output register are all empty. A
-drained engine holds no beat, candidate or match. While CORE_RESET = 1 the
-value of DRAINED is free.
+drained engine holds no beat, candidate or match.
 
 5.4 Table commit
 ----------------
 
 A write to TBL_COMMIT writes TBL_DATA0..3 to rows TBL_ADDR to TBL_ADDR +
 TBL_COUNT, wrapping at 256, of every replica of the table that TBL_SELECT
-names. Its response is OKAY once the rows are written, and TBL_ADDR has then
-advanced by TBL_COUNT + 1, modulo 256. Loading distinct rows in sequence
-therefore takes a data write and a commit per row. The commit is refused with
-SLVERR, writing nothing and leaving TBL_ADDR as it was, when any of the
-following holds as the write is accepted:
+names. Its response is OKAY once the rows are written. TBL_ADDR keeps its
+value while the commit runs and advances by TBL_COUNT + 1, modulo 256, at the
+ctl_clk edge at which the OKAY response valid rises. Loading distinct rows in
+sequence therefore takes a data write and a commit per row. The commit is
+refused with SLVERR, writing nothing, when any of the following holds as the
+write is accepted:
 
 * CTRL.ENABLE = 1,
 * STATUS.DRAINED = 0,
@@ -319,7 +319,8 @@ following holds as the write is accepted:
 * TBL_SELECT > 4.
 
 A commit that is waiting on the core when a core reset asserts ends with
-SLVERR, and the rows of its range are then undefined.
+SLVERR, and the rows of its range are then undefined. A commit answered
+SLVERR, one cut by a core reset included, leaves TBL_ADDR unchanged.
 
 5.5 Memory BIST
 ---------------
@@ -452,9 +453,8 @@ before that edge. Once set it stays set until one of the following clears it:
   clears the bit at that edge and at the core_clk edge one core cycle before.
   A CTRL write answered SLVERR leaves the bit unchanged.
 * A core reset. The bit is 0 after every core_clk edge before which the core
-  domain was already in reset. At the edge at which the reset begins the set
-  condition still applies, so for one core cycle a STATUS read can show
-  CORE_RESET = 1 together with BACKPRESSURE = 1.
+  domain was already in reset, and the set condition still applies at the
+  edge at which the reset begins (section 6).
 * A control reset. It returns CTRL to 0 as a write would, and the bit is 0
   after every core_clk edge before which the control domain was already in
   reset.
@@ -509,24 +509,28 @@ while the core domain is in reset. The response codes s_axil_bresp and
 s_axil_rresp are defined only while their valid is 1.
 
 A core reset alone loses all work in flight and every match not yet
-transferred, and clears the counters, the BIST status and
-STATUS.BACKPRESSURE (section 5.7). The tables, CLASS
-and ACCEPT included, keep their contents. The control domain keeps running,
-shows STATUS.CORE_RESET and refuses commits and BIST starts. After the reset
-ends, the next accepted beat starts a new record at offset 0, and with ENABLE
-and TABLES_VALID still 1 traffic resumes without a reload. A BIST run ends,
-as does a start still waiting on the core (section 5.5), leaving the macro
+transferred, and clears the counters, the BIST status and STATUS.BACKPRESSURE
+(section 5.7). The tables, CLASS and ACCEPT included, keep their contents. The
+control domain keeps running, shows STATUS.CORE_RESET and refuses commits and
+BIST starts. For up to two core cycles after the edge at which the reset
+begins, a read can show CORE_RESET = 1 with RECORD_OPEN, the BIST status,
+BACKPRESSURE and the counters not yet cleared. After the reset ends, the next
+accepted beat starts a new record at offset 0, and with ENABLE and
+TABLES_VALID still 1 traffic resumes without a reload. A BIST run ends, as
+does a start still waiting on the core (section 5.5), leaving the macro
 contents undefined and TABLES_VALID at 0.
 
 A control reset alone returns every register to its reset value, clears
 STATUS.BACKPRESSURE (section 5.7) and drops an AXI4-Lite transfer in
 progress without a response. CTRL becomes 0, and a new record can still
 start up to the fifth core_clk edge after the edge at which the control reset
-begins. Ingress then stops at the next record end and the core drains.
-Software sets ENABLE and TABLES_VALID again, with no reload. The counters and
-BIST status are held in the core domain and keep their values. A commit in
-progress leaves the rows of its range undefined, and a BIST run goes on to
-its end.
+begins. Ingress then stops at the next record end and the core drains. The
+counters and BIST status are held in the core domain and keep their values.
+A commit in progress leaves the rows of its range undefined, and a BIST run
+goes on to its end. A BIST start that the reset drops may have begun its run,
+and STATUS.BIST_BUSY then reads 1 until the run ends. Software sets ENABLE
+and TABLES_VALID again with no reload, unless such a run has begun, after
+which the tables are reloaded first.
 
 When both resets are asserted the outcome is that of both. A transfer offered
 in the first cycle after a reset ends is accepted when its ready rises, and is
