@@ -611,7 +611,7 @@ West    s_axis                                 55    Gap at mid-height of the
 East    m_axis                                 67    20 um gap between D0 and D1
 North   s_axil                                 98    About 112 um between L0 and
                                                      D0
-South   Clocks, resets, test_mode, scan        38    Whole edge
+South   Clocks, resets, test_mode, scan        42    Whole edge
 ======  =====================================  ====  ============================
 
 At four M4 tracks (0.19 um) a pin, the 67 east pins take 13 um of the 20 um
