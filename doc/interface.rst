@@ -95,11 +95,11 @@ following hold:
 
 A record is open from the acceptance of its first beat until the acceptance
 of its last. Clearing ENABLE or TABLES_VALID therefore stops ingress at the
-next record end, and a record is never cut. Once the write response of a CTRL
-write that clears either bit has been given, no new record starts until both
-bits are 1 again. Between the acceptance of that write and its response a new
-record may or may not start. tready can fall at any cycle for lack of credit
-or history room.
+next record end, and a record is never cut. After a CTRL write that clears
+either bit, the first beat of a new record can still be accepted up to the
+first core_clk edge after the edge at which the write response valid rises,
+and at no later edge until both bits are 1 again. tready can fall at any
+cycle for lack of credit or history room.
 
 3 Search function
 =================
@@ -298,19 +298,19 @@ STATUS.DRAINED is 1 when ingress is stopped (ENABLE = 0 or TABLES_VALID = 0),
 no record is open, every ingress credit has been returned, and the skid,
 filter, beat-vector buffer, candidate queue, confirm lanes, dispatch queue,
 DFA contexts, match FIFO and the m_axis output register are all empty. A
-drained engine holds no beat, candidate or match. While CORE_RESET = 1 the
-value of DRAINED is free.
+drained engine holds no beat, candidate or match.
 
 5.4 Table commit
 ----------------
 
 A write to TBL_COMMIT writes TBL_DATA0..3 to rows TBL_ADDR to TBL_ADDR +
 TBL_COUNT, wrapping at 256, of every replica of the table that TBL_SELECT
-names. Its response is OKAY once the rows are written, and TBL_ADDR has then
-advanced by TBL_COUNT + 1, modulo 256. Loading distinct rows in sequence
-therefore takes a data write and a commit per row. The commit is refused with
-SLVERR, writing nothing and leaving TBL_ADDR as it was, when any of the
-following holds as the write is accepted:
+names. Its response is OKAY once the rows are written. TBL_ADDR keeps its
+value while the commit runs and advances by TBL_COUNT + 1, modulo 256, at the
+ctl_clk edge at which the OKAY response valid rises. Loading distinct rows in
+sequence therefore takes a data write and a commit per row. The commit is
+refused with SLVERR, writing nothing, when any of the following holds as the
+write is accepted:
 
 * CTRL.ENABLE = 1,
 * STATUS.DRAINED = 0,
@@ -319,7 +319,8 @@ following holds as the write is accepted:
 * TBL_SELECT > 4.
 
 A commit that is waiting on the core when a core reset asserts ends with
-SLVERR, and the rows of its range are then undefined.
+SLVERR, and the rows of its range are then undefined. A commit answered
+SLVERR, one cut by a core reset included, leaves TBL_ADDR unchanged.
 
 5.5 Memory BIST
 ---------------
@@ -345,9 +346,11 @@ A write to BIST_START with bit 0 = 1 is refused with SLVERR on the conditions
 of section 5.4 except the TBL_SELECT one, and a write with bit 0 = 0 has no
 effect and gets OKAY. An accepted start clears TABLES_VALID, BIST_DONE,
 BIST_PASS and BIST_RESULT and sets BIST_BUSY, and its response is then given.
-Software therefore starts a run by clearing CTRL.ENABLE, polling
-STATUS.DRAINED until it is 1 and writing 1 to BIST_START, and then polls
-STATUS.BIST_DONE.
+A start that is waiting on the core when a core reset begins ends with SLVERR
+and clears TABLES_VALID, and the contents of HASH, LIT, DFA and the history
+banks are then undefined. Software therefore starts a run by clearing
+CTRL.ENABLE, polling STATUS.DRAINED until it is 1 and writing 1 to
+BIST_START, and then polls STATUS.BIST_DONE.
 
 The march has the six elements given below. Each word is written and
 compared whole, with all bits 0 or all bits 1.
@@ -382,9 +385,10 @@ History (fakeregfile)      4      128    640     1,280
 
 A run keeps BIST_BUSY at 1 for 2,564 core_clk cycles, the 2,560 cycles of the
 march and 4 cycles of pipeline around it, which cover the compare of the last
-reads. From the write to BIST_START to the edge that sets BIST_DONE, a run
-takes 2,572 core_clk cycles (2.57 us at 1 GHz). These figures were measured
-in a simulation of the RTL with DFA_CONTEXTS = 2, and the run length does not
+reads. From the ctl_clk edge that completes the later of the AW and W
+handshakes of a BIST_START write to the edge that sets BIST_DONE, a run takes
+2,568 core_clk cycles (2.57 us at 1 GHz). These figures were measured in a
+simulation of the RTL with DFA_CONTEXTS = 2, and the run length does not
 depend on DFA_CONTEXTS.
 
 Each read is compared with the value expected by the march, and any bit that
@@ -416,9 +420,11 @@ and another start are refused with SLVERR, and reads are served.
 The four counters are 32 bits wide and wrap. They are held in the core domain
 and read by the control domain without a copy, so they clear on a core reset
 and keep their values through a control reset. The events are given below.
-A candidate is counted as the expander moves it into the candidate queue and
-every other event a few cycles after it occurs, so the counts are exact once
-the engine has drained.
+A candidate is counted as the expander moves it into the candidate queue, and
+a confirmed candidate as its DFA job leaves the confirm lanes for dispatch.
+CNT_BEATS and CNT_MATCHES include a beat or a record from the second core_clk
+edge after the edge at which it is transferred. The counts are exact once the
+engine has drained.
 
 ==============  ======================================  =================
 Counter         Event                                   Step per cycle
@@ -444,14 +450,11 @@ before that edge. Once set it stays set until one of the following clears it:
 
 * A write to CTRL that is answered OKAY. CTRL takes the written value at the
   ctl_clk edge at which the write response rises (section 5.2), and the write
-  clears the bit at that edge. It also clears it at the core_clk edge one core
-  cycle before, unless the write was still waiting at that edge for a table
-  commit or BIST handshake to end, or for a BIST run to end. A CTRL write
-  answered SLVERR leaves the bit unchanged.
+  clears the bit at that edge and at the core_clk edge one core cycle before.
+  A CTRL write answered SLVERR leaves the bit unchanged.
 * A core reset. The bit is 0 after every core_clk edge before which the core
-  domain was already in reset. At the edge at which the reset begins the set
-  condition still applies, so for one core cycle a STATUS read can show
-  CORE_RESET = 1 together with BACKPRESSURE = 1.
+  domain was already in reset, and the set condition still applies at the
+  edge at which the reset begins (section 6).
 * A control reset. It returns CTRL to 0 as a write would, and the bit is 0
   after every core_clk edge before which the control domain was already in
   reset.
@@ -506,21 +509,28 @@ while the core domain is in reset. The response codes s_axil_bresp and
 s_axil_rresp are defined only while their valid is 1.
 
 A core reset alone loses all work in flight and every match not yet
-transferred, and clears the counters, the BIST status and
-STATUS.BACKPRESSURE (section 5.7). The tables, CLASS
-and ACCEPT included, keep their contents. The control domain keeps running,
-shows STATUS.CORE_RESET and refuses commits and BIST starts. After the reset
-ends, the next accepted beat starts a new record at offset 0, and with ENABLE
-and TABLES_VALID still 1 traffic resumes without a reload. A BIST run ends,
-leaving the macro contents undefined and TABLES_VALID at 0.
+transferred, and clears the counters, the BIST status and STATUS.BACKPRESSURE
+(section 5.7). The tables, CLASS and ACCEPT included, keep their contents. The
+control domain keeps running, shows STATUS.CORE_RESET and refuses commits and
+BIST starts. For up to two core cycles after the edge at which the reset
+begins, a read can show CORE_RESET = 1 with RECORD_OPEN, the BIST status,
+BACKPRESSURE and the counters not yet cleared. After the reset ends, the next
+accepted beat starts a new record at offset 0, and with ENABLE and
+TABLES_VALID still 1 traffic resumes without a reload. A BIST run ends, as
+does a start still waiting on the core (section 5.5), leaving the macro
+contents undefined and TABLES_VALID at 0.
 
 A control reset alone returns every register to its reset value, clears
 STATUS.BACKPRESSURE (section 5.7) and drops an AXI4-Lite transfer in
-progress without a response. CTRL becomes 0, so ingress
-stops at the next record end and the core drains. Software sets ENABLE and
-TABLES_VALID again, with no reload. The counters and BIST status are held in
-the core domain and keep their values. A commit in progress leaves the rows
-of its range undefined, and a BIST run goes on to its end.
+progress without a response. CTRL becomes 0, and a new record can still
+start up to the fifth core_clk edge after the edge at which the control reset
+begins. Ingress then stops at the next record end and the core drains. The
+counters and BIST status are held in the core domain and keep their values.
+A commit in progress leaves the rows of its range undefined, and a BIST run
+goes on to its end. A BIST start that the reset drops may have begun its run,
+and STATUS.BIST_BUSY then reads 1 until the run ends. Software sets ENABLE
+and TABLES_VALID again with no reload, unless such a run has begun, after
+which the tables are reloaded first.
 
 When both resets are asserted the outcome is that of both. A transfer offered
 in the first cycle after a reset ends is accepted when its ready rises, and is
@@ -552,7 +562,7 @@ Commit or BIST start, ENABLE = 1            SLVERR, nothing changes
 Commit or BIST start, DRAINED = 0           SLVERR, nothing changes (an open
                                             record keeps DRAINED at 0)
 Commit or BIST start while BIST runs        SLVERR, nothing changes
-Commit or BIST start in core reset          SLVERR, nothing changes
+Commit or BIST start, CORE_RESET = 1        SLVERR, nothing changes
 Any write while a commit runs               Accepted after the commit's response
 CTRL write while BIST runs                  SLVERR, CTRL unchanged
 Read while a commit or BIST runs            Served with the current values
@@ -572,6 +582,8 @@ Control reset mid-record                    Record completes, then ingress stops
 Core reset mid-record                       Record cut, the next beat opens a
                                             new record at offset 0
 Core reset during a commit                  SLVERR, rows of the range undefined
+Core reset during a BIST start              SLVERR, TABLES_VALID cleared, HASH,
+                                            LIT, DFA and history undefined
 Control reset during a commit               No response, rows of the range
                                             undefined
 ==========================================  ======================================
