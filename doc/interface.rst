@@ -422,8 +422,9 @@ and read by the control domain without a copy, so they clear on a core reset
 and keep their values through a control reset. The events are given below.
 A candidate is counted as the expander moves it into the candidate queue, and
 a confirmed candidate as its DFA job leaves the confirm lanes for dispatch.
-CNT_BEATS and CNT_MATCHES include a beat or a record from the second core_clk
-edge after the edge at which it is transferred. The counts are exact once the
+CNT_CONFIRMED includes a job from the first core_clk edge after the edge at
+which it leaves, and CNT_BEATS and CNT_MATCHES include a beat or a record
+from the second core_clk edge after the edge at which it is transferred. The counts are exact once the
 engine has drained.
 
 ==============  ======================================  =================
