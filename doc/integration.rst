@@ -216,14 +216,15 @@ func    0          0        core_clk 1.0 ns, ctl_clk      Resets released, table
 bist    0          0        As in func                    CTRL.ENABLE = 0, then
                                                           BIST_START = 1 once
                                                           STATUS.DRAINED = 1
-shift   1          1        scan_clk 10 ns on both pins   Set from the tester
+shift   1          free     scan_clk 10 ns on both pins   Set from the tester
 ======  =========  =======  ============================  =========================
 
 The BIST mode lasts from the accepted start to STATUS.BIST_DONE = 1, and the
 block then returns to the functional mode with TABLES_VALID cleared. The
 tables must then be reloaded, since the march overwrites the macros. The
-capture cycle of a scan test (scan_en 0 with test_mode 1) is not timed by
-these views.
+shift mode file leaves scan_en free with its 400 ps budget, so it times the
+shift paths, the scan enable tree and the capture cycle of a scan test
+(scan_en 0 with test_mode 1) at scan_clk.
 
 7 Supplies and bumps
 ====================
@@ -465,7 +466,7 @@ The views do not carry the items listed below:
   RC corners, and their couplings are lumped to ground.
 * The Liberty views hold the functional mode only. The BIST and shift modes
   are timed flat, from their mode files with the netlist and SPEF. scan_en
-  and test_mode are constants there, so they have no arcs.
+  and test_mode are held at 0 in the functional mode, so they have no arcs.
 * Figures that pass through the macros rest on the macros' typical-only
   views and are estimates.
 * The Liberty views hold no power, leakage or noise data, and the LEF no
@@ -473,9 +474,6 @@ The views do not carry the items listed below:
 * The GDS holds no layout for the macros, whose kit views are empty.
 * The mode files keep the constraints but not the written reasons of the
   mode's own files for their exceptions.
-* In OpenSTA, a clock gate whose test enable is held at 1 passes no rising
-  edge, so the shift mode file leaves the gated registers untimed there
-  (24,474 unconstrained endpoints).
 * The netlist holds no tap, decap or filler cells and no supply connections.
 
 12 STATUS[6] BACKPRESSURE

@@ -520,13 +520,17 @@ Mode    Clocks               Case analysis
 ======  ===================  =================================================
 func    core_clk, ctl_clk    test_mode 0, scan_en 0, BIST select register 0
 bist    core_clk, ctl_clk    test_mode 0, scan_en 0, BIST select register 1
-shift   scan_clk             test_mode 1, scan_en 1
+shift   scan_clk             test_mode 1, scan_en free with its port budget
 ======  ===================  =================================================
 
 The BIST select register drives the wrapper muxes. In func mode the table
 write and read paths of the macros are timed, and in bist mode the BIST
-paths. In shift mode every clock gate passes the clock on its test enable,
-the reset synchronizers are bypassed and the macros are held disabled.
+paths. In shift mode the reset synchronizers are bypassed. scan_en is left
+free there, because a timer passes no clock edge through a clock gate whose
+test enable is held at 1. Shift mode therefore times the scan paths of every
+chain through every clock gate, the scan enable tree to each SE pin, test
+enable and macro enable, and the capture cycle of a scan test, all at
+scan_clk.
 
 7 Port budgets
 ==============
