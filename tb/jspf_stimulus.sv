@@ -409,6 +409,31 @@ package jspf_stimulus_pkg;
       foreach (plan[i]) add_planned(plan[i]);
       end_record();
     endfunction
+
+    // Record of 256 bytes in which offset p selects HASH row p, with a
+    // literal at the first hit row of buckets 1 to 7. Returns the candidates
+    // that intact tables give, one for each hit row.
+    function int add_row_sweep(input logic [15:0] tag, input int start);
+      int hits;
+      int bucket;
+      hits = 0;
+      begin_record(tag);
+      for (int row = 0; row < 256; row++) begin
+        record_bytes.push_back(8'(row) ^ hash_base());
+        if (!is_background(row)) begin
+          hits++;
+          bucket = ((row - hit_base) & 255) >> 3;
+          if (bucket != 0 && ((row - hit_base) & 7) == 0
+              && !lit_used[{bucket[2:0], confirm_hash(previous(1), previous(2), previous(3), previous(4))}]) begin
+            make_literal(bucket, literal_length, start, 0);
+            literals_made++;
+          end
+        end
+        global_position++;
+      end
+      end_record();
+      return hits;
+    endfunction
   endclass
 
   // ==========================================================================
