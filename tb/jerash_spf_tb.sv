@@ -3516,6 +3516,197 @@ module jerash_spf_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- BIST start cut by a core reset
+  function automatic longint table_macro_writes();
+    return fakeram_256x64_activity::writes + fakeram_256x128_activity::writes;
+  endfunction
+
+  function automatic string response_name(input logic [1:0] response);
+    if (response == OKAY) return "OKAY";
+    if (response == SLVERR) return "SLVERR";
+    return $sformatf("%b", response);
+  endfunction
+
+  // A BIST start offered at a ctl_clk point and accepted at accept_edge. If
+  // asked, a core reset begins reset_offset core edges after acceptance and
+  // is held until the response has been taken.
+  task automatic bist_start_trial(input bit with_reset, input int reset_offset, output logic [1:0] response,
+                                  output longint accept_edge);
+    longint reset_edge;
+    bit     response_seen;
+    bit     done;
+    int     steps;
+    ctl_step();
+    accept_edge = cycle + 8;
+    reset_edge = accept_edge + reset_offset;
+    write_busy = 1'b1;
+    s_axil_awaddr = ADDR_BIST_START;
+    s_axil_wdata = 32'h1;
+    s_axil_wstrb = 4'b1111;
+    response = 2'b11;
+    response_seen = 0;
+    done = 0;
+    steps = 0;
+    while (!done) begin
+      // core reset pin, two synchronizer edges ahead
+      if (with_reset && cycle == reset_edge - 2) start_reset_core();
+
+      // AW and W together, ready one ctl_clk cycle after valid
+      if (cycle == accept_edge - 4) begin
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+      end
+      if (cycle == accept_edge - 2 && (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1))
+        fail("BIST start trial: write not ready at the planned edge");
+      if (cycle == accept_edge) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b1;
+      end
+      if (cycle >= accept_edge && ctl_clk === 1'b1) begin
+        if (response_seen) begin
+          s_axil_bready = 1'b0;
+          done = 1;
+        end
+        else if (s_axil_bvalid === 1'b1) begin
+          response = s_axil_bresp;
+          response_seen = 1;
+        end
+      end
+      @(negedge core_clk);
+      steps++;
+      if (steps > 2 * axil_timeout) fail("BIST start trial: no response");
+    end
+    count_control_write(ADDR_BIST_START, 32'h1, response);
+    write_busy = 1'b0;
+    if (write_accept_edge != accept_edge)
+      fail($sformatf("BIST start trial: write completed at edge %0d, planned %0d", write_accept_edge, accept_edge));
+    if (with_reset && core_reset_begin_edge != reset_edge)
+      fail($sformatf("BIST start trial: core reset began at edge %0d, planned %0d", core_reset_begin_edge, reset_edge));
+    if (with_reset) begin
+      while (cycle - core_fall_cycle < 12) @(negedge core_clk);
+      end_reset_core();
+    end
+  endtask
+
+  // One start without a reset gives the edges from acceptance to response.
+  // Then one start per core edge of that span, each with a core reset that
+  // begins at that edge. After each, traffic sweeps every HASH row.
+  task automatic run_bist_cut();
+    jspf_simple_builder builder;
+    beat_t       sweep [$];
+    beat_t       beats [$];
+    int          sweep_candidates;
+    int          sweep_matches;
+    int          lag;
+    longint      candidates_before;
+    longint      confirmed_before;
+    longint      records_before;
+    longint      accept_edge;
+    longint      response_lag;
+    longint      writes;
+    longint      total;
+    longint      limit;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0]  response;
+    bit          tables_valid;
+    string       what;
+    string       outcomes;
+    builder = new(64'(seed) + 64'd2801, 0);
+    sweep_candidates = builder.add_row_sweep(16'h7A00, builder.state_always_accept());
+    sweep_matches = builder.literals_made;
+    sweep = builder.beats;
+    if (sweep_matches != 7) fail($sformatf("row sweep holds %0d literals, 7 planned", sweep_matches));
+
+    // beats still queued by the parts before go first
+    note($sformatf("BIST cut trials: %0d queued beats sent first", beat_queue.size() + driver_holding));
+    set_ctrl(1'b1, 1'b1);
+    wait_sent(accepted_beats + beat_queue.size() + driver_holding, 40000, "beats queued before the BIST cut trials");
+    drain_and_check("BIST cut trials start");
+    load_tables(builder.tables);
+
+    lag = 0;
+    outcomes = "";
+    for (int offset = -1; offset <= lag; offset++) begin
+      what = (offset < 0) ? "BIST start without a core reset"
+                          : $sformatf("BIST start with a core reset from edge %0d after acceptance", offset);
+      writes = table_macro_writes();
+      bist_start_trial(offset >= 0, offset, response, accept_edge);
+      response_lag = write_response_edge - accept_edge;
+      if (response != OKAY && response != SLVERR) fail($sformatf("%s: response %b", what, response));
+
+      // the start without a reset runs to its end
+      if (offset < 0) begin
+        if (response != OKAY) fail($sformatf("%s: answered %s", what, response_name(response)));
+        lag = int'(response_lag);
+        limit = cycle + 20000;
+        do begin
+          read_status(status);
+          if (cycle > limit) fail({what, ": BIST did not finish"});
+          if (!status[STATUS_BIST_DONE]) ctl_steps(32);
+        end while (!status[STATUS_BIST_DONE]);
+        if (status[5:0] !== 6'b110001) fail($sformatf("%s: STATUS %h at the end of the run", what, status));
+      end
+      else begin
+        ctl_steps(4);
+        read_status(status);
+        if (status[5:0] !== 6'b000001) fail($sformatf("%s: STATUS %h after the reset", what, status));
+      end
+      writes = table_macro_writes() - writes;
+      read_expect(ADDR_CTRL, value, OKAY, {what, ": CTRL"});
+      tables_valid = value[1];
+      note($sformatf("%s: accepted at edge %0d, %s %0d edges later, %0d table macro writes, CTRL %h", what,
+                     accept_edge, response_name(response), response_lag, writes, value));
+      if (offset >= 0) outcomes = {outcomes, $sformatf(" %0d:%s/%0d", offset, response_name(response), tables_valid)};
+
+      // TABLES_VALID cleared by an accepted start and by any write to a table
+      if (value[0] !== 1'b0) fail($sformatf("%s: CTRL %h, ENABLE set", what, value));
+      if (response == OKAY && tables_valid)
+        fail($sformatf("%s: answered OKAY and left CTRL.TABLES_VALID at 1", what));
+      if (tables_valid && writes != 0)
+        fail($sformatf("%s: answered %s and left CTRL.TABLES_VALID at 1 after %0d writes to the table macros",
+                       what, response_name(response), writes));
+
+      // reload as after a BIST run
+      if (!tables_valid) begin
+        backpressure.bist_started();
+        model.tables.clear();
+        tables_known = 1'b0;
+        load_tables(builder.tables);
+      end
+
+      // one candidate per hit row and one match per literal on intact tables
+      beats = sweep;
+      retag(beats, 16'h7A01 + 16'(offset + 1));
+      candidates_before = model.candidates;
+      confirmed_before = model.confirmed;
+      records_before = records_received;
+      set_ctrl(1'b1, 1'b1);
+      total = accepted_beats + beats.size();
+      send_beats(beats);
+      wait_sent(total, 5000, {what, ": row sweep"});
+      if (model.candidates - candidates_before != sweep_candidates
+          || model.confirmed - confirmed_before != sweep_matches)
+        fail($sformatf("%s: model gives %0d candidates and %0d confirmed for the row sweep, planned %0d and %0d", what,
+                       model.candidates - candidates_before, model.confirmed - confirmed_before, sweep_candidates,
+                       sweep_matches));
+      set_ctrl(1'b0, 1'b1);
+      limit = cycle + 20000;
+      do begin
+        read_status(status);
+        if (cycle > limit) fail($sformatf("%s: engine not drained after the row sweep (STATUS %h)", what, status));
+      end while (!status[STATUS_DRAINED]);
+      read_check(ADDR_CNT_CANDIDATES, '1, 32'(candidates_before + sweep_candidates),
+                 {what, ": CNT_CANDIDATES after the row sweep"});
+      read_check(ADDR_CNT_MATCHES, '1, 32'(records_before + sweep_matches),
+                 {what, ": CNT_MATCHES after the row sweep"});
+      wait_drained(20000, what);
+      check_counters(what);
+    end
+    note($sformatf("BIST starts cut by a core reset, offset:response/TABLES_VALID:%s", outcomes));
+  endtask
+
   // ------------------------------------------------------------------------
   //  Run groups, one process each, which keeps every process short to build
   // ------------------------------------------------------------------------
@@ -3583,6 +3774,7 @@ module jerash_spf_tb;
       run_resets();
       run_flag_core_resets('{4, 5, 2, 3});
       run_flag_ctl_resets();
+      run_bist_cut();
       run_finished = 1'b1;
     end
   end
