@@ -310,7 +310,8 @@ value while the commit runs and advances by TBL_COUNT + 1, modulo 256, at the
 ctl_clk edge at which the OKAY response valid rises. Loading distinct rows in
 sequence therefore takes a data write and a commit per row. The commit is
 refused with SLVERR, writing nothing, when any of the following holds as the
-write is accepted:
+write is accepted, the core reset at the first ctl_clk edge after the later
+of the AW and W handshakes:
 
 * CTRL.ENABLE = 1,
 * STATUS.DRAINED = 0,
@@ -350,7 +351,8 @@ A start that is waiting on the core when a core reset begins ends with SLVERR
 and clears TABLES_VALID, and the contents of HASH, LIT, DFA and the history
 banks are then undefined. Software therefore starts a run by clearing
 CTRL.ENABLE, polling STATUS.DRAINED until it is 1 and writing 1 to
-BIST_START, and then polls STATUS.BIST_DONE.
+BIST_START, and then polls STATUS until BIST_BUSY is 0. BIST_DONE is then 1,
+unless a core reset ended the run, which leaves it at 0.
 
 The march has the six elements given below. Each word is written and
 compared whole, with all bits 0 or all bits 1.
