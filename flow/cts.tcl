@@ -611,13 +611,13 @@ proc load_span {net} {
   return [expr {$x1 - $x0 + $y1 - $y0}]
 }
 
-# A leaf gate drives its cluster of registers directly, where a tree
+# A leaf gate (ICGx5) drives its cluster of registers directly, where a tree
 # of its own would add a buffer, a level and its power to every leaf.
 set tree_nets {}
 foreach net $tap_nets {
   lappend tree_nets [$net getName]
 }
-set direct_gates {}
+set direct_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -626,61 +626,13 @@ foreach inst [$block getInsts] {
   if {[llength [$net getITerms]] - 1 > $clock_direct_loads || [load_span $net] > $clock_direct_span * $dbu} {
     lappend tree_nets [$net getName]
   } else {
-    lappend direct_gates $inst
+    incr direct_gates
   }
 }
-puts "cts: [llength $tree_nets] nets get a tree, [llength $direct_gates] clock gates drive their loads directly"
+puts "cts: [llength $tree_nets] nets get a tree, $direct_gates clock gates drive their loads directly"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 report_cts
-estimate_parasitics -placement
-
-# ---------------------------------------------------------------- leaf gate drive
-# Load count and span alone let one gate of R025, an ICGx2 on a DFA context's
-# class registers, reach 62 ps of clock slew at TT against the 60 ps allowed.
-# A direct gate whose slow-corner slew at its registers is over the bound is
-# sized up by the ratio of the two, which a gate's output slew follows.
-proc worst_load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-
-set resized {}
-foreach inst $direct_gates {
-  set size [lsearch -exact $leaf_gate_sizes [[$inst getMaster] getName]]
-  if {$size < 0} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  set slew [worst_load_slew $net]
-  if {$slew <= $clock_direct_slew} {
-    continue
-  }
-  set drive [expr {[lindex $leaf_gate_drives $size] * $slew / $clock_direct_slew}]
-  set next $size
-  while {$next < [llength $leaf_gate_sizes] - 1 && [lindex $leaf_gate_drives $next] < $drive} {
-    incr next
-  }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_gate_sizes $next]]
-  lappend resized [list $inst $slew]
-}
-estimate_parasitics -placement
-foreach item $resized {
-  lassign $item inst slew
-  set after [worst_load_slew [[$inst findITerm GCLK] getNet]]
-  puts [format "cts: %s sized to %s, slew %.1f ps before, %.1f ps after" [$inst getName] \
-    [[$inst getMaster] getName] $slew $after]
-  if {$after > $clock_direct_slew} {
-    puts "cts: warning, [$inst getName] stays over the clock slew bound"
-  }
-}
-puts "cts: [llength $resized] leaf gates sized up"
 
 # ---------------------------------------------------------------- balance
 # The trunks and gate copies are laid out by place, not by delay, so their
@@ -689,6 +641,7 @@ puts "cts: [llength $resized] leaf gates sized up"
 # root gate, and last on the free trunks, which are brought to the gated
 # registers' mean.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 
 proc pin_arrival {pin_name clock} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
@@ -1221,6 +1174,285 @@ report_clock_skew -digits 1
 # ---------------------------------------------------------------- scan chains
 source [file join [file dirname [info script]] scan_restitch.tcl]
 source [file join [file dirname [info script]] scan_lockup.tcl]
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- clock drive
+# Load count and span alone let a leaf gate of R025 on a DFA context's class
+# registers reach 62 ps of clock slew at TT, and on R026 the last balance
+# buffer behind the expander's root gate, a BUFx4 on twelve clock gates and
+# five registers, reached 92 ps, against the 60 ps allowed. Every clock gate
+# and clock buffer whose slow-corner slew at its loads is over the bound is
+# sized up by the ratio of the two, which a driver's output slew follows.
+# The region gates stand fixed beside the clock pin and keep their size.
+proc clock_nets {} {
+  global block
+  set found {}
+  set front {}
+  foreach name {core_clk ctl_clk} {
+    lappend front [[$block findBTerm $name] getNet]
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend found $net
+      foreach iterm [input_loads $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [input_loads $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc size_clock_drivers {} {
+  global clock_driver_sizes clock_direct_slew
+  set resized {}
+  foreach net [clock_nets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [$driver isFixed]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set sizes ""
+    foreach {family entries} $clock_driver_sizes {
+      if {[lsearch -exact -index 0 $entries $master] >= 0} {
+        set sizes $entries
+      }
+    }
+    if {$sizes eq ""} {
+      continue
+    }
+    set slew [worst_load_slew $net]
+    if {$slew <= $clock_direct_slew} {
+      continue
+    }
+    set size [lsearch -exact -index 0 $sizes $master]
+    set drive [expr {[lindex $sizes $size 1] * $slew / $clock_direct_slew}]
+    set next $size
+    while {$next < [llength $sizes] - 1 && [lindex $sizes $next 1] < $drive} {
+      incr next
+    }
+    if {$next > $size} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes $next 0]]
+      lappend resized [list $driver $net $slew]
+    } else {
+      puts [format "cts: warning, %s (%s) at %.1f ps has no larger size" [$driver getName] $master $slew]
+    }
+  }
+  estimate_parasitics -placement
+  foreach item $resized {
+    lassign $item driver net slew
+    puts [format "cts: %s sized to %s, slew %.1f ps before, %.1f ps after" [$driver getName] \
+      [[$driver getMaster] getName] $slew [worst_load_slew $net]]
+  }
+  puts "cts: [llength $resized] clock drivers sized up"
+}
+
+size_clock_drivers
+
+# ---------------------------------------------------------------- port registers
+# The sign-off holds every register that a port reaches, the ends of the scan
+# chains included, within 50 ps of its clock's mean arrival. On R026 the
+# ingress skid registers behind a clock gate of the free trunk, with a tree
+# of their own, came 73 ps after the core_clk mean, and chain ends in other
+# units up to 69 ps before it. Each group of such registers on one clock net
+# is brought within the tolerance: an early group by delay buffers in front
+# of it, a late one by moving its pins, or the clock gate that drives it, to
+# the input net of the buffer above.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]}]
+}
+
+# Registers that a data port reaches through logic alone, forward from the
+# inputs and back from the outputs
+proc port_registers {} {
+  global block
+  set found {}
+  set seen {}
+  set front {}
+  set back {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(s_axis_|m_axis_|s_axil_|scan_in|scan_out)} $name] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend front [$bterm getNet]
+    } else {
+      lappend back [$bterm getNet]
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[is_register $inst]} {
+          dict set found [$inst getName] $inst
+        } elseif {![$master isSequential] && ![$master isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set seen {}
+  while {[llength $back]} {
+    set next {}
+    foreach net $back {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set inst [net_driver $net]
+      if {$inst eq ""} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } elseif {![$master isSequential] && ![$master isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set back $next
+  }
+  return [dict values $found]
+}
+
+proc delay_group {net iterms count name} {
+  lassign [centroid [lmap iterm $iterms {$iterm getInst}]] x y
+  set feed $net
+  for {set index 0} {$index < $count} {incr index} {
+    set feed [place_buffer $::clock_balance_buffer ${name}_$index $feed [list $x $y]]
+  }
+  move_loads $iterms $feed
+}
+
+proc is_clock_buffer {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isSequential] && ![string match ICG* [$master getName]] && [$inst findITerm A] ne "NULL"}]
+}
+
+proc pull_up {net iterms} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  if {[is_clock_buffer $driver]} {
+    move_loads $iterms [[$driver findITerm A] getNet]
+    if {[llength [input_loads $net]] == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    return 1
+  }
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set clock_pin [$driver findITerm CLK]
+    set above [net_driver [$clock_pin getNet]]
+    if {$above ne "" && [is_clock_buffer $above]} {
+      pull_up [$clock_pin getNet] [list $clock_pin]
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_insts [port_registers]
+set port_groups 0
+puts "cts: [llength $port_insts] port registers"
+for {set pass 0} {$pass < $clock_port_passes} {incr pass} {
+  set groups {}
+  set means {}
+  foreach clock {core_clk ctl_clk} {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  foreach inst $port_insts {
+    set iterm [$inst findITerm CLK]
+    set clocks [get_property [get_pins [iterm_name $iterm]] clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    set clock [get_full_name [lindex $clocks 0]]
+    if {![dict exists $means $clock] || [catch {pin_arrival [iterm_name $iterm] $clock} arrival]} {
+      continue
+    }
+    set offset [expr {$arrival - [dict get $means $clock]}]
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $offset]
+  }
+  set changed 0
+  set worst 0.0
+  dict for {net_name members} $groups {
+    set offsets [lmap member $members {lindex $member 1}]
+    set iterms  [lmap member $members {lindex $member 0}]
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {$offset < -$clock_port_tolerance} {
+      set count [expr {max(1, int(round(-$offset / $clock_port_step)))}]
+      delay_group [$block findNet $net_name] $iterms $count "port_delay_${pass}_[incr port_groups]"
+      puts [format "cts: %d port registers on %s %.1f ps early, %d delay buffers" [llength $iterms] $net_name [expr {-$offset}] $count]
+      incr changed
+    } elseif {$offset > $clock_port_tolerance} {
+      if {[pull_up [$block findNet $net_name] $iterms]} {
+        puts [format "cts: %d port registers on %s %.1f ps late, moved up a level" [llength $iterms] $net_name $offset]
+        incr changed
+      } else {
+        puts [format "cts: warning, %d port registers on %s %.1f ps late, no buffer above" [llength $iterms] $net_name $offset]
+      }
+    }
+  }
+  puts [format "cts: port pass %d, worst group %.1f ps from the mean, %d groups changed" $pass $worst $changed]
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+size_clock_drivers
 detailed_placement
 estimate_parasitics -placement
 

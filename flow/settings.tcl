@@ -85,8 +85,10 @@ set clock_regions         {west    {core_clk u_west_region_gate u_front.u_ingres
 set clock_direct_loads    24
 set clock_direct_span     30
 set clock_direct_slew     80
-set leaf_gate_sizes       {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-set leaf_gate_drives      {2 3 4 5}
+set clock_driver_sizes    {gate   {{ICGx2_ASAP7_75t_R 2} {ICGx3_ASAP7_75t_R 3} {ICGx4_ASAP7_75t_R 4} {ICGx5_ASAP7_75t_R 5}
+                                   {ICGx6p67DC_ASAP7_75t_R 6.67} {ICGx8DC_ASAP7_75t_R 8}}
+                           buffer {{BUFx4_ASAP7_75t_R 4} {BUFx8_ASAP7_75t_R 8} {BUFx12f_ASAP7_75t_R 12}
+                                   {BUFx16f_ASAP7_75t_R 16}}}
 set root_gate_master      ICGx5_ASAP7_75t_R
 set root_gate_copies      0
 set root_gate_loads       16
@@ -105,6 +107,9 @@ set clock_balance_buffer  BUFx4_ASAP7_75t_R
 set clock_balance_step    15
 set clock_balance_share   0.75
 set clock_port_units      {u_back.u_match_out u_front.u_ingress u_front.u_confirm}
+set clock_port_tolerance  20
+set clock_port_step       33
+set clock_port_passes     6
 set clock_free_buffer     BUFx4_ASAP7_75t_R
 set clock_free_step       20
 set clock_free_lead       {core_clk 75 ctl_clk 110}
