@@ -214,8 +214,13 @@ the review; reset pulses shorter than 4 cycles were not tried.
 The sign-off's mutants that survived the bench of R005 are given below, each
 with the test that now catches it. The bench of R006 caught 29 of 30 mutants
 and 19 of 20 in control logic on its own. With the macro activity checks
-added after it, the bench catches all 30 and all 20, with one more mutant in
-each draw proved equivalent (tb/README.rst, section 4).
+added after it, the bench caught all 30 and all 20 of release 1.4's draws.
+The region clock gates of release 2.0 brought mutant 94, which inverts the
+candidate queue's term of the south region's clock request. That term is
+covered by the expander's and the confirm unit's terms, so the mutant only
+keeps the south region's clock running at idle. No port or macro pin
+changes, and the bench catches 19 of 20 control mutants. The root gate
+check fails on it (tb/README.rst, section 4).
 
 ====  ========  ==================================  ==================================  ==================
 ID    Severity  Failing case                        Fix or reason for none              Covered by
