@@ -155,6 +155,14 @@ build   = "patch --batch --forward -p1 -i tests/cases/root_gate_idle_open.patch"
 command = "make check-root-gate-rtl"
 says    = "gates open in 600 idle cycles: u_front.u_vector_buffer.u_root_gate"
 
+# The queue's term of the south region's clock request inverted (the sign-off's
+# control mutant 94), which changes no port and survives the bench
+[[fault]]
+name    = "root_gate_south_request_inverted"
+build   = "patch --batch --forward -p1 -i tests/cases/root_gate_south_request_inverted.patch"
+command = "make check-root-gate-rtl"
+says    = "gates open in 600 idle cycles: u_south_region_gate"
+
 # ---------------------------------------------------------------- cells by unit
 [[fault]]
 name    = "figures_units_unnamed_cells"
