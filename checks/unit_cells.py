@@ -9,7 +9,9 @@ import sys
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 
-# First match wins. Cells that the layout adds carry no hierarchy in their name.
+# First match wins. Cells that the layout adds carry no hierarchy in their
+# name. Placement repair gives a top-level tie cell a copy beside its load,
+# named after the load and the new net (_3473__3490), so it stays top level.
 UNITS = [
     ("Ingress", r"u_front\.u_ingress\."),
     ("Filter", r"u_front\.u_filter\."),
@@ -28,8 +30,8 @@ UNITS = [
     ("Statistics", r"u_stats\."),
     ("BIST", r"u_bist\."),
     ("Reset synchronizers", r"u_(core|ctl)_reset\."),
-    ("Top level", r"(_\d+_$|backpressure\$)"),
-    ("Clock tree", r"(clkbuf|clkload|macro_clock_|core_clk_|ctl_clk_|u_(west|south|east|north)_region_gate\.)"),
+    ("Top level", r"(_\d+_(_\d+)?$|backpressure\$)"),
+    ("Clock tree", r"(clkbuf|clkload|macro_clock_|core_clk_|ctl_clk_|port_delay_|u_(west|south|east|north)_region_gate\.)"),
     ("Hold buffers", r"hold\d"),
     ("Scan outputs, enable tree and lock-up latches", r"scan_"),
     ("Spare cells", r"spare_"),
