@@ -108,7 +108,7 @@ with open(def_file) as def_text:
                 raise RuntimeError(f"clock_picture: no LEF view of {master} ({name})")
             x, y = int(match.group(3)) / units_per_um, int(match.group(4)) / units_per_um
             instances[name] = (master, x, y, match.group(5))
-            if name.startswith(clock_prefixes) or master.startswith("ICG") or "u_cell_delay_" in name:
+            if name.startswith(clock_prefixes) or master.startswith("ICG") or re.search(r"(u_cell_delay_|port_delay_)", name):
                 clock_cells.add(name)
         elif section == "PINS":
             if line.lstrip().startswith("- "):
