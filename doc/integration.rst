@@ -13,12 +13,14 @@ registers and search function are given in the Jerash-SPF Interface.
 =================
 
 The die is 156.762 x 200.880 um and the core 152.442 x 196.560 um. Signals
-route on M1 to M7, and the supply mesh runs up to M9. Release 1.4 is the
-release 1.3 layout with a metal-only change (section 12). Its hand-off views
-are built by ``make eco-build`` from the changed layout into build/eco/views,
-and those of the unchanged layout by ``make views`` into build/views. Both
-sets hold the files listed below. The LEF abstract and the Liberty views of
-release 1.4 are committed in views/eco1, and those of release 1.3 in views/.
+route on M1 to M7, and the supply mesh runs up to M9. Release 2.0 is a new
+layout on the outline and signal pins of release 1.4, and these notes
+describe its current build, R027. The hand-off views are built by ``make
+views`` into build/views and hold the files listed below. The LEF abstract
+and the three Liberty views of R027 are committed in views/. Release 1.4's
+LEF is kept in views/release_1.4, and ``make lef-match`` holds the new LEF
+to its outline and to every pin's name, layer, shape and place. R027's LEF
+is identical to it. Release 1.4's own views are kept at its commit 6fba40c.
 
 ================================  ==================================================
 File                              Content
@@ -96,26 +98,29 @@ scan_clk   both pins      10 ns   shift
 
 The chip's tree must treat each clock pin as a sink with the block's
 insertion delay, so that its own registers are clocked with the block's port
-registers. The figures below were read on R007's routed layout with the
-sign-off's extracted parasitics, in the functional mode. The mean is that of
-the rising-edge registers, macros and clock gates left out, read by OpenSTA
-one corner at a time, and is the reference of the port budgets in section 4.
-Minimum and maximum are the Liberty views' clock tree paths at the smallest
-input slew.
+registers. The figures below are of R027's routed layout in the functional
+mode. The mean is that of the rising-edge registers, macros and clock gates
+left out, read by OpenSTA one corner at a time on the sign-off's extracted
+parasitics, and is the reference of the port budgets in section 4. Minimum
+and maximum are the Liberty views' clock tree paths at the smallest input
+slew. Like every timing figure of the block, they rest on the kit's
+typical-only SRAM views and are estimates.
 
 =========  ======  =============  ================  ================
 Clock      Corner  Mean (ps)      Minimum (ps)      Maximum (ps)
 =========  ======  =============  ================  ================
-core_clk   SS      340.9          276.0             353.6
-core_clk   FF      189.4          148.8             193.0
-ctl_clk    SS      339.3          312.2             343.5
-ctl_clk    FF      196.7          173.9             188.9
+core_clk   SS      420.8          290.6             550.7
+core_clk   FF      226.6          156.5             288.5
+ctl_clk    SS      450.7          331.2             460.3
+ctl_clk    FF      242.9          180.3             246.2
 =========  ======  =============  ================  ================
 
-At TT the means are 244.3 ps (core_clk) and 249.6 ps (ctl_clk). In shift mode
-the mean arrival of scan_clk at SS is 345.1 ps. The mean is taken midway
-between the early and late arrival with the 5% derates, so it can lie above
-the Liberty maximum, which has none.
+At TT the means are 296.5 ps (core_clk) and 318.3 ps (ctl_clk). In shift mode
+the mean arrival of scan_clk at SS is 421.3 ps. The mean is taken midway
+between the early and late arrival with the 5% derates, and it includes the
+input driving cell of the constraints (BUFx4_ASAP7_75t_L) at the clock pin,
+which the Liberty views leave out (section 1). Without that cell the means at
+SS are 393.3 ps (core_clk) and 445.2 ps (ctl_clk).
 
 4 Port timing
 =============
@@ -145,7 +150,7 @@ bounded instead by one period of its domain in the functional and BIST modes
 (1,000 ps for core_rst_n, 2,000 ps for ctl_rst_n) and by 5,000 ps in shift
 mode. test_mode is static.
 
-The Liberty views of R007 give the arcs below at the block's pins, in ps,
+The Liberty views of R027 give the arcs below at the block's pins, in ps,
 with an ideal input slew and no load beyond the pin. Setup is the latest arrival
 after the clock edge at the block's clock pin and hold the earliest, and the
 output figures are the clock-to-output times, the block's insertion delay
@@ -154,25 +159,27 @@ included.
 =====================  ===============  ======  ======  ======
 Arc                    Check            SS      TT      FF
 =====================  ===============  ======  ======  ======
-s_axis_tvalid          Setup, latest    939.9   960.7   967.0
-s_axis_tvalid          Hold, earliest   235.4   167.9   130.0
-m_axis_tready          Setup, latest    988.3   994.4   996.2
-m_axis_tready          Hold, earliest   229.6   165.9   127.8
-s_axil_awvalid         Setup, latest    2023.7  2029.5  2028.3
-s_axil_awvalid         Hold, earliest   196.7   149.4   120.2
-s_axis_tready          Output, late     637.8   440.9   328.4
-s_axis_tready          Output, early    547.1   386.7   293.3
-m_axis_tvalid          Output, late     506.2   354.0   267.0
-m_axis_tvalid          Output, early    443.4   315.9   242.0
-s_axil_rdata[0]        Output, late     483.3   340.0   257.8
-s_axil_rdata[0]        Output, early    451.0   321.8   245.8
+s_axis_tvalid          Setup, latest    996.5   1006.3  1007.4
+s_axis_tvalid          Hold, earliest   287.3   209.1   161.9
+m_axis_tready          Setup, latest    1011.4  1010.6  1006.4
+m_axis_tready          Hold, earliest   268.9   187.1   138.6
+s_axil_awvalid         Setup, latest    1752.1  1860.4  1909.3
+s_axil_awvalid         Hold, earliest   251.4   184.7   145.6
+s_axis_tready          Output, late     702.8   493.1   371.8
+s_axis_tready          Output, early    607.5   433.8   333.1
+m_axis_tvalid          Output, late     592.3   417.8   319.0
+m_axis_tvalid          Output, early    513.3   357.2   266.5
+s_axil_rdata[0]        Output, late     613.9   420.4   311.6
+s_axil_rdata[0]        Output, early    582.4   402.0   299.8
 =====================  ===============  ======  ======  ======
 
 The setup and hold figures hold the block's own 5% derates on cells and
-nets (10% on the macros), while the clock-to-output figures were seen to
-come out the same with and without them. No clock uncertainty is in the
-views. The chip therefore applies its uncertainty to the block's arcs, and
-no further derate.
+nets (10% on the macros), while the clock-to-output figures and the clock
+tree paths come out the same with and without them (R027 at SS). No clock
+uncertainty is in the arcs. The 30 ps of setup uncertainty is counted only
+in the minimum period of each clock pin, 947.2 ps for core_clk and 854.1 ps
+for ctl_clk at SS. The chip therefore applies its uncertainty to the block's
+arcs, and no further derate.
 
 5 Resets
 ========
@@ -265,35 +272,35 @@ in the Jerash-SPF Power.
 9.1 Scan
 --------
 
-Every functional flop is a scan flop (SDFHx1) in one of 18 chains, with
-core_clk and ctl_clk flops on separate chains. The four reset synchronizer
-flops, the STATUS.BACKPRESSURE flop of release 1.4 (section 12) and the
-other spare flops of section 10 are the only flops outside the chains. The chains were stitched after the clock tree, leaf clock net by
-leaf net, and where a chain moves to a leaf net that the clock reaches later,
-a lock-up latch (DLLx1, scan_lockup_N, 132 in all on R007) on the launching clock
+Every functional flop but the four reset synchronizer stages is a scan flop
+(SDFHx1) in one of 18 chains, with core_clk and ctl_clk flops on separate
+chains. The spare flops of section 10 are on no chain. The chains were
+stitched after the clock tree, leaf clock net by leaf net, and where a chain
+moves to a leaf net that the clock reaches later, a lock-up latch
+(scan_lockup_N, DLLx1 or DLLx2, 191 in all on R027) on the launching clock
 passes the bit on the low phase. A latch adds no shift cycle. Each flop's
 inverted output drives the next scan input, so a bit is inverted once per
 flop, and a bit leaves a chain of length L inverted when L is odd. The
-chains are given below, and their order is written by the layout to
+chains of R027 are given below, and their order is written by the layout to
 build/layout/scan_chains_cts.txt.
 
 ========  ======  ==============================================
 Clock     Length  Chains, each from scan_in[k] to scan_out[k]
 ========  ======  ==============================================
-core_clk  765     0, 2, 4, 6, 8, 11, 13, 15
-core_clk  766     1, 3, 5, 7, 9, 12, 14, 16, 17
+core_clk  759     0, 1, 3, 5, 6, 8, 11, 12, 14, 16
+core_clk  760     2, 4, 7, 9, 13, 15, 17
 ctl_clk   246     10
 ========  ======  ==============================================
 
-The chains hold 13,260 of the 13,264 functional flops of release 1.3
-(99.97%), and of the 13,265 of release 1.4 (99.96%). The four left off in
-both are the two stages of each reset synchronizer, which a chain must not
-join, since a scan bit shifted into a first stage would be a crossing that
-the synchronizer cannot guard. Release 1.4 adds the STATUS.BACKPRESSURE flop,
-a spare flop that has no scan input. A load takes 766 shift cycles (7.66 us
-at 10 ns). During shift every clock gate passes the clock on its test enable
-and the macros are held disabled. A pattern is shifted through every chain
-of the routed netlist by ``make check-scan-final``.
+The chains hold 13,156 of the 13,160 functional flops of R027 (99.97%). The
+four left off are the two stages of each reset synchronizer, which a chain
+must not join, since a scan bit shifted into a first stage would be a
+crossing that the synchronizer cannot guard. STATUS[6] BACKPRESSURE is an
+ordinary scan flop on core_clk chain 9 (section 12). A load takes 760 shift
+cycles (7.60 us at 10 ns). During shift each of the 856 clock gates (4
+region, 34 root and 818 leaf gates) passes the clock on its test enable, and
+the macros are held disabled. A pattern is shifted through every chain of
+the routed netlist by ``make check-scan-final``.
 
 9.2 Stuck-at patterns
 ---------------------
@@ -305,9 +312,11 @@ resets inactive, and it is unloaded while the next pattern is loaded. The
 macros' read data is taken as unknown, so the patterns neither write nor
 read the macros, which the memory BIST covers. The faults are stuck-at 0 and
 1 on every signal pin of the kit cells, without the macro pins and the
-block's ports. The classes and coverage below are from runs R008 and R010,
-which gave the same set on the routed netlist of R007, in faults before and
-after equivalence collapsing.
+block's ports. No pattern set has been made for R027's netlist yet. The
+figures of this section are of the set that runs R008 and R010 made alike on
+the routed netlist of R007, the layout of release 1.4 before its metal-only
+change, whose chains are up to 766 flops long. The classes and coverage of
+that set are given below, in faults before and after equivalence collapsing.
 
 =========================================================  =======  =========
 Class                                                      Faults   Collapsed
@@ -393,10 +402,10 @@ brackets. A tool that reads either strictly may refuse the file.
 
 The figures rest on a capture model without timing, so they say nothing of
 transition faults. The chain flush covers the scan path, and the scan-enable
-faults are credited by implication rather than simulated. The 1,024 macro
-read-data bits, the 132 lock-up latch outputs and the four reset
-synchronizer outputs are unknown in capture, and stuck-at 0 on the test
-enables of the 839 clock gates has no capture test.
+faults are credited by implication rather than simulated. On R007's netlist
+the 1,024 macro read-data bits, the 132 lock-up latch outputs and the four
+reset synchronizer outputs are unknown in capture, and stuck-at 0 on the
+test enables of the 839 clock gates has no capture test.
 
 9.3 Memory BIST
 ---------------
@@ -412,13 +421,14 @@ section 5.5.
 10 Spare cells
 ==============
 
-The block holds 16 groups of spare cells for a later metal-only change,
-placed with the rest of the layout after global placement on a 4 x 4 grid
-over the core. Each group holds the cells given below, with every input tied
-to the group's own TIELOx1 and every output open. The flops' clock pins are
-tied low too, so they are on no tree and no scan chain, and the logic cells
-are marked dont_touch. The instances are named spare_rRcC_KIND_N, with R
-the row from the south and C the column from the west.
+The block holds 16 groups of 11 spare cells (176 in all) for a later
+metal-only change, placed with the rest of the layout after global placement
+on a 4 x 4 grid over the core. Each group holds the cells given below, with
+every input tied to the group's own TIELOx1 and every output open. The
+flops' clock pins are tied low too, so they are on no tree and no scan
+chain, and the logic cells are marked dont_touch. The instances are named
+spare_rRcC_KIND_N, with R the row from the south and C the column from the
+west.
 
 ======  ====================  =====
 Kind    Cell                  Count
@@ -431,29 +441,29 @@ buf     BUFx2_ASAP7_75t_R     2
 tie     TIELOx1_ASAP7_75t_R   1
 ======  ====================  =====
 
-The place of each group's tie cell, which its cells surround, is given below
-in um from the die's south-west corner. Groups whose grid point fell on a
-macro were moved west or east off it, so rows 1 and 2 have two groups close
-together near x = 28 um.
+The place of each group's tie cell on R027, which its cells surround, is
+given below in um from the die's south-west corner. Groups whose grid point
+fell on a macro were moved west or east off it, so rows 1 and 2 have two
+groups close together near x = 28 um.
 
 ===========  =======  =======
 Group        x        y
 ===========  =======  =======
-spare_r0c0   20.628   26.730
-spare_r0c1   45.468   26.730
-spare_r0c2   96.930   27.000
-spare_r0c3   131.328  27.000
-spare_r1c0   26.352   75.870
-spare_r1c1   29.430   75.600
-spare_r1c2   81.756   76.140
-spare_r1c3   131.544  76.140
-spare_r2c0   26.406   125.280
-spare_r2c1   29.268   125.010
-spare_r2c2   81.702   125.280
-spare_r2c3   131.382  125.010
+spare_r0c0   20.736   26.730
+spare_r0c1   45.360   26.460
+spare_r0c2   96.876   27.000
+spare_r0c3   131.274  27.000
+spare_r1c0   26.568   75.600
+spare_r1c1   29.160   76.140
+spare_r1c2   81.162   76.140
+spare_r1c3   131.328  75.870
+spare_r2c0   26.460   125.280
+spare_r2c1   29.214   124.740
+spare_r2c2   81.486   125.010
+spare_r2c3   131.328  125.280
 spare_r3c0   21.060   174.150
 spare_r3c1   45.468   174.150
-spare_r3c2   97.200   174.420
+spare_r3c2   96.984   174.420
 spare_r3c3   131.328  174.420
 ===========  =======  =======
 
@@ -481,9 +491,9 @@ The views do not carry the items listed below:
 
 Release 1.4 added STATUS[6] BACKPRESSURE (Jerash-SPF Interface, section 5.7)
 by a metal-only change, on a spare flop that no chain reached. From release
-2.0 the flag is an ordinary scan flop of the RTL on a core_clk chain: a core
-reset clears it through its data input, and a control reset through the
-CTRL update strobe. The abstract is unchanged: the outline and every signal
-pin's layer, shape and place are those of release 1.4, and ``make
-lef-match`` compares the new LEF with release 1.4's, kept in
+2.0 the flag is an ordinary scan flop of the RTL on a core_clk chain (chain
+9 on R027). A core reset clears it through its data input, and a control
+reset through the CTRL update strobe. The abstract is unchanged. The outline
+and every signal pin's layer, shape and place are those of release 1.4, and
+``make lef-match`` compares the new LEF with release 1.4's, kept in
 views/release_1.4. The timing and power views change with the new layout.
