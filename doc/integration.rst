@@ -312,24 +312,21 @@ resets inactive, and it is unloaded while the next pattern is loaded. The
 macros' read data is taken as unknown, so the patterns neither write nor
 read the macros, which the memory BIST covers. The faults are stuck-at 0 and
 1 on every signal pin of the kit cells, without the macro pins and the
-block's ports. No pattern set has been made for R027's netlist yet. The
-figures of this section are of the set that runs R008 and R010 made alike on
-the routed netlist of R007, the layout of release 1.4 before its metal-only
-change, whose chains are up to 766 flops long. The classes and coverage of
-that set are given below, in faults before and after equivalence collapsing.
+block's ports. The classes and coverage of the set made for R027's routed
+netlist are given below, in faults before and after equivalence collapsing.
 
 =========================================================  =======  =========
 Class                                                      Faults   Collapsed
 =========================================================  =======  =========
-Detected by the capture patterns                           216,911  124,865
-Detected by the chain flush (scan path and scan clocks)     88,676   87,084
-Scan enable at its capture value, detected by implication   14,288   13,752
-Undetectable: tied in test mode, redundant, blocked,        25,730   25,121
+Detected by the capture patterns                           215,657  123,303
+Detected by the chain flush (scan path and scan clocks)     86,907   85,657
+Scan enable at its capture value, detected by implication   14,514   13,830
+Undetectable: tied in test mode, redundant, blocked,        25,158   24,775
 unused
-No test with macro read data unknown, or seen only at       21,161   12,062
+No test with macro read data unknown, or seen only at       21,179   12,021
 macros or unscanned flops
-Not detected (clock pins off the chains, search aborted)     4,058    2,707
-Total                                                      370,824  265,591
+Not detected (clock pins off the chains, search aborted)     5,681    3,645
+Total                                                      369,096  263,231
 =========================================================  =======  =========
 
 The coverage figures are given below. Test coverage leaves the undetectable
@@ -339,35 +336,37 @@ by the flush and by implication, which no capture pattern simulates.
 =================================  ===========  =========
 Coverage                           Faults       Collapsed
 =================================  ===========  =========
-Fault coverage                     86.26%       84.98%
-Test coverage                      92.69%       93.86%
-Capture test coverage              89.58%       89.42%
+Fault coverage                     85.91%       84.64%
+Test coverage                      92.19%       93.43%
+Capture test coverage              88.92%       88.73%
 =================================  ===========  =========
 
-The set holds 2,948 patterns after compaction, from 8,192 random patterns
-and a search on the faults left, or about 2.26 million shift cycles
-(22.6 ms at 10 ns). The pattern program writes them to
+The set holds 3,169 patterns after compaction, from 8,192 random patterns
+and a search on the faults left, or about 2.41 million shift cycles
+(24.1 ms at 10 ns). The pattern program writes them to
 build/atpg/patterns.txt, in the project's own text format, with load and
 unload values by chain position and X on every unload bit that is not to be
 compared. ``make atpg-validate`` simulates 8 patterns spread over the set on
 the routed netlist with the kit's cell models and compares every known
-unload bit, and ``make atpg-inject`` forces 8 detected faults on their nets
-during the capture of their detecting pattern, each of which must change the
-unload. All 2,948 patterns were also simulated once in the same way, with
-every known bit as expected.
+unload bit, 105,488 on R027, all as expected. ``make atpg-inject`` forces 8
+detected faults on their nets during the capture of their detecting pattern,
+each of which must change the unload, and on R027 each did. The whole set
+has not been simulated on R027. That was done only for the 2,948 patterns
+that runs R008 and R010 made on the routed netlist of R007, with every known
+bit as expected.
 
 ``make atpg-stil`` writes the same set as STIL (IEEE 1450-1999) to
-build/atpg/jerash_spf_stuck_at.stil, a file of 85.5 MB. It declares every
-port of the block as a signal, and the 18 chains with their flops in order
-from scan_in and the inversion of each chain. The test_setup macro holds
-test_mode, both resets and scan_en at 1 for one cycle, with every other
-input at 0. The load_unload procedure holds scan_en at 1 and pulses both
-clock pins in each of 766 shift cycles, and the capture procedure sets
+build/atpg/jerash_spf_stuck_at.stil, a file of 91.2 MB for R027. It declares
+every port of the block as a signal, and the 18 chains with their flops in
+order from scan_in and the inversion of each chain. The test_setup macro
+holds test_mode, both resets and scan_en at 1 for one cycle, with every
+other input at 0. The load_unload procedure holds scan_en at 1 and pulses
+both clock pins in each of 760 shift cycles, and the capture procedure sets
 scan_en to 0, applies the inputs, strobes every output and pulses both clock
 pins once. Each pattern is a load_unload call, which also unloads the
 pattern before it, and a capture call, and a last load_unload unloads the
 final pattern. The scan data are the values at the pins in shift order, the
-inversion of the chains applied. A chain shorter than 766 flops is loaded
+inversion of the chains applied. A chain shorter than 760 flops is loaded
 with padding bits of 0 first, and its unload data end in X.
 
 The shift and capture waveform tables have a period of 10 ns and the edges
@@ -386,26 +385,25 @@ core_clk, ctl_clk  9          Fall of the pulse
 The STIL bench of ``make atpg-stil-validate`` takes the patterns from the
 STIL file alone and expands test_setup and the procedures into cycles. The
 STIL bench applies 8 patterns read from the STIL file to the routed netlist
-and compares every expected bit. In run R010, on the routed netlist of R007,
-it compared 105,476 bits in 6,903 cycles, all as expected, as many as the
-pattern bench compares. All 2,948 patterns were also applied once from the
-STIL file to the same netlist, 38,980,487 bits in 2,261,883 cycles, all as
-expected.
-``make atpg-stil-bad`` inverts one expected bit in the STIL file, and the
-bench must fail on it. The file holds no CTL and no tester-specific
-statements, and its edges are those of the simulation rather than a
-tester's limits. The reader of the STIL bench and the writer were made
-together, and no other STIL reader has read the file. The scan data of the
-chains shorter than 766 flops are longer than their ScanLength, and the
+and compares every expected bit. On R027 it compared 105,488 bits in 6,849
+cycles, all as expected, as many as the pattern bench compares. The whole
+set has been applied from a STIL file only on the routed netlist of R007, in
+run R010, where its 2,948 patterns gave 38,980,487 bits in 2,261,883 cycles,
+all as expected. ``make atpg-stil-bad`` inverts one expected bit in the STIL
+file, and the bench must fail on it. The file holds no CTL and no
+tester-specific statements, and its edges are those of the simulation rather
+than a tester's limits. The reader of the STIL bench and the writer were
+made together, and no other STIL reader has read the file. The scan data of
+the chains shorter than 760 flops are longer than their ScanLength, and the
 ScanCells are the flat netlist's instance names, which hold dots and
 brackets. A tool that reads either strictly may refuse the file.
 
 The figures rest on a capture model without timing, so they say nothing of
 transition faults. The chain flush covers the scan path, and the scan-enable
-faults are credited by implication rather than simulated. On R007's netlist
-the 1,024 macro read-data bits, the 132 lock-up latch outputs and the four
-reset synchronizer outputs are unknown in capture, and stuck-at 0 on the
-test enables of the 839 clock gates has no capture test.
+faults are credited by implication rather than simulated. The 1,024 macro
+read-data bits, the 191 lock-up latch outputs and the four reset
+synchronizer outputs of R027 are unknown in capture, and stuck-at 0 on the
+test enables of the 856 clock gates has no capture test.
 
 9.3 Memory BIST
 ---------------
