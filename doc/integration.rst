@@ -491,7 +491,5 @@ Release 1.4 added STATUS[6] BACKPRESSURE (Jerash-SPF Interface, section 5.7)
 by a metal-only change, on a spare flop that no chain reached. From release
 2.0 the flag is an ordinary scan flop of the RTL on a core_clk chain (chain
 9 on R027). A core reset clears it through its data input, and a control
-reset through the CTRL update strobe. The abstract is unchanged. The outline
-and every signal pin's layer, shape and place are those of release 1.4, and
-``make lef-match`` compares the new LEF with release 1.4's, kept in
-views/release_1.4. The timing and power views change with the new layout.
+reset through the CTRL update strobe. The abstract is that of release 1.4
+(section 1), and the timing and power views change with the new layout.
