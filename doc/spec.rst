@@ -424,10 +424,30 @@ clock at different times. After the trees are built the script times the
 registers behind each root gate and sets BUFx4 delay buffers where they
 stop with a gate: behind a region gate, so that each region's 75th
 percentile meets the block's, and behind each root gate that lies more than
-one buffer under that aim. The free trunks get BUFx4 delay buffers in front
-of their taps, aimed 40 ps ahead of the gated registers' mean, since their
-small cells and the builder's leaf nets route on the lower metals and came
-out 45 to 90 ps later than the estimate once routed (R015).
+one buffer under that aim. The root gates of the ingress, the confirm lanes
+and the match output, which hold port registers, are aimed at the mean
+instead. The free trunks get BUFx4 delay buffers in front of their taps,
+aimed ahead of their own clock's register mean by 75 ps for core_clk and
+110 ps for ctl_clk, since their small cells and the builder's leaf nets
+route on the lower metals and came out 45 to 90 ps later than the estimate
+once routed (R015, R021).
+
+The port budgets of section 7 count from the mean clock arrival at the port
+registers, so each must lie within 50 ps of that mean for core_clk and 100
+ps for ctl_clk. These are the registers that a port reaches or that drive a
+port through logic alone: the AXI4-Stream and AXI4-Lite registers and the
+first and last flop of every scan chain. Once the chains are stitched again
+after the tree, the script groups them by the clock net that feeds them and
+times each group against its clock's mean at SS. A group more than 20 ps
+early gets a chain of BUFx4 delay buffers at its centroid, one for each 33
+ps, and a group more than 20 ps late moves up a level, onto the input of
+the buffer that drives it. This is repeated until no group moves, six times
+at most.
+
+Every clock driver is then sized so that the worst slew at its loads stays
+under 80 ps at SS, which keeps the clock pins under the 60 ps limit at TT:
+a gate may grow from ICGx2 to ICGx8DC, and a buffer from BUFx4 to BUFx16f.
+The region gates, whose places are fixed, keep their size.
 
 The macro clock pins are taken off before the builder runs and put back on
 their own buffers (section 9.4). The ctl_clk trunk goes to the control
@@ -449,29 +469,29 @@ with 16 registers about 55 ps. The registers therefore see core_clk about
   region gate + repeater + tap + branch + root gate + tree + leaf gate
   50 + 50 + 45 + 45 + 45 + 100 + 55  =  390 ps
 
-after the pin, and 430 to 440 ps after the balance (R017, R020), against
-341 ps through 11 levels in release 1.4 and the 250 ps planned. Copies of
-each root gate beside its clusters of leaf gates took the tree's levels out
-and reached 336 ps (R015), but the copies and everything feeding them toggle
-while their region is open, which at partial load is nearly always, and
-partial load rose to 41.6% of full load. The 250 ps target stays open: three
-gate levels take about 150 ps at SS, and the trunk to a region up to 190 um
-from the pin about 100 ps more.
+after the pin, and 420 to 440 ps after the balance and the port aim (R017,
+R020, 421.5 ps on R027), against 341 ps through 11 levels in release 1.4
+and the 250 ps planned. Copies of each root gate beside its clusters of
+leaf gates took the tree's levels out and reached 336 ps (R015), but the
+copies and everything feeding them toggle while their region is open, which
+at partial load is nearly always, and partial load rose to 41.6% of full
+load. The 250 ps target stays open: three gate levels take about 150 ps at
+SS, and the trunk to a region up to 190 um from the pin about 100 ps more.
 
 The lead L of a root gate is the time from its clock pin to its registers,
 its tree and the leaf gate, about 150 ps. Its enable register hangs on the
-free trunk, about 40 ps ahead of the registers' mean, as the other free
+free trunk, about 75 ps ahead of the registers' mean, as the other free
 registers. The path from the enable register to the gate has
 
 ::
 
-  T - uncertainty - t_cq - t_setup(gate) + L - 40  =  1,000 - 30 - 60 - 40 + 150 - 40 = 980 ps
+  T - uncertainty - t_cq - t_setup(gate) + L - 75  =  1,000 - 30 - 60 - 40 + 150 - 75 = 945 ps
 
 for a wire and the gate's setup, and the path into the enable register runs
-between registers of one clock and has the whole period less the 40 ps. A
+between registers of one clock and has the whole period less the 75 ps. A
 region gate's enable register hangs on its region's free tap likewise and
-drives its gate at the pin, about 380 ps earlier, across up to 190 um, so
-that path has 1,000 - 380 - 30 - 60 - 40 = 490 ps for the wire and a few
+drives its gate at the pin, about 345 ps earlier, across up to 190 um, so
+that path has 1,000 - 345 - 30 - 60 - 40 = 525 ps for the wire and a few
 repeaters. The path into it takes the OR of the region's demands.
 
 At idle every region gate is closed. What still toggles is the pin's net to
