@@ -36,6 +36,8 @@ R022  whole sign-off, FAIL       9e8adec      n/a       0         >= 0     0    
 R023  final, power figures       trial        n/a       n/a       n/a      0         0     39,714       7,903
 R024  final, port registers      trial        n/a       n/a       n/a      0         0     39,834       7,913
 R025  whole sign-off, FAIL       78760f3      n/a       0         >= 0     0         0     39,856       7,918
+R026  final, sign-off clocks     1008284      +44.5     0         +8.6     0         0     39,725       7,888
+R027  whole sign-off, PASS       372e6df      +58.9     0         +9.9     0         0     39,656       7,894
 ===== ========================== ============ ========= ========= ======== ========= ===== ============ ========
 
 2 Records
@@ -80,3 +82,7 @@ Each run that decided something has a short record.
   layout, R021 failing the clock check on slew and free-trunk port
   registers, R022 on core_clk port skew at SS, and R025 on seven port
   registers of the confirm unit and ten clock pins of DFA context 1.
+* :doc:`r026_bist_reset_shift` clears TABLES_VALID when a core reset cuts a
+  BIST start, times shift mode with scan_en free, and builds R026 and R027,
+  whose clock stage sizes clock drivers by slew and aims the port registers
+  at their clock's mean.

@@ -9,19 +9,19 @@ jerash_spf,bench_partial_end_ns,22566.5
 jerash_spf,bench_partial_start_ns,10282.5
 jerash_spf,bench_workload_end_ns,13350.5
 jerash_spf,bench_workload_start_ns,10279.5
-jerash_spf,cell_area_um2,7918.06
+jerash_spf,cell_area_um2,7894.31
 jerash_spf,core_area_um2,29964
 jerash_spf,die_area_um2,31490.4
-jerash_spf,excepted_endpoints,1872
-jerash_spf,exceptions,11
-jerash_spf,hold_slack_ns,0.005056
+jerash_spf,excepted_endpoints,1876
+jerash_spf,exceptions,10
+jerash_spf,hold_slack_ns,0.009949
 jerash_spf,max_delays_ns,8
 jerash_spf,period_ns,1
-jerash_spf,power_mw,62.7464
-jerash_spf,setup_slack_ns,0.084503
-jerash_spf,synth_cells,33713
-jerash_spf,timed_endpoints,86493
-jerash_spf,wire_length_um,411833
+jerash_spf,power_mw,62.6878
+jerash_spf,setup_slack_ns,0.058859
+jerash_spf,synth_cells,33711
+jerash_spf,timed_endpoints,100496
+jerash_spf,wire_length_um,404509
 jerash_spf-eco1,bench_bytes_per_cycle,4
 jerash_spf-eco1,bench_cycles,13497
 jerash_spf-eco1,bench_idle_end_ns,8187
