@@ -8,11 +8,12 @@ Jerash-SPF Release Notes
 
 Release 2.0 of Jerash-SPF is a new layout on the outline and pins of
 release 1.4, with a clock distribution designed for power and STATUS[6]
-BACKPRESSURE in the RTL. It is not signed off yet: the whole sign-off of
-its layout (run R022 in runs/) failed the clock check on core_clk port skew
-at SS and five faults of the fault check. Its figures are in the README and
-the record of R022, and its open items are listed in the README under
-Status and in tb/pending.
+BACKPRESSURE in the RTL. Its layout, R027 at commit 372e6df, passed the
+whole sign-off in a record run (SIGNOFF PASS, 30 checks, 23 faults caught),
+but the release run under the release bars has not been made, so it is not
+released yet. Its figures are in the README and the record of R026 and
+R027, and its open items, among them full-load power of 13.83 mW against
+13.5 mW, are listed in the README under Status and in tb/pending.
 
 2 Changes since release 1.4
 ===========================
@@ -42,9 +43,21 @@ STATUS[6]                    An ordinary flop in the RTL: reset through its
                              update strobe, on a core_clk scan chain
                              (Specification, section 12). Its mutants run
                              against the RTL (make mutants-backpressure).
-Flow                         scan_en's setup is timed in shift only; 10 ps
-                             more hold margin at the macro clock pins; the
-                             ECO configuration and its recipes are retired.
+BIST start                   A start that a core reset cuts once the core
+                             may have begun the march ends with SLVERR and
+                             clears TABLES_VALID (Interface, section 5.5).
+Clock stage                  Clock gates and buffers sized by their loads'
+                             slew; the port registers brought to their
+                             clock's register mean by delay buffers or by
+                             moving up a level (Specification, section 4.2).
+Modes                        The shift mode leaves scan_en free with its
+                             400 ps budget, so every chain, the scan enable
+                             tree and the capture cycle are timed at
+                             scan_clk, in sign-off and in the hand-off mode
+                             file (Specification, section 6).
+Flow                         10 ps more hold margin at the macro clock pins;
+                             the ECO configuration and its recipes stay in
+                             the tree but run only at commit 6fba40c.
 Views                        LEF, Liberty and the hand-off views rebuilt from
                              the new layout; the LEF equals release 1.4's.
 ===========================  ===================================================
