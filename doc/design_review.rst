@@ -830,16 +830,16 @@ ID    Disposition
 ====  ==============================================================================
 C1    Open. No structure tried reached 250 ps. With root gate copies the estimate
       was 351 to 365 ps and the routed mean 336 ps (R015), but every such layout
-      missed the partial-load limit (C3). Without copies, the layout that is
-      released, the mean is about 440 ps, since a root gate reaches its leaf
-      gates through the builder's buffers. Section 4.3 gives the sum, and the
-      target stands as an open item with its best figure.
+      missed the partial-load limit (C3). Without copies the mean is 421.5 ps
+      on R027, since a root gate reaches its leaf gates through the builder's
+      buffers. Section 4.3 gives the sum, and the target stands as an open
+      item with its best figure.
 C2    Measured. The clock network fell from 6.81 mW (release 1.4) to 4.49 mW in
       the first layout, where the builder's BUFx16f below every clock gate was
       left out; the register changes took about 0.3 mW off the registers. Full
       load was 13.40 mW in R017 and 13.42 mW in R021, and 14.03 mW in R022,
-      whose gate trees for the clock slew limit cost 0.75 mW. The target is
-      open.
+      whose gate trees for the clock slew limit cost 0.75 mW, and 13.83 mW in
+      R027. The target is open.
 C3    Fixed. Everything between a region gate and a root gate toggles while the
       region is open, which at partial load is nearly always. The root gate
       copies and the balance buffers in front of them took partial load to 41.0
@@ -853,12 +853,14 @@ C4    Not changed. A load on accept puts s_axis_tvalid into the skid entries'
       at idle.
 C5    Measured and repaired. On R015 the free registers came out 45 to 90 ps
       after the gated ones at SS, not ahead, and a free register of the ingress
-      hung on another region's tap 60 ps away. The free trunks are now aimed 40
-      ps ahead and carry each unit's registers on its own region's tap; hold at
-      FF is repaired in the flow and is within the sign-off's bar in every
-      mode. The port registers among them are held to the mean by the
-      sign-off's clock check, which R021, R022 and R025 failed
-      (runs/r022_release.rst); it stays open.
+      hung on another region's tap 60 ps away. The free trunks are now aimed
+      75 ps (core_clk) and 110 ps (ctl_clk) ahead and carry each unit's
+      registers on its own region's tap; hold at FF is repaired in the flow and
+      is within the sign-off's bar in every mode. The port registers among
+      them are held to the mean by the sign-off's clock check, which R021,
+      R022 and R025 failed (runs/r022_release.rst). The port register pass of
+      the clock stage (Specification, section 4.2) brought them within
+      40.2 ps of the mean at SS on R027, which passes it.
 C6    Fixed in section 8: the region gates stand at the pin and their enable
       registers beside the logic whose demands they take.
 C7    The spread after the balance is given in the run record, and the buffer
