@@ -13,12 +13,12 @@ release 1.4 outline and pins, with a clock distribution designed for power
 and STATUS[6] BACKPRESSURE, which tells software whether the engine refused
 a beat while enabled, in the RTL.
 
-![Placed units and macros of the routed layout](doc/layout.png)
+![Placed units and macros of R027's routed layout](doc/layout.png)
 
-The picture shows each unit's cells in the colour of its legend and the
-macros hatched: hash tables at the west edge, literal stores north and south
-of them, history banks at the centre and DFA tables at the east corners. It is
-drawn by `make picture` (flow/picture.py) from the final DEF, and
+The picture shows R027's layout, each unit's cells in the colour of its legend
+and the macros hatched: hash tables at the west edge, literal stores north and
+south of them, history banks at the centre and DFA tables at the east corners.
+It is drawn by `make picture` (flow/picture.py) from the final DEF, and
 [doc/clock_tree.png](doc/clock_tree.png) shows every clock net from its driver
 to its sinks (`make clock-picture`).
 
